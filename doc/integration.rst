@@ -31,10 +31,11 @@ minimum length given in the interface specification. The block forces
 matching reset is asserted, and accepts nothing while the logic behind a port
 is in reset.
 
-After a core reset ``in_tready`` stays low for about 260 cycles while the
-memories are cleared. The page mover simply waits for ``in_tready``. Beats in
-flight at a core reset are lost, so a page that was partly sent, or partly
-delivered to the packer, ends without ``tlast``. The block sends no marker for
+After a core reset ``in_tready`` stays low while the memories are cleared.
+The clear takes at least 256 cycles, and longer if ``out_tready`` is low, since
+it advances only while the pipeline moves. The page mover simply waits for
+``in_tready``. Beats in flight at a core reset are lost, so a page that was
+partly sent, or partly delivered to the packer, ends without ``tlast``. The block sends no marker for
 this, so the page mover, the packer and the decoder must learn of a core reset
 from the chip's reset controller and drop the partial page and any partial
 record.
@@ -142,12 +143,17 @@ What the ring master must do
   is written.
 * Keep ``EPOCH_LIMIT`` at the oldest epoch number still used by stored pages,
   so that numbering can never wrap onto a live epoch.
+* Expect a swap to take its epoch number when it starts. A base written while
+  a swap is in progress numbers the next swap, and ``NEXT_EPOCH`` already
+  counts past a swap whose record is still pending.
 * To read counters, write the snapshot bit of ``COMMAND``, wait until
   ``STATUS[1]`` (crossing busy) reads 0, then read 0x10 to 0x1B. These reads
   return 0 with busy = 1 while the core is in reset.
 * Set ``CONTROL.record_hold`` when the input may run at full rate with pages
   that do not compress. A record then completes at the next page boundary, at
-  the cost of a pause in the input while it drains.
+  the cost of a pause in the input while it drains. Clearing it releases the
+  input at once. The first record after a core reset always needs input gaps
+  or this bit, because until the first swap every page beat is all literals.
 
 
 Revision B

@@ -364,12 +364,17 @@ Trainer
 Sampling
 --------
 
-Accepted beats are numbered from 0 after a core reset. Beat n is sampled when n
-is a multiple of 2^k, with k = max(``SAMPLE_SHIFT``, 2), and the trainer is
-filling, which it is from the end of a clear until the idle epoch is complete.
-The first beat accepted after a core reset is sampled. A sample is the 16-byte
-string S = bytes p to p+15 of the beat, where p steps through 0, 8, 16, 0 and
-so on, one step for each sample, and starts at 0 after a core reset.
+Accepted beats are numbered from 0 after a core reset, and the count runs on
+every accepted beat, through records and clears. A sample is taken from beat n
+when n is a multiple of 2^k, with k = max(``SAMPLE_SHIFT``, 2), and the trainer
+is filling. It fills from the end of a clear until the idle epoch is complete,
+so beats that pass while a swap is in progress are counted but not sampled.
+The first beat accepted after a core reset is sampled.
+
+A sample is the 16-byte string S = bytes p to p+15 of the beat. The position p
+steps through 0, 8, 16, 0 and so on, one step for each sample taken, including
+samples that are later dropped, and it starts at 0 after a core reset. A swap
+does not restart it.
 
 Sketch
 ------
@@ -381,11 +386,17 @@ The counter for index idx of row r is in sketch bank Cr, word idx[9:2], bits
 
 Each sample updates both rows with new = min(old + 1, 255) by read-modify-write.
 It is queued for promotion when min(old0, old1) < T and
-min(new0, new1) >= T, where T is ``THRESHOLD``. A sample is dropped, and
-counted in dropped samples, when it meets an update in flight on the same word
-or finds the promotion queue (2 entries) full. For "ABCDEFGHIJKLMNOP",
+min(new0, new1) >= T, where T is ``THRESHOLD``. For "ABCDEFGHIJKLMNOP",
 a = 0x7B13 and b = 0x5E3E, so idx0 = 301 (bank C0, word 75, byte 1) and
 idx1 = 277 (bank C1, word 69, byte 1).
+
+Two conflicts cost a sample, and each adds 1 to the dropped samples counter. A
+sample that meets an update in flight on the same sketch word is dropped whole
+and leaves the counters as they were. A sample that is due for promotion but
+finds the promotion queue (2 entries) full still updates both counters, and
+only its promotion is lost. Its counts have then crossed T, so that string is
+not promoted by a later sample either. A sample that is not due for promotion
+is unaffected by a full queue.
 
 Promotion
 ---------
@@ -402,12 +413,22 @@ Completion and swap
 -------------------
 
 The idle epoch is complete when ``wp`` reaches 1024, or when a swap command
-arrives over the ring. A swap is refused, and counted in refused swaps, when
-``wp`` is 0, when the base-loaded flag is clear, when the next epoch number
-equals ``EPOCH_LIMIT``, or when a swap is already in progress. A refused
-automatic swap at ``wp`` = 1024 is counted once, and the trainer then waits for
-a swap command. After a refused swap command the trainer goes on filling,
-because an idle epoch with ``wp`` = 0 could otherwise never be filled.
+arrives over the ring, and a swap then starts unless it is refused. A swap is in
+progress from its start, while its record is pending, until the clear of the
+old half has finished (see `Clear`_).
+
+A swap is refused, and counted in refused swaps, when ``wp`` is 0, when the
+base-loaded flag is clear, when its epoch number would equal ``EPOCH_LIMIT``,
+or when a swap is already in progress. These conditions are checked once, when
+the swap would start. A refused automatic swap at ``wp`` = 1024 is counted
+once, and the trainer then waits for a swap command. After a refused swap
+command the trainer goes on filling, because an idle epoch with ``wp`` = 0
+could otherwise never be filled.
+
+The epoch number of a swap is fixed when it starts. The trainer keeps a next
+epoch number, and a starting swap takes that number for its record and adds 1
+to the next epoch number at once. So while a swap is in progress, the next
+epoch number (``NEXT_EPOCH``) already names the swap after it.
 
 Record
 ------
@@ -436,17 +457,21 @@ start to the end of ``out_tkeep`` in each beat, and one record is finished
 before the next begins. The input is not held for a record unless
 ``CONTROL.record_hold`` is set. In that case, while a record is pending,
 ``in_tready`` goes low at the next page boundary (after a beat with ``tlast``
-is accepted) and stays low until the last record byte is packed.
+is accepted) and stays low until the last record byte is packed. Clearing
+``CONTROL.record_hold`` releases a held input at once.
+
+Until the first swap after a core reset no epoch is valid, and every page beat
+carries 32 literal bytes and leaves no byte free. The first record therefore
+drains only in input gaps, or with ``CONTROL.record_hold`` set, and a bench
+that keeps the input at full rate must provide one of the two.
 
 When the last record byte has been packed, the swap completes. The idle half
 becomes the active half, the record's epoch number becomes the current epoch,
-epoch valid is set, the next epoch number becomes the record's number plus 1
-and the swaps counter goes up by 1. If ``EPOCH_BASE`` was written while the
-swap was in progress, the next epoch number is the written base instead. A
-page's epoch is fixed when its first beat reaches dictionary arbitration, and
-the first page whose first beat gets there after the swap uses the new epoch.
-Every record therefore reaches the output before any page beat that carries its
-epoch number.
+epoch valid is set and the swaps counter goes up by 1. The next epoch number is
+left as it is. A page's epoch is fixed when its first beat reaches dictionary
+arbitration, and the first page whose first beat gets there after the swap uses
+the new epoch. Every record therefore reaches the output before any page beat
+that carries its epoch number.
 
 Clear
 -----
@@ -455,19 +480,52 @@ Once no beat in dictionary arbitration or dictionary read still uses the old
 half, and the page open at dictionary arbitration has ended, the trainer clears
 the sketch (every word of both banks to 0, sampling paused) and the new idle
 half of every bucket word (read-modify-write, active half unchanged). It then
-sets ``wp`` to 0 and starts filling again.
+sets ``wp`` to 0 and starts filling again, and the swap is over.
 
 Epoch numbers
 -------------
 
 Writing ``EPOCH_BASE`` sets the next epoch number to the base and sets the
-base-loaded flag. A core reset clears the flag, and no swap starts until the
-base is written again. The next epoch number is 16 bits and wraps.
+base-loaded flag, at any time. A base written while a swap is in progress
+leaves that swap's number, and its record header, as they are, and it becomes
+the number of the next swap. A core reset clears the flag, and no swap starts
+until the base is written again. Epoch numbers are 16 bits, and the next epoch
+number wraps from 0xFFFF to 0.
+
+.. list-table:: Numbering across two swaps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - event
+     - record header
+     - current epoch
+     - next epoch
+   * - ``EPOCH_BASE`` written as 0x0020
+     -
+     - 0
+     - 0x0020
+   * - first swap starts
+     - 0x0020
+     - 0
+     - 0x0021
+   * - ``EPOCH_BASE`` written as 0x0040
+     -
+     - 0
+     - 0x0040
+   * - first swap completes
+     -
+     - 0x0020
+     - 0x0040
+   * - second swap starts
+     - 0x0040
+     - 0x0020
+     - 0x0041
 
 After a core reset every macro word is written to 0, with all 14 banks cleared
-in parallel over 256 cycles, and ``in_tready`` is low meanwhile. Then
-``active_half`` is 0, no epoch is valid, the current and next epoch numbers and
-``wp`` are 0, and the trainer fills half 1.
+in parallel, and ``in_tready`` is low meanwhile. The clear advances only in
+cycles in which the pipeline moves, so it takes at least 256 cycles, and longer
+while ``out_tready`` is low. Then ``active_half`` is 0, no epoch is valid, the
+current and next epoch numbers and ``wp`` are 0, and the trainer fills half 1.
 
 Trainer bank access
 -------------------
@@ -515,9 +573,10 @@ Frame
 The node registers each valid frame and sends it on in the next ``ring_clk``
 cycle, so ``ring_out_valid`` follows ``ring_in_valid`` by one cycle. A frame
 with done = 0 and hop = 0 is for this node, which sets done = 1, sets busy to
-its answer and acts. A read answer carries the register in the data field. The
-node changes no other field. A frame with done = 0 and a nonzero hop is sent on
-with hop - 1, and a frame with done = 1 is sent on unchanged.
+its answer and acts. A read answer carries the register in the data field. An
+answer changes no other field, so a write answer keeps the written data. A
+frame with done = 0 and a nonzero hop is sent on with hop - 1, and a frame with
+done = 1 is sent on unchanged.
 
 .. list-table:: Frame examples at this node
    :header-rows: 1
@@ -609,12 +668,14 @@ All registers are 32 bits. Bits not listed read 0.
      - ``NEXT_EPOCH``
      - RO
      - 0
-     - as of the last snapshot: [15:0] next epoch number
+     - as of the last snapshot: [15:0] next epoch number (during a swap,
+       the number after the record's)
 
 Reads of RW registers return the last accepted write, kept in a ring-side
 copy that the ring reset returns to the reset value. Writes to read-only
-addresses are ignored and answered with busy = 0. Unmapped addresses read 0,
-ignore writes and answer with busy = 0.
+addresses (0x00, 0x01 and 0x10 to 0x1B) are ignored and answered with
+busy = 0, also while the core is in reset or the crossing is busy. Unmapped
+addresses read 0, ignore writes and answer with busy = 0.
 
 Writes to 0x02 to 0x07 cross to the core by a 4-phase request and acknowledge
 handshake, with two-flop synchronizers both ways. A write that finds the
@@ -663,7 +724,8 @@ the core's copy of the configuration registers and the epoch state.
      - windows dropped as under `Steps for each accepted beat`_
    * - 0x16
      - dropped samples
-     - samples dropped by the trainer
+     - samples dropped on a busy sketch word, and promotions lost to a full
+       queue
    * - 0x17
      - promotions
      - strings written to the idle epoch
@@ -699,7 +761,8 @@ except the snapshot register, which is never reset.
        configuration registers and the core side of the crossing are cleared.
        Beats in flight are lost. A pending write request from the ring is
        cancelled and has no effect. The ring keeps forwarding frames. After the
-       release ``in_tready`` stays low for the 256-cycle clear of the memories.
+       release ``in_tready`` stays low while the memories are cleared, for at
+       least 256 cycles.
    * - ``ring_rst_n``
      - 30 ns (3 ``ring_clk`` periods)
      - The ring-side register copies, the ring copies of the counters and the
@@ -738,14 +801,16 @@ Requests that meet
    * - two trainer writes to one bucket word
      - serialized, one promotion at a time
    * - sample and an update in flight on the same sketch word
-     - the sample is dropped and counted
-   * - sample and a full promotion queue
-     - the sample is dropped and counted
-   * - swap command and a swap in progress
-     - the command is refused and counted
+     - the sample is dropped and counted, the counters are unchanged, and the
+       sample position still steps
+   * - sample due for promotion and a full promotion queue
+     - the counters are updated, the promotion is lost and counted
+   * - swap command and a swap in progress, up to the end of its clear
+     - the command is refused and counted, and the trainer goes on as before
    * - swap command and snapshot command in one write
-     - both act, and whether the snapshot counts a refusal of that swap is
-       free
+     - the swap is handled first, so a swap refused at once is in the
+       snapshot's refused swaps count, and a swap that starts shows in its
+       next epoch number
    * - ring write and a busy crossing or a core reset
      - busy answer, no effect, and the ring master repeats the write
    * - ring write in the crossing and a ring reset
@@ -769,6 +834,8 @@ Requests that meet
      - the clear waits until that page has ended
    * - a pending record and ``CONTROL.record_hold``
      - the current page finishes, then ``in_tready`` stays low until the last
-       record byte is packed
+       record byte is packed or ``record_hold`` is cleared
+   * - memory clear after a core reset and ``out_tready`` low
+     - the clear waits, since it uses only moving cycles
    * - page bytes and record bytes in one beat
      - page bytes first, record bytes in the rest of the beat

@@ -187,12 +187,19 @@ Trainer and epochs
 Sampling and counting
 ---------------------
 
-The trainer samples one 16-byte string every 2^k accepted beats, taking bytes
-0, 8 or 16 of the beat in turn. The rate k is set over the ring and is at least
-2, so each read-modify-write of the sketch finishes before the next sample
-arrives. The sketch is a count-min sketch with two rows of 1024 saturating
-8-bit counters, one row in each of the two 256x32 banks. A sample that meets an
-update in flight on the same word is dropped and counted.
+The trainer samples one 16-byte string every 2^k accepted beats while it is
+filling, taking bytes 0, 8 or 16 of the beat in turn. The beat count runs on
+through records and clears, and the position steps only when a sample is
+taken. The rate k is set over the ring and is at least 2, so each
+read-modify-write of the sketch finishes before the next sample arrives. The
+sketch is a count-min sketch with two rows of 1024 saturating 8-bit counters,
+one row in each of the two 256x32 banks.
+
+A sample that meets an update in flight on the same word is dropped and
+counted. A sample due for promotion that finds the 2-entry promotion queue full
+still updates the sketch, and only its promotion is lost and counted. The
+counts are written back in any case, because a sample is known to be due only
+from the counts it reads.
 
 A string is queued for promotion when the smaller of its two counts crosses
 the threshold T, meaning that the old minimum was below T and the new minimum
@@ -239,7 +246,9 @@ its last byte is packed.
 When the last record byte has been packed, the idle epoch becomes active. A
 page's epoch is fixed when its first beat passes dictionary arbitration, so the
 new epoch applies from the first page that reaches that stage afterwards, and
-the decoder always sees a record before any page that uses it.
+the decoder always sees a record before any page that uses it. Before the first
+swap after a core reset every page beat is 32 literal bytes, so the first
+record leaves only in input gaps or under ``CONTROL.record_hold``.
 
 Clear and refill
 ----------------
@@ -249,7 +258,8 @@ the page open there has ended, training restarts. The trainer clears the sketch
 with sampling paused, clears the new idle half of every bucket word, and sets
 ``wp`` to 0. Promotion starts only after the clear has finished. Bucket
 contents are then a function of the record alone, so the reference model can
-rebuild them from it.
+rebuild them from it. The swap counts as in progress until this clear has
+finished, and a swap command before then is refused.
 
 A cleared bucket entry reads as line 0 with tag 0, and there is no valid bit.
 A swap is refused while ``wp`` is 0, so line 0 of every epoch that becomes
@@ -259,11 +269,14 @@ Epoch numbers
 -------------
 
 The epoch number is 16 bits. It counts on from a base written over the ring,
-which firmware restores after a reset. A swap that would reach the epoch limit,
-also written over the ring, is refused and counted. A core reset clears a
-base-loaded flag, and no swap starts until the base is written again. After a
-core reset no epoch is valid, and the engine sends only literals until the
-first swap.
+which firmware restores after a reset. A swap takes its number when it starts,
+and the next number goes up by 1 at the same time, so the record header is
+known before the first record byte is read. A base written while a swap is in
+progress therefore numbers the swap after it. A swap that would reach the epoch
+limit, also written over the ring, is refused and counted, and the check is
+made when the swap starts. A core reset clears a base-loaded flag, and no swap
+starts until the base is written again. After a core reset no epoch is valid,
+and the engine sends only literals until the first swap.
 
 
 Register ring
@@ -324,8 +337,10 @@ Each reset also clears its own side of every crossing, and each handshake stays
 idle until both sides are out of reset. During a core reset the ring still
 forwards frames and answers counter reads with zero and a busy flag. After a
 core reset, ``in_tready`` stays low while the trainer writes every macro word
-to zero, which takes 256 cycles. We need that clear because the macros power up
-unknown, while the sketch counters and bucket entries must start at zero. The
+to zero. The clear uses only cycles in which the pipeline moves, because the
+macro clocks are gated with the stall, so it takes at least 256 cycles and
+longer while ``out_tready`` is low. We need that clear because the macros power
+up unknown, while the sketch counters and bucket entries must start at zero. The
 minimum length of each reset and what it does alone are given in the interface
 specification.
 

@@ -157,11 +157,11 @@ class Checker:
 
     def check_record_beat(self, where, beat):
         self.record_beats += 1
-        if beat.record_start != 0 or beat.token_map or beat.epoch_number or beat.last:
+        if beat.record_start != 0 or beat.token_map or beat.epoch_number or beat.epoch_valid or beat.last:
             self.differ(
                 where,
-                "record-only beat with record_start %d, token map %08x, epoch %d, tlast %d"
-                % (beat.record_start, beat.token_map, beat.epoch_number, beat.last),
+                "record-only beat with record_start %d, token map %08x, epoch %d, epoch valid %d, tlast %d"
+                % (beat.record_start, beat.token_map, beat.epoch_number, beat.epoch_valid, beat.last),
             )
         self.take_record(where, beat.record_bytes)
 

@@ -17,8 +17,11 @@ MIN_MATCH = 8
 SAMPLE_OFFSETS = (0, 8, 16)
 RECORD_HEADER_BYTES = 4
 NO_RECORD = 32
+MEMORY_CLEAR_CYCLES = 256
 
 # register addresses
+ID = 0x00
+STATUS = 0x01
 THRESHOLD = 0x02
 SAMPLE_SHIFT = 0x03
 EPOCH_BASE = 0x04
@@ -525,6 +528,10 @@ COMPLETE = "complete"
 RECORDING = "recording"
 DRAINING = "draining"
 
+# Sample conflicts a bench can name, since this model never has an update in flight or a queue
+WORD_BUSY = "update in flight"
+QUEUE_FULL = "promotion queue full"
+
 
 def sketch_indices(string):
     a = window_hash(string[:WINDOW_BYTES])
@@ -535,7 +542,7 @@ def sketch_indices(string):
 
 
 class Trainer:
-    """Transaction-level trainer: promotions happen at once and no sample is dropped."""
+    """Transaction-level trainer: promotions happen at once, and samples drop only when told."""
 
     def __init__(self, memories):
         self.memories = memories
@@ -546,6 +553,7 @@ class Trainer:
         self.sample_shift = 4
         self.epoch_limit = 0xFFFF
         self.next_epoch = 0
+        self.record_epoch = 0
         self.base_loaded = False
         self.current_epoch = 0
         self.epoch_valid = False
@@ -555,6 +563,7 @@ class Trainer:
         self.sketch = [[0] * SKETCH_COUNTERS for _ in range(2)]
         self.beat_count = 0
         self.sample_step = 0
+        self.dropped_samples = 0
         self.promotions = 0
         self.refused_swaps = 0
         self.swaps = 0
@@ -565,13 +574,14 @@ class Trainer:
 
     @property
     def swap_in_progress(self):
+        # The clear is part of the swap, and this model finishes it with the draining page.
         return self.state in (RECORDING, DRAINING)
 
     def sketch_word(self, row, word):
         counters = self.sketch[row][4 * word:4 * word + 4]
         return sum(value << (8 * i) for i, value in enumerate(counters))
 
-    def observe(self, data):
+    def observe(self, data, conflict=None):
         """Take an accepted beat; returns the record when a promotion completes the epoch and it may swap."""
         count = self.beat_count
         self.beat_count = (count + 1) & 0xFFFFFFFF
@@ -580,19 +590,30 @@ class Trainer:
         shift = max(self.sample_shift, 2)
         if count & ((1 << shift) - 1):
             return None
+
+        # The position steps for every taken sample, dropped ones too.
         offset = SAMPLE_OFFSETS[self.sample_step]
         self.sample_step = (self.sample_step + 1) % len(SAMPLE_OFFSETS)
-        return self.add_sample(bytes(data[offset:offset + LINE_BYTES]))
+        string = bytes(data[offset:offset + LINE_BYTES])
+        if conflict == WORD_BUSY:
+            self.dropped_samples += 1
+            return None
+        return self.add_sample(string, queue_full=conflict == QUEUE_FULL)
 
-    def add_sample(self, string):
+    def add_sample(self, string, queue_full=False):
         _, first, second = sketch_indices(string)
         old = (self.sketch[0][first], self.sketch[1][second])
         new = tuple(min(value + 1, COUNTER_MAX) for value in old)
         self.sketch[0][first] = new[0]
         self.sketch[1][second] = new[1]
-        if min(old) < self.threshold <= min(new):
-            return self.promote(string)
-        return None
+        if not min(old) < self.threshold <= min(new):
+            return None
+
+        # A full queue loses only the promotion. The counts above stay updated.
+        if queue_full:
+            self.dropped_samples += 1
+            return None
+        return self.promote(string)
 
     def promote(self, string):
         self.memories.insert(self.idle_half, self.wp, string)
@@ -620,13 +641,16 @@ class Trainer:
             self.refused_swaps += 1
             return None
         self.state = RECORDING
-        return build_record(self.next_epoch, self.memories.lines[self.idle_half][:self.wp])
+
+        # numbering at the start
+        self.record_epoch = self.next_epoch
+        self.next_epoch = (self.next_epoch + 1) & 0xFFFF
+        return build_record(self.record_epoch, self.memories.lines[self.idle_half][:self.wp])
 
     def complete_swap(self):
         self.active_half = self.idle_half
-        self.current_epoch = self.next_epoch
+        self.current_epoch = self.record_epoch
         self.epoch_valid = True
-        self.next_epoch = (self.next_epoch + 1) & 0xFFFF
         self.swaps += 1
         self.state = DRAINING
 
@@ -637,6 +661,7 @@ class Trainer:
         self.state = FILLING
 
     def write_base(self, value):
+        # A swap already started keeps its record number, so a base written now names the next one.
         self.next_epoch = value & 0xFFFF
         self.base_loaded = True
 
@@ -663,6 +688,9 @@ class Block:
         self.snapshot_registers = {}
         self.reset()
 
+        # We start where the clear after the power-on reset has finished.
+        self.clear_cycles = 0
+
     def reset(self):
         self.memories.clear()
         self.trainer.reset()
@@ -670,6 +698,16 @@ class Block:
         self.record = bytearray()
         self.record_hold = False
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.clear_cycles = MEMORY_CLEAR_CYCLES
+
+    @property
+    def clearing(self):
+        return self.clear_cycles > 0
+
+    def cycle(self, moving=True):
+        """Count one clock cycle of the memory clear; a stalled cycle clears nothing."""
+        if moving and self.clear_cycles:
+            self.clear_cycles -= 1
 
     @property
     def record_pending(self):
@@ -677,14 +715,16 @@ class Block:
 
     @property
     def ready(self):
+        if self.clearing:
+            return False
         return not (self.record_hold and self.record_pending and not self.encoder.page_open)
 
-    def beat(self, data, last, taken_bucket_banks=(), taken_dictionary_banks=()):
+    def beat(self, data, last, taken_bucket_banks=(), taken_dictionary_banks=(), sample_conflict=None):
         if not self.ready:
-            raise RuntimeError("input is held for the record")
+            raise RuntimeError("in_tready is low")
         result = self.encoder.encode(
             data, last, self.trainer.epoch(), taken_bucket_banks, taken_dictionary_banks)
-        self.start_record(self.trainer.observe(data))
+        self.start_record(self.trainer.observe(data, sample_conflict))
         out, taken = pack_beat(result, self.record)
         del self.record[:taken]
         self.count(result)
@@ -733,6 +773,7 @@ class Block:
         elif address == CONTROL:
             self.record_hold = bool(value & 1)
         elif address == COMMAND:
+            # swap before snapshot, so the snapshot counts a swap refused at once
             if value & 1:
                 self.start_record(trainer.request_swap())
             if value & 2:
@@ -740,6 +781,7 @@ class Block:
 
     def counter_values(self):
         values = dict(self.counters)
+        values["dropped_samples"] = self.trainer.dropped_samples & 0xFFFFFFFF
         values["promotions"] = self.trainer.promotions & 0xFFFFFFFF
         values["refused_swaps"] = self.trainer.refused_swaps & 0xFFFFFFFF
         values["swaps"] = self.trainer.swaps & 0xFFFFFFFF
@@ -758,3 +800,85 @@ class Block:
         registers[NEXT_EPOCH] = trainer.next_epoch
         self.snapshot_registers = registers
         return registers
+
+
+# Register ring
+
+RING_ID = 0x4E540001
+OP_READ = 1
+OP_WRITE = 2
+DONE_BIT = 1 << 47
+BUSY_BIT = 1 << 46
+HOP_SHIFT = 42
+DATA_MASK = 0xFFFFFFFF
+
+FIELD_MASKS = {THRESHOLD: 0xFF, SAMPLE_SHIFT: 0xF, EPOCH_BASE: 0xFFFF, EPOCH_LIMIT: 0xFFFF, CONTROL: 0x1}
+RING_DEFAULTS = {THRESHOLD: 8, SAMPLE_SHIFT: 4, EPOCH_BASE: 0, EPOCH_LIMIT: 0xFFFF, CONTROL: 0}
+SNAPSHOT_ADDRESSES = range(COUNTER_BASE, NEXT_EPOCH + 1)
+
+
+def make_frame(op, address, data=0, hop=0, done=False, busy=False):
+    return (
+        (int(done) << 47)
+        | (int(busy) << 46)
+        | ((hop & 0xF) << HOP_SHIFT)
+        | ((op & 0x3) << 40)
+        | ((address & 0xFF) << 32)
+        | (data & DATA_MASK)
+    )
+
+
+class RingNode:
+    """Ring side of the register node. The caller says whether the core is in reset or the crossing busy."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.shadows = dict(RING_DEFAULTS)
+        self.copies = dict.fromkeys(SNAPSHOT_ADDRESSES, 0)
+        self.snapshot_held = False
+
+    def load_snapshot(self, registers):
+        self.copies.update(registers)
+        self.snapshot_held = True
+
+    def read(self, address, core_in_reset, crossing_busy):
+        if address == ID:
+            return RING_ID, False
+        if address == STATUS:
+            return int(core_in_reset) | (int(crossing_busy) << 1) | (int(self.snapshot_held) << 2), False
+        if address in self.shadows:
+            return self.shadows[address], False
+        if address in SNAPSHOT_ADDRESSES:
+            if core_in_reset:
+                return 0, True
+            return self.copies[address], False
+        return 0, False
+
+    def answer(self, frame, core_in_reset=False, crossing_busy=False):
+        """Returns the frame sent on, and the (address, value) write that crosses to the core, if any."""
+        if frame & DONE_BIT:
+            return frame, None
+        hop = (frame >> HOP_SHIFT) & 0xF
+        if hop:
+            return frame - (1 << HOP_SHIFT), None
+
+        op = (frame >> 40) & 0x3
+        address = (frame >> 32) & 0xFF
+        data = frame & DATA_MASK
+        busy = False
+        write = None
+        if op == OP_READ:
+            data, busy = self.read(address, core_in_reset, crossing_busy)
+        elif op == OP_WRITE and THRESHOLD <= address <= COMMAND:
+            if core_in_reset or crossing_busy:
+                busy = True
+            else:
+                write = (address, data)
+                if address in self.shadows:
+                    self.shadows[address] = data & FIELD_MASKS[address]
+
+        # An answer changes done, busy and read data only. Writes to read-only addresses fall through.
+        sent = (frame & ~(DONE_BIT | BUSY_BIT | DATA_MASK)) | DONE_BIT | (int(busy) << 46) | data
+        return sent, write

@@ -552,12 +552,30 @@ def test_swap_refused_at_limit():
     trainer.write_base(0x000F)
     record = trainer.request_swap()
     assert record[:4] == bytes([0x0F, 0x00, 0x01, 0x00])
+    assert trainer.next_epoch == 0x0010
     trainer.complete_swap()
     trainer.clear()
     trainer.add_sample(Y_OTHER_WORD)
-    assert trainer.next_epoch == 0x0010
     assert trainer.request_swap() is None
     assert trainer.refused_swaps == 2
+
+
+def test_limit_is_checked_when_a_swap_starts():
+    trainer = fresh_trainer(1)
+    trainer.add_sample(X)
+    trainer.write_base(0x0030)
+    assert trainer.request_swap()[:2] == bytes([0x30, 0x00])
+
+    # A limit equal to the started swap's number does not stop it.
+    trainer.epoch_limit = 0x0030
+    trainer.complete_swap()
+    assert trainer.current_epoch == 0x0030 and trainer.swaps == 1
+    trainer.clear()
+
+    trainer.add_sample(Y_OTHER_WORD)
+    trainer.epoch_limit = 0x0031
+    assert trainer.request_swap() is None
+    assert trainer.refusal() == "limit" and trainer.refused_swaps == 1
 
 
 def test_swap_refused_while_in_progress():
@@ -569,6 +587,66 @@ def test_swap_refused_while_in_progress():
     trainer.complete_swap()
     assert trainer.request_swap() is None
     assert trainer.refused_swaps == 2
+
+    # The swap lasts until the clear, and a refusal leaves the numbering alone.
+    trainer.clear()
+    assert trainer.refusal() == "empty"
+    trainer.add_sample(Y_OTHER_WORD)
+    assert trainer.request_swap()[:2] == bytes([0x03, 0x00])
+
+
+def test_epoch_numbered_when_the_swap_starts():
+    trainer = fresh_trainer(1)
+    trainer.add_sample(X)
+    trainer.write_base(0x1234)
+    record = trainer.request_swap()
+    assert record[:4] == bytes([0x34, 0x12, 0x01, 0x00])
+    assert (trainer.record_epoch, trainer.next_epoch) == (0x1234, 0x1235)
+    assert (trainer.current_epoch, trainer.epoch_valid) == (0, False)
+
+    trainer.complete_swap()
+    assert (trainer.current_epoch, trainer.next_epoch) == (0x1234, 0x1235)
+
+    # numbers wrap at 16 bits
+    trainer.clear()
+    trainer.add_sample(Y_OTHER_WORD)
+    trainer.write_base(0xFFFF)
+    trainer.epoch_limit = 0x0000
+    assert trainer.request_swap()[:2] == bytes([0xFF, 0xFF])
+    assert trainer.next_epoch == 0x0000
+
+
+def test_dropped_sample_still_steps_the_position():
+    trainer = fresh_trainer(1)
+    beats = [distinct_beat(i) for i in range(12)]
+    trainer.observe(beats[0], model.WORD_BUSY)
+    assert trainer.dropped_samples == 1
+    assert not any(any(row) for row in trainer.sketch)
+    for data in beats[1:]:
+        trainer.observe(data)
+    assert trainer.wp == 2
+    assert trainer.memories.lines[1][:2] == [beats[4][8:24], beats[8][16:32]]
+
+
+def test_full_queue_loses_only_the_promotion():
+    trainer = fresh_trainer(1)
+    data = distinct_beat(3)
+    string = data[:16]
+    _, first, second = model.sketch_indices(string)
+    trainer.observe(data, model.QUEUE_FULL)
+    assert trainer.sketch[0][first] == 1 and trainer.sketch[1][second] == 1
+    assert (trainer.wp, trainer.promotions, trainer.dropped_samples) == (0, 0, 1)
+
+    # The counts have crossed T already, so the string is never promoted afterwards.
+    for _ in range(12):
+        trainer.observe(data)
+    assert trainer.sketch[0][first] == 2
+    assert trainer.wp == 2 and string not in trainer.memories.lines[1][:2]
+
+    # A full queue costs nothing when the sample does not cross T.
+    trainer = fresh_trainer(3)
+    trainer.observe(data, model.QUEUE_FULL)
+    assert trainer.sketch[0][first] == 1 and trainer.dropped_samples == 0
 
 
 def test_automatic_swap_refused_once_then_commanded():
@@ -661,6 +739,161 @@ def test_record_hold_stops_input_at_page_boundary():
     assert block.ready and block.trainer.epoch_valid
 
 
+def trained_block(base, hold=False):
+    block = model.Block(4)
+    block.write(model.THRESHOLD, 1)
+    block.write(model.SAMPLE_SHIFT, 2)
+    block.write(model.EPOCH_BASE, base)
+    block.write(model.CONTROL, int(hold))
+    for i in range(8):
+        block.beat(distinct_beat(i), i == 7)
+    assert block.trainer.wp == 2
+    return block
+
+
+def drain_record(block):
+    record = bytearray()
+    while True:
+        out = block.idle()
+        if out is None:
+            return model.RecordReader().feed(bytes(record))
+        assert (out.epoch_valid, out.epoch_number, out.page_beat) == (False, 0, False)
+        record += out.record_bytes
+
+
+def test_clearing_record_hold_releases_the_input():
+    block = trained_block(1, hold=True)
+    block.write(model.COMMAND, 1)
+    assert not block.ready
+    block.write(model.CONTROL, 0)
+    assert block.ready and block.record_pending
+    block.beat(bytes(32), True)
+    block.write(model.CONTROL, 1)
+    assert not block.ready
+
+
+def test_base_written_during_a_swap_numbers_the_next_one():
+    block = trained_block(0x0020)
+    block.write(model.COMMAND, 1)
+    block.write(model.EPOCH_BASE, 0x0040)
+    assert block.take_snapshot()[model.NEXT_EPOCH] == 0x0040
+    ((number, lines),) = drain_record(block)
+    assert number == 0x0020 and len(lines) == 2
+    assert block.trainer.current_epoch == 0x0020
+
+    for i in range(8):
+        out, _ = block.beat(distinct_beat(i + 8), i == 7)
+        assert (out.epoch_valid, out.epoch_number) == (True, 0x0020)
+    block.write(model.COMMAND, 1)
+    assert block.take_snapshot()[model.NEXT_EPOCH] == 0x0041
+    ((number, _),) = drain_record(block)
+    assert number == 0x0040
+
+    # A base written after completion but before the clear also waits for the next swap.
+    block.beat(distinct_beat(20), False)
+    for i in range(8):
+        block.beat(distinct_beat(i + 30), False)
+    block.write(model.COMMAND, 1)
+    drain_record(block)
+    assert block.trainer.state == model.DRAINING
+    block.write(model.EPOCH_BASE, 0x0077)
+    block.beat(distinct_beat(40), True)
+    assert block.trainer.current_epoch == 0x0041 and block.trainer.next_epoch == 0x0077
+
+
+def test_swap_command_refused_until_the_clear_ends():
+    block = trained_block(5)
+    block.beat(distinct_beat(9), False)
+    block.write(model.COMMAND, 1)
+    drain_record(block)
+    assert block.trainer.state == model.DRAINING and block.trainer.wp == 3
+    block.write(model.COMMAND, 1)
+    assert block.trainer.refused_swaps == 1 and block.trainer.next_epoch == 6
+
+    block.beat(distinct_beat(10), True)
+    assert block.trainer.state == model.FILLING and block.trainer.wp == 0
+    for i in range(4):
+        block.beat(distinct_beat(i + 11), False)
+    block.write(model.COMMAND, 1)
+    assert block.record_pending and block.trainer.refused_swaps == 1
+
+
+def test_sample_count_runs_through_a_swap():
+    block = trained_block(5)
+    beats = [distinct_beat(i + 100) for i in range(17)]
+    block.write(model.COMMAND, 1)
+
+    # Beat counts 8 and 12 pass while the swap is in progress and are not sampled. Counts 0
+    # and 4 took positions 0 and 8, so count 16 takes position 16.
+    block.beat(beats[0], False)
+    drain_record(block)
+    for i in range(1, 8):
+        block.beat(beats[i], i == 7)
+    assert block.trainer.state == model.FILLING and block.trainer.wp == 0
+    for data in beats[8:]:
+        block.beat(data, False)
+    assert block.trainer.beat_count == 25
+    assert block.trainer.wp == 3
+    expected = [beats[8][16:32], beats[12][0:16], beats[16][8:24]]
+    assert block.memories.lines[0][:3] == expected
+
+
+def test_swap_and_snapshot_in_one_write():
+    block = model.Block(4)
+    block.write(model.EPOCH_BASE, 0x0010)
+    block.write(model.COMMAND, 3)
+    snapshot = block.snapshot_registers
+    assert snapshot[model.COUNTER_BASE + 8] == 1
+    assert snapshot[model.NEXT_EPOCH] == 0x0010
+
+    block = trained_block(0x0010)
+    block.write(model.COMMAND, 3)
+    snapshot = block.snapshot_registers
+    assert snapshot[model.COUNTER_BASE + 8] == 0 and snapshot[model.COUNTER_BASE + 9] == 0
+    assert snapshot[model.NEXT_EPOCH] == 0x0011
+    assert snapshot[model.EPOCH_STATE] == (1 << 17) | (2 << 18)
+
+
+def test_dropped_samples_counter():
+    block = model.Block(4)
+    block.write(model.THRESHOLD, 1)
+    block.write(model.SAMPLE_SHIFT, 2)
+    block.beat(distinct_beat(0), False, sample_conflict=model.QUEUE_FULL)
+    block.beat(distinct_beat(1), False, sample_conflict=model.WORD_BUSY)
+    block.beat(distinct_beat(2), False)
+    block.beat(distinct_beat(3), False)
+    block.beat(distinct_beat(4), False, sample_conflict=model.WORD_BUSY)
+    values = block.counter_values()
+    assert values["dropped_samples"] == 2 and values["promotions"] == 0
+    assert block.take_snapshot()[model.COUNTER_BASE + 6] == 2
+
+
+def test_memory_clear_after_reset_counts_moving_cycles():
+    block = trained_block(0x0100)
+    block.write(model.COMMAND, 1)
+    block.reset()
+    assert block.clearing and not block.ready
+    with pytest.raises(RuntimeError):
+        block.beat(bytes(32), False)
+
+    for cycle in range(model.MEMORY_CLEAR_CYCLES - 1):
+        if cycle % 3 == 0:
+            block.cycle(moving=False)
+        block.cycle(moving=True)
+    for _ in range(50):
+        block.cycle(moving=False)
+    assert block.clearing
+    block.cycle(moving=True)
+    assert block.ready
+
+    # Epoch state is back to zero, with no base and nothing in the memories.
+    trainer = block.trainer
+    state = (trainer.current_epoch, trainer.next_epoch, trainer.record_epoch, trainer.epoch_valid)
+    assert state == (0, 0, 0, False) and not trainer.base_loaded
+    assert block.memories.bucket_half(1) == model.Memories().bucket_half(1)
+    assert block.idle() is None
+
+
 # Trace checker
 
 def run_checker(tmp_path, lines, name="trace.log"):
@@ -684,6 +917,7 @@ def test_checker_passes_clean_trace(tmp_path):
     passed, output, checker, status = run_checker(tmp_path, lines)
     assert passed and status == 0
     assert checker.records == 2 and checker.record_beats > 0
+    assert sorted(checker.epochs) == [0x0100, 0x0200]
     assert all("decodes to its input" in text for text in output if text.startswith("page"))
 
 
@@ -804,3 +1038,89 @@ def test_checker_fails_on_record_line_not_from_input(tmp_path):
     passed, output, _, status = run_checker(tmp_path, trace)
     assert not passed and status == 1
     assert any("no sampled input string" in text for text in output)
+
+
+def test_checker_fails_on_epoch_fields_of_a_record_only_beat(tmp_path):
+    lines = make_traces.scenario(False)
+    index, beat = first_out(lines, lambda b: not b.page_beat)
+    for user in (beat.user | (1 << 54), beat.user | (0x0100 << 38)):
+        changed = list(lines)
+        changed[index] = model.OutBeat(beat.data, beat.keep, user, beat.last).line()
+        passed, output, _, status = run_checker(tmp_path, changed)
+        assert not passed and status == 1
+        assert any(text.startswith("differs line %d: record-only beat" % (index + 1)) for text in output)
+
+
+# Register ring
+
+@pytest.mark.parametrize(
+    "frame, crossing_busy, sent",
+    [
+        (0x0100_0000_0000, False, 0x8100_4E54_0001),
+        (0x0202_0000_0014, False, 0x8202_0000_0014),
+        (0x0202_0000_0014, True, 0xC202_0000_0014),
+        (0x0E02_0000_0014, False, 0x0A02_0000_0014),
+        (0x8100_4E54_0001, True, 0x8100_4E54_0001),
+    ],
+)
+def test_ring_frame_examples(frame, crossing_busy, sent):
+    assert model.RingNode().answer(frame, crossing_busy=crossing_busy)[0] == sent
+
+
+def test_ring_answer_changes_only_done_busy_and_read_data():
+    generator = random.Random(12)
+    node = model.RingNode()
+    kept = ~(model.DONE_BIT | model.BUSY_BIT | model.DATA_MASK) & ((1 << 48) - 1)
+    for _ in range(400):
+        op = generator.randrange(4)
+        address = generator.choice([0x00, 0x01, 0x02, 0x06, 0x07, 0x08, 0x10, 0x1B, 0x1C, 0xFF])
+        frame = model.make_frame(op, address, generator.getrandbits(32))
+        core_in_reset = generator.random() < 0.3
+        sent, _ = node.answer(frame, core_in_reset, generator.random() < 0.3)
+        assert sent & model.DONE_BIT
+        assert sent & kept == frame & kept
+        if op != model.OP_READ:
+            assert sent & model.DATA_MASK == frame & model.DATA_MASK
+
+
+@pytest.mark.parametrize("address", [model.ID, model.STATUS, model.COUNTER_BASE, model.EPOCH_STATE,
+                                     model.NEXT_EPOCH, 0x08, 0x1C])
+def test_ring_write_to_read_only_address_is_ignored(address):
+    node = model.RingNode()
+    node.load_snapshot({model.COUNTER_BASE: 7, model.EPOCH_STATE: 0x30005, model.NEXT_EPOCH: 6})
+    before = [node.answer(model.make_frame(model.OP_READ, a))[0] for a in range(0x20)]
+    for core_in_reset, crossing_busy in ((False, False), (True, True)):
+        frame = model.make_frame(model.OP_WRITE, address, 0xDEADBEEF)
+        sent, write = node.answer(frame, core_in_reset, crossing_busy)
+        assert write is None
+        assert sent == frame | model.DONE_BIT
+    assert [node.answer(model.make_frame(model.OP_READ, a))[0] for a in range(0x20)] == before
+
+
+def test_ring_registers():
+    node = model.RingNode()
+
+    def read(address, **state):
+        return node.answer(model.make_frame(model.OP_READ, address), **state)[0]
+
+    # accepted writes keep their fields, and COMMAND reads 0
+    assert node.answer(model.make_frame(model.OP_WRITE, model.THRESHOLD, 0x1FF))[1] == (model.THRESHOLD, 0x1FF)
+    assert read(model.THRESHOLD) & model.DATA_MASK == 0xFF
+    assert node.answer(model.make_frame(model.OP_WRITE, model.COMMAND, 3))[1] == (model.COMMAND, 3)
+    assert read(model.COMMAND) & model.DATA_MASK == 0
+
+    # a refused write changes nothing on either side
+    sent, write = node.answer(model.make_frame(model.OP_WRITE, model.EPOCH_BASE, 9), core_in_reset=True)
+    assert sent & model.BUSY_BIT and write is None
+    assert read(model.EPOCH_BASE) & model.DATA_MASK == 0
+
+    # counter copies, STATUS and the reset state
+    node.load_snapshot({model.COUNTER_BASE + 9: 4})
+    assert read(model.COUNTER_BASE + 9) & model.DATA_MASK == 4
+    in_reset = model.make_frame(model.OP_READ, model.COUNTER_BASE + 9, 0, done=True, busy=True)
+    assert read(model.COUNTER_BASE + 9, core_in_reset=True) == in_reset
+    assert read(model.STATUS, core_in_reset=True, crossing_busy=True) & model.DATA_MASK == 0x7
+    node.reset()
+    assert read(model.STATUS) & model.DATA_MASK == 0
+    assert read(model.THRESHOLD) & model.DATA_MASK == 8
+    assert read(model.EPOCH_LIMIT) & model.DATA_MASK == 0xFFFF

@@ -66,9 +66,11 @@ def scenario(with_takeovers):
                         lines.append(extra.line())
 
     # The first record leaves in gaps, since literal-only beats have no free bytes. The second
-    # one also fills the free bytes of compressed beats.
+    # one also fills the free bytes of compressed beats. The base written during the first swap
+    # numbers the second one.
     send(4, 0)
     block.write(model.COMMAND, 1)
+    block.write(model.EPOCH_BASE, 0x0200)
     send(3, 3)
     block.write(model.COMMAND, 1)
     send(3, 16)
