@@ -1,0 +1,1323 @@
+// Timed sequences of the Nantucket-CMP testbench, included inside nantucket_tb
+
+  // Module tasks get copied into each caller when the bench is verilated, so we keep the timed
+  // sequences in a class, where each is compiled once.
+  class bench_sequences;
+
+    // Stimulus content
+
+    epoch_dictionary source_dictionary;
+    int good_lines[$];
+    bit [7:0] text_bytes[$];
+
+    function void use_dictionary(epoch_dictionary lines);
+      source_dictionary = lines;
+      good_lines.delete();
+      if (lines != null)
+        for (int l = 0; l < int'(lines.line_count); l++)
+          if (lines.self_found(l))
+            good_lines.push_back(l);
+    endfunction
+
+    function int any_good_line();
+      if (good_lines.size() == 0)
+        return -1;
+      return good_lines[stimulus.below(good_lines.size())];
+    endfunction
+
+    function bit [127:0] line_text(int line);
+      if (line < 0 || source_dictionary == null)
+        return stimulus.next128();
+      return source_dictionary.lines[line];
+    endfunction
+
+    function bit [255:0] random_beat();
+      return stimulus.next256();
+    endfunction
+
+    function bit [255:0] pattern_beat(int period);
+      bit [255:0] beat;
+      bit [255:0] unit;
+      unit = stimulus.next256();
+      for (int i = 0; i < 32; i++)
+        beat[8*i +: 8] = unit[8*(i % period) +: 8];
+      return beat;
+    endfunction
+
+    // two matched dictionary lines
+    function bit [255:0] compressible_beat();
+      bit [255:0] best;
+      bit [255:0] trial;
+      prediction_t result;
+      int best_count;
+      hold_state_t none;
+      none = '{valid: 1'b0, line: '0, data: '0};
+      best = random_beat();
+      best_count = 33;
+      if (good_lines.size() == 0)
+        return best;
+      for (int attempt = 0; attempt < 8 && best_count > 8; attempt++) begin
+        trial = {line_text(any_good_line()), line_text(any_good_line())};
+        result = beat_codec::encode_beat(source_dictionary, 1'b1, trial, 1'b0, none, 4'h0, 8'h00);
+        if (result.page_count < best_count) begin
+          best = trial;
+          best_count = result.page_count;
+        end
+      end
+      return best;
+    endfunction
+
+    // Lines are laid end to end in 8-byte steps, and some are altered, so that matches start at
+    // every position, cross beats and end early.
+    function void append_text_piece();
+      bit [127:0] text;
+      int choice;
+      int altered;
+      choice = int'(stimulus.below(12));
+      if (choice < 6 || good_lines.size() == 0) begin
+        text = line_text(any_good_line());
+        for (int i = 0; i < 16; i++)
+          text_bytes.push_back(text[8*i +: 8]);
+      end else if (choice < 9) begin
+        text = line_text(any_good_line());
+        altered = 8 + int'(stimulus.below(8));
+        text[8*altered +: 8] = text[8*altered +: 8] ^ 8'(1 + stimulus.below(255));
+        for (int i = 0; i < 16; i++)
+          text_bytes.push_back(text[8*i +: 8]);
+      end else if (choice < 11) begin
+        text = stimulus.next128();
+        for (int i = 0; i < 8; i++)
+          text_bytes.push_back(text[8*i +: 8]);
+      end else begin
+        for (int i = 0; i < 8; i++)
+          text_bytes.push_back(8'h00);
+      end
+    endfunction
+
+    function bit [255:0] text_beat();
+      bit [255:0] beat;
+      while (text_bytes.size() < 32)
+        append_text_piece();
+      for (int i = 0; i < 32; i++)
+        beat[8*i +: 8] = text_bytes.pop_front();
+      return beat;
+    endfunction
+
+    function bit [255:0] content_beat(content_t kind);
+      int choice;
+      case (kind)
+        CONTENT_RANDOM: return random_beat();
+        CONTENT_ZERO: return '0;
+        CONTENT_LINES: return compressible_beat();
+        CONTENT_TEXT: return text_beat();
+        default: begin
+          choice = int'(stimulus.below(20));
+          if (choice < 10)
+            return text_beat();
+          if (choice < 14)
+            return compressible_beat();
+          if (choice < 16)
+            return random_beat();
+          if (choice < 17)
+            return '0;
+          return pattern_beat(1 << stimulus.below(6));
+        end
+      endcase
+    endfunction
+
+    function void queue_page(content_t kind, int beats);
+      for (int i = 0; i < beats; i++)
+        queue_beat(content_beat(kind), i == beats - 1);
+    endfunction
+
+    // Returns at a posedge of ring_clk, so that a frame set now reaches the node at the next one.
+    task ring_wait_turn();
+      forever begin
+        @(posedge ring_clk);
+        if (ring_rst_n && ring_reset_drive && ring_cycle + 1 >= ring_first_allowed_edge)
+          break;
+      end
+    endtask
+
+    // one frame and its answer
+    task ring_exchange(input bit [47:0] frame, output bit [47:0] response, output bit answered);
+      ring_wait_turn();
+      ring_drive_valid = 1'b1;
+      ring_drive_frame = frame;
+      @(posedge ring_clk);
+      ring_drive_valid = 1'b0;
+      ring_drive_frame = port_noise.next64()[47:0];
+      @(negedge ring_clk);
+      answered = ring_out_valid;
+      response = ring_out_frame;
+    endtask
+
+    task ring_read(input bit [7:0] address, output bit [31:0] value, output bit busy);
+      bit [47:0] response;
+      bit answered;
+      ring_exchange(make_frame(1'b0, 1'b0, 4'd0, OP_READ, address, 32'h0), response, answered);
+      if (!answered)
+        fail($sformatf("read of register %02h got no answer", address));
+      value = response[31:0];
+      busy = response[46];
+    endtask
+
+    task ring_write_once(input bit [7:0] address, input bit [31:0] value, output bit accepted);
+      bit [47:0] response;
+      bit answered;
+      ring_exchange(make_frame(1'b0, 1'b0, 4'd0, OP_WRITE, address, value), response, answered);
+      if (!answered)
+        fail($sformatf("write of register %02h got no answer", address));
+      accepted = answered && !response[46];
+      if (accepted)
+        note_accepted_write(address, value);
+    endtask
+
+    task wait_crossing_idle();
+      bit [31:0] status;
+      bit busy;
+      repeat (100) begin
+        ring_read(ADDRESS_STATUS, status, busy);
+        if (!status[1])
+          return;
+      end
+      fail("the crossing stayed busy for 100 ring cycles");
+    endtask
+
+    task write_register(input bit [7:0] address, input bit [31:0] value);
+      bit accepted;
+      accepted = 1'b0;
+      for (int attempt = 0; attempt < 100 && !accepted; attempt++)
+        ring_write_once(address, value, accepted);
+      if (!accepted)
+        fail($sformatf("write of %08h to register %02h was refused 100 times", value, address));
+      wait_crossing_idle();
+    endtask
+
+    task expect_read(input bit [7:0] address, input bit [31:0] expected, input bit expected_busy,
+                               input string what);
+      bit [31:0] value;
+      bit busy;
+      ring_read(address, value, busy);
+      if (value != expected || busy != expected_busy)
+        fail($sformatf("%s: register %02h reads %08h busy %0d, expected %08h busy %0d", what, address, value, busy,
+                       expected, expected_busy));
+    endtask
+
+    task take_snapshot(output bit [31:0] values [12]);
+      bit busy;
+      write_register(ADDRESS_COMMAND, 32'h2);
+      snapshot_held_model = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        ring_read(ADDRESS_COUNTERS + 8'(i), values[i], busy);
+        if (busy)
+          fail($sformatf("snapshot register %02h answered busy with the core running", ADDRESS_COUNTERS + i));
+        ring_copy[i] = values[i];
+      end
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count)
+        @(negedge clk);
+    endtask
+
+    task wait_ring_cycles(int count);
+      repeat (count)
+        @(negedge ring_clk);
+    endtask
+
+    task wait_input_ready(int limit);
+      for (int i = 0; i < limit; i++) begin
+        @(negedge clk);
+        if (rst_n && in_tready)
+          return;
+      end
+      fail($sformatf("in_tready stayed low for %0d cycles", limit));
+    endtask
+
+    // drain, then idle
+    task wait_quiet(int idle_cycles);
+      longint start;
+      start = cycle;
+      while (send_queue.size() > 0 || in_tvalid || in_flight.size() > 0) begin
+        @(negedge clk);
+        if (cycle - start > 200000) begin
+          fail("traffic did not drain");
+          return;
+        end
+      end
+      wait_cycles(idle_cycles);
+    endtask
+
+    task wait_beats(int count);
+      int target;
+      target = input_index + count;
+      while (input_index < target)
+        @(negedge clk);
+    endtask
+
+    task wait_record(int previous, int limit_cycles, input string what);
+      longint start;
+      start = cycle;
+      while (records_completed <= previous) begin
+        @(negedge clk);
+        if (cycle - start > limit_cycles) begin
+          fail($sformatf("%s: no record completed within %0d cycles", what, limit_cycles));
+          return;
+        end
+      end
+    endtask
+
+    task pulse_core_reset(real length_ns);
+      core_reset_drive = 1'b0;
+      #(length_ns);
+      core_reset_drive = 1'b1;
+    endtask
+
+    task pulse_ring_reset(real length_ns);
+      ring_reset_drive = 1'b0;
+      #(length_ns);
+      ring_reset_drive = 1'b1;
+    endtask
+
+    // both resets at once, then first accesses
+    task both_resets_with_access(real core_ns, real ring_ns, input string what);
+      fork
+        core_reset_with_access(core_ns, what);
+        begin
+          pulse_ring_reset(ring_ns);
+          expect_read(ADDRESS_ID, ID_VALUE, 1'b0, what);
+        end
+      join
+    endtask
+
+    task power_on();
+      #(0.1);
+      core_reset_drive = 1'b0;
+      ring_reset_drive = 1'b0;
+      #(50.0);
+      ring_reset_drive = 1'b1;
+      #(7.3);
+      core_reset_drive = 1'b1;
+      wait_input_ready(2000);
+    endtask
+
+    task feeder();
+      while (feeding) begin
+        if (send_queue.size() < 64)
+          queue_page(feed_kind, feed_page_beats);
+        @(negedge clk);
+      end
+    endtask
+
+    task start_feeding(content_t kind, int page_beats);
+      feed_kind = kind;
+      feed_page_beats = page_beats;
+      feeding = 1'b1;
+      fork
+        feeder();
+      join_none
+    endtask
+
+    task stop_feeding();
+      feeding = 1'b0;
+      @(negedge clk);
+    endtask
+
+    // Each phrase fills both halves of twelve beats, so that three samples in a row see it at
+    // positions 0, 8 and 16.
+    task queue_training(int phrases, int page_beats);
+      bit [127:0] phrase;
+      int in_page;
+      in_page = 0;
+      for (int p = 0; p < phrases; p++) begin
+        phrase = stimulus.next128();
+        for (int r = 0; r < 12; r++) begin
+          in_page++;
+          queue_beat({phrase, phrase}, in_page == page_beats || (p == phrases - 1 && r == 11));
+          if (in_page == page_beats)
+            in_page = 0;
+        end
+      end
+    endtask
+
+    task configure_training(int threshold, int shift, int base);
+      write_register(ADDRESS_THRESHOLD, 32'(threshold));
+      write_register(ADDRESS_SAMPLE_SHIFT, 32'(shift));
+      if (base >= 0)
+        write_register(ADDRESS_EPOCH_BASE, 32'(base));
+    endtask
+
+    task command_swap(bit refused, input string reason);
+      write_register(ADDRESS_COMMAND, 32'h1);
+      if (refused) begin
+        count_refused++;
+        $display("NOTE swap command, refused: %s", reason);
+      end
+    endtask
+
+    // train, swap, drain in a gap
+    task train_and_swap(int phrases);
+      int previous;
+      queue_training(phrases, 32);
+      wait_quiet(300);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after training");
+      wait_cycles(20);
+    endtask
+
+    // Sampling pauses while the sketch and the idle bucket halves are cleared after a swap, so we
+    // wait for the clear before training again.
+    task wait_clear();
+      wait_cycles(1500);
+    endtask
+
+    task bring_up(int base);
+      power_on();
+      configure_training(1, 2, base);
+      train_and_swap(48);
+      wait_clear();
+      use_dictionary(current_dictionary);
+    endtask
+
+    task check_counters(input string where);
+      bit [31:0] values [12];
+      longint unsigned lines_now;
+      wait_quiet(400);
+      take_snapshot(values);
+      if (values[COUNTER_PAGES] != 32'(count_pages))
+        fail($sformatf("%s: pages counter %0d, bench counted %0d", where, values[COUNTER_PAGES], count_pages));
+      if (values[COUNTER_BEATS] != 32'(count_beats))
+        fail($sformatf("%s: beats counter %0d, bench counted %0d", where, values[COUNTER_BEATS], count_beats));
+      if (values[COUNTER_TOKENS] != 32'(count_tokens))
+        fail($sformatf("%s: tokens counter %0d, bench counted %0d", where, values[COUNTER_TOKENS], count_tokens));
+      if (values[COUNTER_MATCHED] != 32'(count_matched))
+        fail($sformatf("%s: matched bytes counter %0d, bench counted %0d", where, values[COUNTER_MATCHED],
+                       count_matched));
+      if (values[COUNTER_LITERALS] != 32'(count_literals))
+        fail($sformatf("%s: literal bytes counter %0d, bench counted %0d", where, values[COUNTER_LITERALS],
+                       count_literals));
+      if (values[COUNTER_DROPPED] < 32'(count_dropped) || values[COUNTER_DROPPED] > 32'(count_dropped + dropped_slack))
+        fail($sformatf("%s: dropped candidates counter %0d, bench counted %0d with %0d more possible from takeovers",
+                       where, values[COUNTER_DROPPED], count_dropped, dropped_slack));
+      lines_now = values[SNAPSHOT_EPOCH_STATE][28:18];
+      if (values[COUNTER_PROMOTIONS] != 32'(sum_record_lines + lines_now)
+          && values[COUNTER_PROMOTIONS] != 32'(sum_record_lines - last_record_lines + lines_now))
+        fail($sformatf("%s: promotions counter %0d, records held %0d lines and wp is %0d", where,
+                       values[COUNTER_PROMOTIONS], sum_record_lines, lines_now));
+      if (refused_known && values[COUNTER_REFUSED] != 32'(count_refused))
+        fail($sformatf("%s: refused swaps counter %0d, bench expected %0d", where, values[COUNTER_REFUSED],
+                       count_refused));
+      if (values[COUNTER_SWAPS] != 32'(count_swaps))
+        fail($sformatf("%s: swaps counter %0d, bench saw %0d records", where, values[COUNTER_SWAPS], count_swaps));
+      if (values[SNAPSHOT_EPOCH_STATE][16] != model_epoch_valid
+          || (model_epoch_valid && values[SNAPSHOT_EPOCH_STATE][15:0] != 16'(model_current_epoch)))
+        fail($sformatf("%s: epoch state %08h, bench expects epoch %0d valid %0d", where, values[SNAPSHOT_EPOCH_STATE],
+                       model_current_epoch, model_epoch_valid));
+      if (values[SNAPSHOT_EPOCH_STATE][17] != model_base_loaded)
+        fail($sformatf("%s: base-loaded flag %0d, bench expects %0d", where, values[SNAPSHOT_EPOCH_STATE][17],
+                       model_base_loaded));
+      if (lines_now > LINES)
+        fail($sformatf("%s: wp reads %0d", where, lines_now));
+      if (next_epoch_known && values[SNAPSHOT_NEXT_EPOCH][15:0] != 16'(model_next_epoch))
+        fail($sformatf("%s: next epoch %0d, bench expects %0d", where, values[SNAPSHOT_NEXT_EPOCH][15:0],
+                       model_next_epoch));
+      $display("NOTE counters at %s: pages %0d beats %0d tokens %0d matched %0d literals %0d dropped %0d samples lost %0d promotions %0d refused %0d swaps %0d",
+               where, values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7], values[8],
+               values[9]);
+    endtask
+
+    task read_lines_written(output int lines);
+      bit [31:0] values [12];
+      take_snapshot(values);
+      lines = int'(values[SNAPSHOT_EPOCH_STATE][28:18]);
+    endtask
+
+    // The beat that waited through the reset must go in on the first edge with in_tready high.
+    task core_reset_with_access(real length_ns, input string what);
+      longint ready_edge;
+      bit offered;
+      pulse_core_reset(length_ns);
+      wait_input_ready(2000);
+      ready_edge = cycle;
+      offered = in_tvalid;
+      @(negedge clk);
+      if (offered && last_input_edge != ready_edge)
+        fail($sformatf("%s: no beat was taken in the first cycle after the core reset (ready at edge %0d, last beat at %0d)",
+                       what, ready_edge, last_input_edge));
+    endtask
+
+    task ring_burst(input bit [47:0] frames[$], output bit [47:0] responses[$], output bit [31:0] answered);
+      responses.delete();
+      answered = '0;
+      ring_wait_turn();
+      ring_drive_valid = 1'b1;
+      ring_drive_frame = frames[0];
+      foreach (frames[i]) begin
+        @(posedge ring_clk);
+        ring_drive_valid = i + 1 < frames.size();
+        ring_drive_frame = i + 1 < frames.size() ? frames[i + 1] : '0;
+        @(negedge ring_clk);
+        answered[i] = ring_out_valid;
+        responses.push_back(ring_out_frame);
+      end
+    endtask
+
+    task check_register_defaults(input string what);
+      expect_read(ADDRESS_ID, ID_VALUE, 1'b0, what);
+      expect_read(ADDRESS_THRESHOLD, 32'd8, 1'b0, what);
+      expect_read(ADDRESS_SAMPLE_SHIFT, 32'd4, 1'b0, what);
+      expect_read(ADDRESS_EPOCH_BASE, 32'd0, 1'b0, what);
+      expect_read(ADDRESS_EPOCH_LIMIT, 32'h0000_FFFF, 1'b0, what);
+      expect_read(ADDRESS_CONTROL, 32'd0, 1'b0, what);
+      expect_read(ADDRESS_COMMAND, 32'd0, 1'b0, what);
+    endtask
+
+    // Sustained workload with a swap
+    task test_workload();
+      int lines;
+      int previous;
+      real bytes_per_cycle;
+      bring_up('h0100);
+      measuring = 1'b1;
+      start_feeding(CONTENT_LINES, 128);
+      wait_beats(1200);
+      lines = 0;
+      for (int poll = 0; poll < 20 && lines < 32; poll++) begin
+        read_lines_written(lines);
+        if (lines < 32)
+          wait_beats(200);
+      end
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 12000, "swap during the sustained workload");
+      wait_beats(300);
+      stop_feeding();
+      wait_quiet(20);
+      measuring = 1'b0;
+      if (measure_first_edge < 0) begin
+        fail("the sustained workload sent no beat");
+        return;
+      end
+      bytes_per_cycle = real'(measure_beats * 32) / real'(measure_last_edge - measure_first_edge + 1);
+      $display("FIGURE bytes_per_cycle %0.3f", bytes_per_cycle);
+      $display("NOTE sustained workload: %0d beats over edges %0d to %0d, %0d input stalls", measure_beats,
+               measure_first_edge, measure_last_edge, measure_stalls);
+      if (measure_stalls != 0)
+        fail($sformatf("in_tready was low in %0d cycles of the sustained workload", measure_stalls));
+      if (last_record_edge < measure_first_edge || last_record_edge > measure_last_edge + LATENCY)
+        fail("the swap record did not drain inside the sustained workload");
+      check_counters("end of the sustained workload");
+    endtask
+
+    // Stall dips at every phase of a beat pair
+
+    function bit sharing_pair(output bit [255:0] first, output bit [255:0] second);
+      int line_a;
+      int line_b;
+      bit [15:0] hash_a;
+      bit [15:0] hash_b;
+      prediction_t result_a;
+      prediction_t result_b;
+      hold_state_t none;
+      none = '{valid: 1'b0, line: '0, data: '0};
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        line_a = any_good_line();
+        line_b = any_good_line();
+        if (line_a < 0 || line_a == line_b || line_a % 8 != line_b % 8)
+          continue;
+        hash_a = window_hash(line_text(line_a)[63:0]);
+        hash_b = window_hash(line_text(line_b)[63:0]);
+        if (hash_a[1:0] != hash_b[1:0] || hash_a[9:2] == hash_b[9:2])
+          continue;
+        first = {line_text(any_good_line()), line_text(line_a)};
+        second = {line_text(any_good_line()), line_text(line_b)};
+        result_a = beat_codec::encode_beat(source_dictionary, 1'b1, first, 1'b0, none, 4'h0, 8'h00);
+        result_b = beat_codec::encode_beat(source_dictionary, 1'b1, second, 1'b0, none, 4'h0, 8'h00);
+        if (result_a.tokens > 0 && result_b.tokens > 0)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit separate_pair(output bit [255:0] first, output bit [255:0] second);
+      prediction_t result_a;
+      prediction_t result_b;
+      hold_state_t none;
+      none = '{valid: 1'b0, line: '0, data: '0};
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        first = compressible_beat();
+        second = compressible_beat();
+        result_a = beat_codec::encode_beat(source_dictionary, 1'b1, first, 1'b0, none, 4'h0, 8'h00);
+        result_b = beat_codec::encode_beat(source_dictionary, 1'b1, second, 1'b0, none, 4'h0, 8'h00);
+        if (result_a.tokens == 0 || result_b.tokens == 0 || (result_a.dict_banks & result_b.dict_banks) != 0)
+          continue;
+        if ((result_a.bucket_banks & result_b.bucket_banks) == 0 || attempt > 2000)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    task test_dips();
+      int lengths [6] = '{1, 2, 3, 4, 7, 20};
+      bit [255:0] first;
+      bit [255:0] second;
+      bit found;
+      int missed;
+      bring_up('h0200);
+      missed = 0;
+      foreach (lengths[l])
+        for (int kind = 0; kind < 2; kind++)
+          for (int offset = 0; offset <= 14; offset++) begin
+            found = kind == 0 ? sharing_pair(first, second) : separate_pair(first, second);
+            if (!found) begin
+              fail($sformatf("no %s beat pair found in a dictionary of %0d usable lines", kind == 0 ? "sharing" : "separate",
+                             good_lines.size()));
+              return;
+            end
+            wait_quiet(3);
+            for (int i = 0; i < 5; i++)
+              queue_beat(content_beat(CONTENT_TEXT), 1'b0);
+            queue_beat(first, 1'b0, offset, lengths[l]);
+            queue_beat(second, 1'b0);
+            for (int i = 0; i < 12; i++)
+              queue_beat(content_beat(CONTENT_TEXT), i == 11);
+            wait_quiet(3);
+            if (dip_transfer_edge != dip_presented_edge + 1)
+              missed++;
+          end
+      if (missed != 0)
+        fail($sformatf("%0d planned dips missed their phase because the first beat of the pair waited", missed));
+
+      // random dips over the same kind of traffic
+      ready_low_percent = 15;
+      for (int page = 0; page < 12; page++)
+        queue_page(CONTENT_MIXED, 20);
+      wait_quiet(50);
+      ready_low_percent = 0;
+      check_counters("end of the stall dips");
+    endtask
+
+    // Random backpressure and odd page lengths
+    task test_stalls();
+      int length;
+      int previous;
+      bring_up('h0300);
+      ready_low_percent = 8;
+      ready_burst_percent = 2;
+      ready_burst_max = 24;
+      source_gap_percent = 10;
+      previous = records_completed;
+      for (int page = 0; page < 140; page++) begin
+        case (stimulus.below(8))
+          0, 1: length = 1;
+          2: length = 2;
+          3, 4: length = 3 + int'(stimulus.below(14));
+          5, 6: length = 17 + int'(stimulus.below(48));
+          default: length = page % 40 == 7 ? 300 : 1 + int'(stimulus.below(5));
+        endcase
+        queue_page(CONTENT_MIXED, length);
+        if (page == 60) begin
+          wait_quiet(10);
+          command_swap(1'b0, "");
+        end
+        if (send_queue.size() > 400)
+          wait_quiet(0);
+      end
+      wait_quiet(50);
+      if (records_completed <= previous)
+        wait_record(previous, 20000, "swap under backpressure");
+      ready_low_percent = 0;
+      ready_burst_percent = 0;
+      source_gap_percent = 0;
+      for (int page = 0; page < 6; page++)
+        queue_page(CONTENT_TEXT, 16);
+      check_counters("end of the random stalls");
+    endtask
+
+    // Zero pages, patterns and sketch counts
+    task test_patterns();
+      int previous;
+      int lines;
+      bit [255:0] units [6];
+      bit [63:0] strings [3];
+      int repeats [3] = '{8, 12, 16};
+      bit [127:0] line;
+      bring_up('h0400);
+
+      // zero pages against a dictionary without a zero line
+      start_feeding(CONTENT_ZERO, 64);
+      wait_beats(200);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_beats(200);
+      stop_feeding();
+      wait_record(previous, 20000, "swap after zero pages");
+      wait_clear();
+
+      // Zero pages need bucket bank 0 and the zero line's bank in every beat, so the clear and the
+      // promotion get them only by taking over.
+      start_feeding(CONTENT_ZERO, 64);
+      lines = 0;
+      for (int poll = 0; poll < 40 && lines == 0; poll++) begin
+        wait_beats(1000);
+        read_lines_written(lines);
+      end
+      if (lines == 0)
+        fail("no promotion during 40000 beats of zero pages");
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 40000, "swap during zero pages");
+      wait_beats(300);
+      stop_feeding();
+      wait_quiet(20);
+      wait_clear();
+
+      // repeated patterns, learned and then matched
+      foreach (units[i])
+        units[i] = pattern_beat(1 << i);
+      for (int round = 0; round < 2; round++) begin
+        for (int page = 0; page < 12; page++)
+          for (int b = 0; b < 16; b++)
+            queue_beat(b % 3 == 2 ? content_beat(CONTENT_ZERO) : units[stimulus.below(6)], b == 15);
+        wait_quiet(300);
+        if (round == 0) begin
+          previous = records_completed;
+          command_swap(1'b0, "");
+          wait_record(previous, 20000, "swap after patterns");
+          wait_clear();
+        end
+      end
+
+      // At a threshold of 3, a string sampled twice stays out and one sampled three times goes in.
+      write_register(ADDRESS_THRESHOLD, 32'd3);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap before the sketch check");
+      wait_clear();
+      foreach (strings[s])
+        strings[s] = stimulus.next64();
+      foreach (strings[s])
+        for (int r = 0; r < repeats[s]; r++)
+          queue_beat({4{strings[s]}}, s == 2 && r == repeats[s] - 1);
+      wait_quiet(300);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after the sketch check");
+      if (current_dictionary != null) begin
+        if (current_dictionary.line_count != 2)
+          fail($sformatf("sketch check: %0d lines promoted, expected 2", current_dictionary.line_count));
+        for (int s = 1; s <= 2; s++) begin
+          line = {strings[s], strings[s]};
+          if (current_dictionary.lines[s - 1] != line)
+            fail($sformatf("sketch check: line %0d is %032h, expected %032h", s - 1, current_dictionary.lines[s - 1],
+                           line));
+        end
+      end
+      check_counters("end of the pattern run");
+    endtask
+
+    // Records held back by incompressible pages
+    task test_record();
+      int previous;
+      longint bytes_before;
+      longint stalls_before;
+      int old_epoch;
+      bring_up('h0500);
+      old_epoch = last_record_epoch;
+      start_feeding(CONTENT_RANDOM, 64);
+      wait_beats(400);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      bytes_before = record_bytes_seen;
+      stalls_before = input_stall_edges;
+      wait_beats(800);
+      if (records_completed != previous || record_bytes_seen != bytes_before)
+        fail($sformatf("record bytes left with no free output byte and no input gap (%0d bytes)",
+                       record_bytes_seen - bytes_before));
+      if (input_stall_edges != stalls_before)
+        fail($sformatf("the input was held for %0d cycles for a record with record_hold clear",
+                       input_stall_edges - stalls_before));
+      if (page_event == null || !page_event.valid || int'(page_event.epoch) != old_epoch)
+        fail("pages stopped using the old epoch while its successor's record waited");
+      command_swap(1'b1, "a swap is in progress");
+
+      // record_hold stops the input at the next page boundary until the record is out
+      hold_stall_edge = -1;
+      hold_resume_edge = -1;
+      hold_watch_tlasts = 0;
+      hold_watch_armed = 1'b1;
+      write_register(ADDRESS_CONTROL, 32'h1);
+      hold_watch_tlasts = 0;
+      if (hold_stall_edge >= 0)
+        hold_stall_tlasts = 0;
+      wait_record(previous, 20000, "record with record_hold set");
+      wait_beats(50);
+      hold_watch_armed = 1'b0;
+      if (hold_stall_edge < 0)
+        fail("record_hold never held the input");
+      else begin
+        if (!hold_stall_after_tlast || hold_stall_tlasts > 1)
+          fail($sformatf("record_hold held the input at edge %0d, not at the first page boundary (%0d tlasts before)",
+                         hold_stall_edge, hold_stall_tlasts));
+        if (hold_resume_edge >= 0 && hold_resume_edge < last_record_edge - 1)
+          fail($sformatf("input resumed at edge %0d before the record's last byte left at edge %0d", hold_resume_edge,
+                         last_record_edge));
+        $display("NOTE record_hold: input held from edge %0d to %0d, record done at edge %0d", hold_stall_edge,
+                 hold_resume_edge, last_record_edge);
+      end
+      write_register(ADDRESS_CONTROL, 32'h0);
+
+      // a later record waits again and drains in an input gap
+      wait_beats(3000);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      bytes_before = record_bytes_seen;
+      wait_beats(300);
+      if (records_completed != previous || record_bytes_seen != bytes_before)
+        fail("record bytes left with no free output byte and no input gap");
+      stop_feeding();
+      wait_record(previous, 20000, "record in an input gap");
+      check_counters("end of the record run");
+    endtask
+
+    // Swap refusals and epoch numbering
+    task test_epochs();
+      int previous;
+      int base;
+      base = 'h1230;
+      power_on();
+      configure_training(1, 2, -1);
+      previous = records_started;
+      command_swap(1'b1, "no base and wp = 0");
+      write_register(ADDRESS_EPOCH_BASE, 32'(base));
+      command_swap(1'b1, "wp = 0");
+      wait_cycles(300);
+      if (records_started != previous)
+        fail("a refused swap sent a record");
+
+      // a core reset clears the base-loaded flag
+      queue_training(8, 32);
+      wait_quiet(300);
+      core_reset_with_access(40.0, "core reset before training");
+      configure_training(1, 2, -1);
+      queue_training(8, 32);
+      wait_quiet(300);
+      command_swap(1'b1, "no base after a core reset");
+      wait_cycles(300);
+      if (records_started != previous)
+        fail("a swap went ahead without a base after a core reset");
+      check_counters("refusals");
+
+      // base, then other registers
+      write_register(ADDRESS_EPOCH_BASE, 32'(base));
+      write_register(ADDRESS_EPOCH_LIMIT, 32'(base + 3));
+      write_register(ADDRESS_THRESHOLD, 32'd1);
+      write_register(ADDRESS_CONTROL, 32'd0);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap to the base epoch");
+      if (last_record_epoch != base)
+        fail($sformatf("first record after the base carries epoch %0d, not %0d", last_record_epoch, base));
+      wait_clear();
+      write_register(ADDRESS_THRESHOLD, 32'd1);
+      write_register(ADDRESS_SAMPLE_SHIFT, 32'd2);
+      queue_training(8, 32);
+      wait_quiet(300);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "second swap");
+      if (last_record_epoch != base + 1)
+        fail($sformatf("second record carries epoch %0d, not %0d", last_record_epoch, base + 1));
+      wait_clear();
+
+      // a swap command while a record waits
+      start_feeding(CONTENT_RANDOM, 32);
+      wait_beats(200);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_beats(100);
+      command_swap(1'b1, "a swap is in progress");
+      stop_feeding();
+      wait_record(previous, 20000, "third swap");
+      wait_clear();
+
+      // next epoch equals the limit
+      queue_training(4, 32);
+      wait_quiet(300);
+      previous = records_started;
+      command_swap(1'b1, "epoch limit");
+      wait_cycles(600);
+      if (records_started != previous)
+        fail("a swap went ahead at the epoch limit");
+      check_counters("epoch limit");
+
+      write_register(ADDRESS_EPOCH_LIMIT, 32'(base + 10));
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after the limit was raised");
+      if (last_record_epoch != base + 3)
+        fail($sformatf("record after the limit was raised carries epoch %0d, not %0d", last_record_epoch, base + 3));
+      check_counters("end of the epoch run");
+    endtask
+
+    // Automatic swap at 1024 lines
+    task test_swap_auto();
+      bit row0_used [1024];
+      bit [127:0] phrase;
+      int base;
+      int lines;
+      int previous;
+      int groups;
+      bit placed;
+      base = 'h7000;
+      foreach (row0_used[i])
+        row0_used[i] = 1'b0;
+      power_on();
+      configure_training(1, 2, base);
+      write_register(ADDRESS_EPOCH_LIMIT, 32'(base));
+
+      // Each string fills four beats, so that its group holds exactly one sample, and a gap follows
+      // in which the trainer gets the bucket banks. While the row-0 counters last, each string has a
+      // fresh one, so that its sample is promoted at whatever position it is taken. After that the
+      // strings are random, and a dropped sample only costs another group.
+      lines = 0;
+      groups = 0;
+      for (int page = 0; page < 80 && lines < LINES; page++) begin
+        for (int g = 0; g < 32; g++) begin
+          placed = 1'b0;
+          for (int attempt = 0; attempt < 4000 && !placed; attempt++) begin
+            phrase = stimulus.next128();
+            placed = !row0_used[sketch_indices(phrase) % 1024];
+          end
+          row0_used[sketch_indices(phrase) % 1024] = 1'b1;
+          for (int r = 0; r < 4; r++)
+            queue_beat({phrase, phrase}, g == 31 && r == 3);
+          queue_idle(4);
+          groups++;
+        end
+        if (page % 8 == 7 || groups >= 960) begin
+          wait_quiet(200);
+          read_lines_written(lines);
+          $display("NOTE %0d string groups sent, wp %0d", groups, lines);
+        end
+      end
+      wait_quiet(500);
+      read_lines_written(lines);
+      if (lines != LINES)
+        fail($sformatf("wp is %0d after %0d string groups, expected 1024", lines, groups));
+      count_refused++;
+      wait_cycles(1000);
+      if (records_started != 0)
+        fail("the automatic swap went ahead although next epoch equals the limit");
+      check_counters("automatic swap refused at the limit");
+
+      write_register(ADDRESS_EPOCH_LIMIT, 32'(base + 16));
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 40000, "swap of a full dictionary");
+      if (current_dictionary == null || current_dictionary.line_count != LINES)
+        fail("the full dictionary's record does not hold 1024 lines");
+      wait_clear();
+      use_dictionary(current_dictionary);
+      for (int page = 0; page < 24; page++)
+        queue_page(page % 2 == 0 ? CONTENT_LINES : CONTENT_TEXT, 32);
+      check_counters("end of the automatic swap run");
+    endtask
+
+    // Ring node and registers
+    task test_ring();
+      bit [47:0] frames[$];
+      bit [47:0] responses[$];
+      bit [31:0] answered;
+      bit [47:0] frame;
+      bit [47:0] response;
+      bit got;
+      bit [31:0] value;
+      bit busy;
+      bit [31:0] values [12];
+      power_on();
+
+      // reset values
+      check_register_defaults("after reset");
+      expect_read(ADDRESS_STATUS, 32'd0, 1'b0, "status after reset");
+      for (int i = 0; i < 12; i++)
+        expect_read(ADDRESS_COUNTERS + 8'(i), 32'd0, 1'b0, "snapshot before any snapshot");
+      expect_read(8'h08, 32'd0, 1'b0, "unmapped");
+      expect_read(8'h0F, 32'd0, 1'b0, "unmapped");
+      expect_read(8'h1C, 32'd0, 1'b0, "unmapped");
+      expect_read(8'hFF, 32'd0, 1'b0, "unmapped");
+
+      // frames for later nodes and frames already done pass unchanged but for the hop count
+      for (int hop = 1; hop < 16; hop++) begin
+        ring_exchange(make_frame(1'b0, hop % 2 == 1, 4'(hop), OP_WRITE, ADDRESS_EPOCH_BASE, 32'h0000_5A5A), response,
+                      got);
+        ring_exchange(make_frame(1'b0, 1'b0, 4'(hop), OP_READ, ADDRESS_ID, port_noise.next64()[31:0]), response, got);
+      end
+      for (int i = 0; i < 8; i++) begin
+        frame = port_noise.next64()[47:0];
+        frame[47] = 1'b1;
+        ring_exchange(frame, response, got);
+      end
+      ring_exchange(make_frame(1'b0, 1'b0, 4'd0, OP_NOP, ADDRESS_THRESHOLD, 32'h0000_0077), response, got);
+      ring_exchange(make_frame(1'b0, 1'b0, 4'd0, 2'd3, ADDRESS_THRESHOLD, 32'h0000_0077), response, got);
+      check_register_defaults("after frames for other nodes");
+
+      // a frame in every ring cycle
+      frames.delete();
+      for (int i = 0; i < 24; i++)
+        frames.push_back(make_frame(i % 3 == 2, 1'b0, 4'(i % 4 == 1 ? 2 : 0), OP_READ, 8'(i % 8), 32'h0));
+      ring_burst(frames, responses, answered);
+      if (answered != 32'h00FF_FFFF)
+        fail($sformatf("back-to-back frames answered %08h", answered));
+
+      // read-write registers read back the last accepted write
+      write_register(ADDRESS_THRESHOLD, 32'h0000_00C3);
+      write_register(ADDRESS_SAMPLE_SHIFT, 32'h0000_0009);
+      write_register(ADDRESS_EPOCH_LIMIT, 32'h0000_BEEF);
+      write_register(ADDRESS_CONTROL, 32'h0000_0001);
+      write_register(ADDRESS_CONTROL, 32'h0000_0000);
+      expect_read(ADDRESS_THRESHOLD, 32'h0000_00C3, 1'b0, "read-back");
+      expect_read(ADDRESS_SAMPLE_SHIFT, 32'h0000_0009, 1'b0, "read-back");
+      expect_read(ADDRESS_EPOCH_LIMIT, 32'h0000_BEEF, 1'b0, "read-back");
+      expect_read(ADDRESS_CONTROL, 32'h0000_0000, 1'b0, "read-back");
+      expect_read(ADDRESS_COMMAND, 32'h0000_0000, 1'b0, "command reads zero");
+      write_register(8'h0C, 32'h1234_5678);
+      expect_read(8'h0C, 32'd0, 1'b0, "unmapped after a write");
+
+      // busy crossing, then the repeat
+      frames.delete();
+      frames.push_back(make_frame(1'b0, 1'b0, 4'd0, OP_WRITE, ADDRESS_THRESHOLD, 32'h0000_0011));
+      frames.push_back(make_frame(1'b0, 1'b0, 4'd0, OP_WRITE, ADDRESS_EPOCH_BASE, 32'h0000_4321));
+      frames.push_back(make_frame(1'b0, 1'b0, 4'd0, OP_READ, ADDRESS_STATUS, 32'h0));
+      ring_burst(frames, responses, answered);
+      if (answered[2:0] != 3'b111)
+        fail("a frame of the busy test got no answer");
+      if (responses[0][46])
+        fail("a write to an idle crossing was answered busy");
+      else
+        note_accepted_write(ADDRESS_THRESHOLD, 32'h0000_0011);
+      if (!responses[1][46])
+        fail("a write one ring cycle after another was not answered busy");
+      if (!responses[2][1])
+        fail("STATUS did not show the crossing busy during a write");
+      wait_crossing_idle();
+      expect_read(ADDRESS_EPOCH_BASE, 32'h0, 1'b0, "base after a busy write");
+      expect_read(ADDRESS_THRESHOLD, 32'h0000_0011, 1'b0, "threshold accepted before the busy write");
+      check_counters("after a busy write of the base");
+      write_register(ADDRESS_EPOCH_BASE, 32'h0000_4321);
+      expect_read(ADDRESS_EPOCH_BASE, 32'h0000_4321, 1'b0, "base after the repeat");
+      write_register(ADDRESS_THRESHOLD, 32'd8);
+
+      // counters after traffic
+      for (int page = 0; page < 6; page++)
+        queue_page(CONTENT_RANDOM, 1 + page * 3);
+      check_counters("ring snapshot");
+      expect_read(ADDRESS_STATUS, {29'd0, snapshot_held_model, 2'b00}, 1'b0, "status after a snapshot");
+
+      // the core in reset, seen from the ring
+      fork
+        pulse_core_reset(400.0);
+        begin
+          wait_ring_cycles(8);
+          ring_read(ADDRESS_STATUS, value, busy);
+          if (!value[0])
+            fail($sformatf("STATUS %08h during a core reset", value));
+          for (int i = 0; i < 12; i++)
+            expect_read(ADDRESS_COUNTERS + 8'(i), 32'd0, 1'b1, "snapshot register during a core reset");
+          ring_write_once(ADDRESS_THRESHOLD, 32'h0000_0033, got);
+          if (got)
+            fail("a write during a core reset was accepted");
+          expect_read(ADDRESS_THRESHOLD, 32'd8, 1'b0, "threshold after a write during a core reset");
+        end
+      join
+      wait_input_ready(2000);
+      wait_ring_cycles(4);
+      ring_read(ADDRESS_STATUS, value, busy);
+      if (value[0])
+        fail($sformatf("STATUS %08h after the core reset ended", value));
+      for (int i = 0; i < 12; i++)
+        expect_read(ADDRESS_COUNTERS + 8'(i), ring_copy[i], 1'b0, "snapshot register after a core reset");
+      check_counters("after a core reset");
+
+      // test mode with literal traffic
+      test_mode_drive = 1'b1;
+      wait_cycles(2);
+      core_reset_with_access(40.0, "core reset in test mode");
+      for (int page = 0; page < 4; page++)
+        queue_page(CONTENT_RANDOM, 5);
+      wait_quiet(20);
+      pulse_ring_reset(30.0);
+      expect_read(ADDRESS_ID, ID_VALUE, 1'b0, "first ring access after a ring reset in test mode");
+      test_mode_drive = 1'b0;
+      wait_cycles(2);
+      core_reset_with_access(40.0, "core reset after test mode");
+      for (int page = 0; page < 4; page++)
+        queue_page(CONTENT_RANDOM, 5);
+      check_counters("after test mode");
+    endtask
+
+    // Core reset alone
+    task test_reset_core();
+      int previous;
+      bit [31:0] earlier [12];
+      bit [31:0] later [12];
+      bit [31:0] expected [12];
+      bit busy;
+      bit got;
+      bit old_set;
+      bit new_set;
+      bring_up('h0600);
+      start_feeding(CONTENT_LINES, 32);
+      for (int stage = 0; stage <= 12; stage++) begin
+        wait_beats(40);
+        while (!(in_tvalid && in_tready && in_tlast))
+          @(posedge clk);
+        repeat (stage)
+          @(posedge clk);
+        core_reset_with_access(40.0, $sformatf("core reset at stage %0d", stage));
+        if (stage == 6) begin
+          configure_training(1, 2, 'h0600);
+          wait_beats(600);
+          previous = records_completed;
+          command_swap(1'b0, "");
+          stop_feeding();
+          wait_record(previous, 20000, "swap between core resets");
+          wait_clear();
+          use_dictionary(current_dictionary);
+          start_feeding(CONTENT_LINES, 32);
+        end
+      end
+      stop_feeding();
+      check_counters("after core resets in traffic");
+
+      // after a reset the base must be written again before a swap
+      configure_training(1, 2, -1);
+      queue_training(6, 32);
+      wait_quiet(300);
+      previous = records_started;
+      command_swap(1'b1, "no base after a core reset");
+      wait_cycles(400);
+      if (records_started != previous)
+        fail("a swap went ahead without a base after a core reset");
+      write_register(ADDRESS_EPOCH_BASE, 32'h0000_0610);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after the base was restored");
+      if (last_record_epoch != 'h0610)
+        fail($sformatf("record after the base was restored carries epoch %0d", last_record_epoch));
+
+      // a core reset while a record waits for free bytes
+      wait_clear();
+      start_feeding(CONTENT_RANDOM, 32);
+      wait_beats(300);
+      command_swap(1'b0, "");
+      wait_beats(100);
+      stop_feeding();
+      core_reset_with_access(40.0, "core reset with a record waiting");
+      wait_cycles(2000);
+      if (record_length != 0)
+        fail("record bytes followed a core reset");
+
+      // A snapshot hit by a core reset must read all old or all new values, never a mix.
+      take_snapshot(earlier);
+      for (int k = 0; k < 8; k++) begin
+        queue_page(CONTENT_RANDOM, 3 + k);
+        wait_quiet(300);
+        expected[COUNTER_PAGES] = 32'(count_pages);
+        expected[COUNTER_BEATS] = 32'(count_beats);
+        expected[COUNTER_TOKENS] = 32'(count_tokens);
+        expected[COUNTER_MATCHED] = 32'(count_matched);
+        expected[COUNTER_LITERALS] = 32'(count_literals);
+        ring_write_once(ADDRESS_COMMAND, 32'h2, got);
+        if (!got)
+          fail("snapshot command refused with an idle crossing");
+        wait_ring_cycles(k);
+        pulse_core_reset(40.0);
+        wait_input_ready(2000);
+        wait_ring_cycles(4);
+        for (int i = 0; i < 12; i++) begin
+          ring_read(ADDRESS_COUNTERS + 8'(i), later[i], busy);
+          if (busy)
+            fail("snapshot register answered busy after the core reset ended");
+        end
+        old_set = 1'b1;
+        foreach (later[i])
+          if (later[i] != earlier[i])
+            old_set = 1'b0;
+        new_set = later[COUNTER_PAGES] == expected[COUNTER_PAGES] && later[COUNTER_BEATS] == expected[COUNTER_BEATS]
+                  && later[COUNTER_TOKENS] == expected[COUNTER_TOKENS]
+                  && later[COUNTER_MATCHED] == expected[COUNTER_MATCHED]
+                  && later[COUNTER_LITERALS] == expected[COUNTER_LITERALS];
+        if (!old_set && !new_set)
+          fail($sformatf("snapshot torn by a core reset %0d ring cycles after the command: pages %0d beats %0d", k,
+                         later[COUNTER_PAGES], later[COUNTER_BEATS]));
+        $display("NOTE snapshot with a core reset %0d ring cycles after the command: %s", k,
+                 new_set ? "new values" : "old values");
+        foreach (ring_copy[i])
+          ring_copy[i] = later[i];
+        take_snapshot(earlier);
+      end
+
+      // a configuration write under a core reset in each ring cycle of the crossing
+      for (int k = 0; k < 8; k++) begin
+        ring_write_once(ADDRESS_EPOCH_BASE, 32'('h0620 + k), got);
+        if (!got)
+          fail("write refused with an idle crossing");
+        wait_ring_cycles(k);
+        pulse_core_reset(40.0);
+        wait_input_ready(2000);
+        model_base_loaded = 1'b0;
+        next_epoch_known = 1'b0;
+        wait_ring_cycles(3);
+        check_counters($sformatf("core reset %0d ring cycles into a write", k));
+      end
+      write_register(ADDRESS_EPOCH_BASE, 32'h0000_0630);
+      check_counters("end of the core reset run");
+    endtask
+
+    // Ring reset alone and both resets
+    task test_reset_ring();
+      bit got;
+      bit [47:0] response;
+      bit [31:0] values [12];
+      int unsigned expected_next;
+      bring_up('h0700);
+      start_feeding(CONTENT_LINES, 64);
+
+      // ring reset in each ring cycle of a configuration write
+      for (int k = 0; k < 8; k++) begin
+        expected_next = model_next_epoch;
+        ring_write_once(ADDRESS_EPOCH_BASE, 32'('h0710 + k), got);
+        if (!got)
+          fail("write refused with an idle crossing");
+        wait_ring_cycles(k);
+        pulse_ring_reset(30.0);
+        expect_read(ADDRESS_ID, ID_VALUE, 1'b0, "first ring access after a ring reset");
+        check_register_defaults($sformatf("after a ring reset %0d ring cycles into a write", k));
+        expect_read(ADDRESS_STATUS, {29'd0, snapshot_held_model, 2'b00}, 1'b0, "status after a ring reset");
+        for (int i = 0; i < 12; i++)
+          expect_read(ADDRESS_COUNTERS + 8'(i), 32'd0, 1'b0, "ring copy after a ring reset");
+        take_snapshot(values);
+        if (values[SNAPSHOT_NEXT_EPOCH][15:0] != 16'('h0710 + k) && values[SNAPSHOT_NEXT_EPOCH][15:0] != 16'(expected_next))
+          fail($sformatf("next epoch %0d after a ring reset during the base write", values[SNAPSHOT_NEXT_EPOCH][15:0]));
+        if (!values[SNAPSHOT_EPOCH_STATE][17])
+          fail("base-loaded flag lost by a ring reset");
+        model_next_epoch = values[SNAPSHOT_NEXT_EPOCH][15:0];
+        $display("NOTE ring reset %0d ring cycles into a base write: the write %s", k,
+                 model_next_epoch == 'h0710 + k ? "took effect" : "was lost");
+      end
+
+      // a frame in the node is lost
+      ring_wait_turn();
+      ring_drive_valid = 1'b1;
+      ring_drive_frame = make_frame(1'b0, 1'b0, 4'd0, OP_READ, ADDRESS_ID, 32'h0);
+      @(posedge ring_clk);
+      ring_drive_valid = 1'b0;
+      fork
+        pulse_ring_reset(30.0);
+        begin
+          @(negedge ring_clk);
+          if (ring_out_valid)
+            fail("a frame in the node survived a ring reset");
+        end
+      join
+      expect_read(ADDRESS_ID, ID_VALUE, 1'b0, "first ring access after a ring reset");
+
+      // both resets together in each ring cycle of a write
+      for (int k = 0; k < 8; k++) begin
+        ring_write_once(ADDRESS_THRESHOLD, 32'(k + 1), got);
+        wait_ring_cycles(k);
+        both_resets_with_access(40.0, 30.0, "first accesses after both resets");
+        check_register_defaults("after both resets");
+      end
+      stop_feeding();
+      configure_training(1, 2, 'h0720);
+      check_counters("end of the ring reset run");
+    endtask
+
+    // Random start state and random resets
+    task test_reset_random();
+      bit [47:0] response;
+      bit got;
+      int event_kind;
+      int base;
+      real core_length;
+      real ring_length;
+      int previous;
+
+      // inputs wander before any reset
+      source_gap_percent = 50;
+      ready_low_percent = 50;
+      for (int i = 0; i < 40; i++)
+        queue_beat(random_beat(), stimulus.percent(20));
+      fork
+        begin
+          for (int i = 0; i < 4; i++)
+            ring_exchange(port_noise.next64()[47:0], response, got);
+        end
+      join_none
+      wait_cycles(20 + int'(stimulus.below(200)));
+      core_length = 40.0 + real'(stimulus.below(20));
+      ring_length = 30.0 + real'(stimulus.below(20));
+      fork
+        pulse_core_reset(core_length);
+        begin
+          #(real'(stimulus.below(15)));
+          pulse_ring_reset(ring_length);
+        end
+      join
+      send_queue.delete();
+      wait_input_ready(2000);
+      source_gap_percent = 5;
+      ready_low_percent = 5;
+      base = 'h2000 + int'(stimulus.below('h1000));
+      configure_training(1, 2, base);
+      queue_training(24, 32);
+      wait_quiet(300);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "first swap of the random run");
+      wait_clear();
+      use_dictionary(current_dictionary);
+      start_feeding(CONTENT_MIXED, 24);
+
+      for (int step = 0; step < 10; step++) begin
+        wait_beats(100 + int'(stimulus.below(400)));
+        event_kind = int'(stimulus.below(4));
+        core_length = 40.0 + real'(stimulus.below(30));
+        ring_length = 30.0 + real'(stimulus.below(30));
+        case (event_kind)
+          0: begin
+            $display("NOTE random core reset of %0.1f ns", core_length);
+            core_reset_with_access(core_length, "random core reset");
+            configure_training(1, 2, base);
+          end
+          1: begin
+            $display("NOTE random ring reset of %0.1f ns", ring_length);
+            pulse_ring_reset(ring_length);
+            expect_read(ADDRESS_ID, ID_VALUE, 1'b0, "first ring access after a random ring reset");
+            check_register_defaults("after a random ring reset");
+          end
+          2: begin
+            $display("NOTE both resets, %0.1f and %0.1f ns", core_length, ring_length);
+            both_resets_with_access(core_length, ring_length, "first accesses after both random resets");
+            configure_training(1, 2, base);
+          end
+          default: begin
+            $display("NOTE random swap command");
+            refused_known = 1'b0;
+            write_register(ADDRESS_COMMAND, 32'h1);
+          end
+        endcase
+      end
+      stop_feeding();
+      source_gap_percent = 0;
+      ready_low_percent = 0;
+      wait_quiet(2000);
+      refused_known = 1'b0;
+      check_counters("end of the random reset run");
+    endtask
+
+  endclass
