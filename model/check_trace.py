@@ -14,6 +14,12 @@ import nantucket_model as model
 # register.
 EPOCH_LAG_BEATS = 8
 
+# A trainer request takes a bank only after waiting through moving cycles in which lookups kept
+# that bank busy, so we accept a takeover only on a bank that the lookups of each of the last 15
+# beats requested. The trace has no cycle numbers, and we take consecutive beats as consecutive
+# moving cycles unless a record-only beat between them shows a gap.
+TAKEOVER_BUSY_BEATS = 15
+
 
 def parse_hex(text):
     try:
@@ -110,6 +116,8 @@ class Checker:
         self.explained = []
         self.notes = []
         self.sampled = set()
+        self.bucket_runs = [0] * model.BUCKET_BANKS
+        self.dictionary_runs = [0] * model.DICTIONARY_BANKS
 
     def differ(self, where, text):
         self.differences.append("%s: %s" % (where, text))
@@ -130,6 +138,8 @@ class Checker:
                 self.differ(where, "tkeep %08x is not a contiguous run from byte 0" % beat.keep)
             if not beat.page_beat:
                 self.check_record_beat(where, beat)
+                self.bucket_runs = [0] * model.BUCKET_BANKS
+                self.dictionary_runs = [0] * model.DICTIONARY_BANKS
                 continue
             if index >= len(inputs):
                 self.differ(where, "page beat with no input beat left to pair it with")
@@ -229,6 +239,7 @@ class Checker:
         # We skip the model on a page whose epoch has no record, which is reported once above.
         if page.epoch is not None:
             self.check_encoding(where, beat, data, last, page.epoch)
+        self.count_requests(data, page.epoch)
 
         if page.decode_error is None:
             try:
@@ -248,23 +259,56 @@ class Checker:
         if not differences:
             return
         after = self.encoder.state()
-        explanation = self.explain(before, data, last, epoch, beat)
-        if explanation is None:
-            self.encoder.restore(after)
-            for text in differences:
-                self.differ(where, text)
-        else:
-            self.explained.append("%s: explained by a trainer takeover of %s" % (where, explanation))
+        takeover = self.explain(before, data, last, epoch, beat)
+        if takeover is not None and takeover[1] >= TAKEOVER_BUSY_BEATS:
+            self.explained.append("%s: explained by a trainer takeover of %s" % (where, takeover[0]))
+            return
+        self.encoder.restore(after)
+        for text in differences:
+            self.differ(where, text)
+        if takeover is not None:
+            self.notes.append(
+                "%s: a takeover of %s would give this beat, but lookups requested that bank in only "
+                "%d beats before it" % (where, takeover[0], takeover[1]))
 
     def explain(self, before, data, last, epoch, beat):
-        choices = [("bucket bank %d" % b, (b,), ()) for b in range(model.BUCKET_BANKS)]
-        choices += [("dictionary bank %d" % b, (), (b,)) for b in range(model.DICTIONARY_BANKS)]
-        for name, bucket_banks, dictionary_banks in choices:
+        """Finds a takeover that gives the beat seen, with the count of beats that kept its bank busy."""
+        choices = [("bucket bank %d" % b, self.bucket_runs[b], (b,), ()) for b in range(model.BUCKET_BANKS)]
+        choices += [("dictionary bank %d" % b, self.dictionary_runs[b], (), (b,))
+                    for b in range(model.DICTIONARY_BANKS)]
+        found = None
+        for name, busy, bucket_banks, dictionary_banks in choices:
             self.encoder.restore(before)
             result = self.encoder.encode(data, last, epoch, bucket_banks, dictionary_banks)
-            if not compare(result, beat):
-                return name
-        return None
+            if compare(result, beat):
+                continue
+            if busy >= TAKEOVER_BUSY_BEATS:
+                return name, busy
+            if found is None:
+                found = (name, busy)
+        return found
+
+    def count_requests(self, data, epoch):
+        # Losers of an arbitration still request the bank, and we leave out no window of a page
+        # without an epoch, which can only allow more takeovers.
+        bucket_banks = set()
+        dictionary_banks = set()
+        claims = {}
+        for position in self.encoder.positions:
+            key = model.window_hash(data[position:position + model.WINDOW_BYTES])
+            bank = model.hash_bank(key)
+            word = model.hash_word(key)
+            bucket_banks.add(bank)
+            if claims.setdefault(bank, word) != word or epoch is None or not epoch.valid:
+                continue
+            line = model.tag_select(epoch.memories.buckets[bank][word], epoch.half, model.hash_tag(key))
+            if line is not None:
+                dictionary_banks.add(model.dictionary_bank(line))
+
+        for bank in range(model.BUCKET_BANKS):
+            self.bucket_runs[bank] = self.bucket_runs[bank] + 1 if bank in bucket_banks else 0
+        for bank in range(model.DICTIONARY_BANKS):
+            self.dictionary_runs[bank] = self.dictionary_runs[bank] + 1 if bank in dictionary_banks else 0
 
     def report(self, out):
         for page in self.pages:

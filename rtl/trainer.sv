@@ -166,6 +166,7 @@ module trainer (
     logic [63:0] read_word;
     logic [31:0] kept_half;
     logic [31:0] idle_half;
+    logic [31:0] new_idle_half;
     logic [63:0] write_word;
 
     assign load = clear_all_start | clear_load[b] | promotion_bucket_load[b];
@@ -178,7 +179,7 @@ module trainer (
       .load        (load),
       .load_write  (load_write),
       .load_sweep  (clear_all_start),
-      .load_address(filling ? promotion_bucket_address : clear_address[8*b +: 8]),
+      .load_address(promotion_bucket_load[b] ? promotion_bucket_address : clear_address[8*b +: 8]),
       .grant       (bucket_grant[b]),
       .request     (bucket_request[b]),
       .takeover    (bucket_force[b]),
@@ -190,6 +191,10 @@ module trainer (
     assign read_word = bucket_rd_data[64*b +: 64];
     assign kept_half = active_half ? read_word[63:32] : read_word[31:0];
     assign idle_half = active_half ? {read_word[15:0], promotion_entry} : {read_word[47:32], promotion_entry};
+
+    // We pick the source by its own load rather than by the epoch phase. The write-back of a
+    // promotion can be loaded after a swap has stopped the filling, while the swap waits for it.
+    assign new_idle_half = promotion_bucket_load[b] ? idle_half : 32'd0;
 
     clock_gate data_gate (
       .clk      (clk),
@@ -203,9 +208,9 @@ module trainer (
       if (clear_all_start) begin
         write_word <= 64'd0;
       end else if (active_half) begin
-        write_word <= {kept_half, filling ? idle_half : 32'd0};
+        write_word <= {kept_half, new_idle_half};
       end else begin
-        write_word <= {filling ? idle_half : 32'd0, kept_half};
+        write_word <= {new_idle_half, kept_half};
       end
     end
 

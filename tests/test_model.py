@@ -988,28 +988,78 @@ def record_trace(number, lines):
 
 
 def page_trace(beats, epoch, **taken):
+    # The trainer takes the given banks from the last beat only.
     encoder = model.Encoder()
     trace = []
     for i, data in enumerate(beats):
-        result = encoder.encode(data, i == len(beats) - 1, epoch, **taken)
+        last = i == len(beats) - 1
+        result = encoder.encode(data, last, epoch, **(taken if last else {}))
         trace += [model.in_line(data, result.last), model.pack_beat(result)[0].line()]
     return trace
+
+
+# Lookups of X + Y_OTHER_BANK request bucket banks 2, 0, 3, 1 and dictionary banks 0 and 1.
+BUSY_BEATS = [X + Y_OTHER_BANK] * 15
 
 
 def test_checker_does_not_explain_two_takeovers(tmp_path):
     lines = [X, Y_OTHER_BANK]
     epoch = model.Epoch(7, True, model.rebuild_memories(lines), 0)
-    trace = record_trace(7, lines) + page_trace([X + Y_OTHER_BANK], epoch)
+    trace = record_trace(7, lines)
 
-    single = page_trace([X + Y_OTHER_BANK], epoch, taken_dictionary_banks=(1,))
+    single = page_trace(BUSY_BEATS + [X + Y_OTHER_BANK], epoch, taken_dictionary_banks=(1,))
     passed, output, checker, status = run_checker(tmp_path, trace + single)
     assert passed and status == 0
     assert len(checker.explained) == 1
 
-    double = page_trace([X + Y_OTHER_BANK], epoch, taken_dictionary_banks=(0, 1))
+    double = page_trace(BUSY_BEATS + [X + Y_OTHER_BANK], epoch, taken_dictionary_banks=(0, 1))
     passed, output, checker, status = run_checker(tmp_path, trace + double)
     assert not passed and status == 1
     assert not checker.explained
+
+
+# X + X leaves bucket banks 1 and 3 and dictionary bank 1 free, and Y_OTHER_BANK twice leaves
+# bucket banks 0 and 2 and dictionary bank 0 free.
+@pytest.mark.parametrize(
+    "taken, light_beat",
+    [
+        ({"taken_bucket_banks": (3,)}, X + X),
+        ({"taken_dictionary_banks": (1,)}, X + X),
+        ({"taken_bucket_banks": (2,)}, Y_OTHER_BANK + Y_OTHER_BANK),
+        ({"taken_dictionary_banks": (0,)}, Y_OTHER_BANK + Y_OTHER_BANK),
+    ],
+)
+def test_checker_reports_takeover_of_lightly_used_bank(tmp_path, taken, light_beat):
+    lines = [X, Y_OTHER_BANK]
+    epoch = model.Epoch(7, True, model.rebuild_memories(lines), 0)
+    record = record_trace(7, lines)
+    target = X + Y_OTHER_BANK
+
+    # Busy in each of the last 15 beats
+    trace = record + page_trace([light_beat] + BUSY_BEATS + [target], epoch, **taken)
+    passed, output, checker, status = run_checker(tmp_path, trace)
+    assert passed and status == 0
+    assert len(checker.explained) == 1
+
+    # Free in one of them
+    beats = [light_beat] + BUSY_BEATS[1:] + [target]
+    passed, output, checker, status = run_checker(tmp_path, record + page_trace(beats, epoch, **taken))
+    assert not passed and status == 1
+    assert not checker.explained
+    assert any("in only 14 beats before it" in text for text in output)
+
+    beats = BUSY_BEATS[:7] + [light_beat] + BUSY_BEATS[8:] + [target]
+    passed, output, checker, status = run_checker(tmp_path, record + page_trace(beats, epoch, **taken))
+    assert not passed and status == 1
+    assert not checker.explained
+
+    # A record-only beat before the last beat shows a gap in the input
+    page = page_trace(BUSY_BEATS + [target], epoch, **taken)
+    gap = record_trace(8, lines)
+    passed, output, checker, status = run_checker(tmp_path, record + page[:-2] + gap + page[-2:])
+    assert not passed and status == 1
+    assert not checker.explained
+    assert any("in only 0 beats before it" in text for text in output)
 
 
 def test_checker_fails_on_stale_or_unknown_epoch(tmp_path):
