@@ -11,8 +11,8 @@ interface specification, and the bench run (``test=NAME``) or flow check that
 covers it.
 
 A serious finding would have given wrong output or missed a target. A moderate
-one cost compression, stalled training or left an outcome undefined. The low
-one affected only unusual settings.
+one cost compression, stalled training or left an outcome undefined. A low one
+affected only unusual settings or left logic without a function.
 
 
 First review
@@ -220,5 +220,32 @@ Second review
        reset, and checks the busy answers, that no refused write takes effect
        and that the repeated write does
 
+
+Later changes
+=============
+
 Later changes to the architecture get the same review, and their findings are
 added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 31 9 31 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The stall register now samples ``out_tready`` itself at the east edge,
+       and it rises on the same edge that puts a beat into the skid buffer.
+       No beat is pushed while the buffer holds one, so two of its three
+       entries could never be filled, and their 690 flops and pointer logic
+       served no function.
+     - low
+     - The skid buffer has one entry behind the output register. Its behaviour
+       at the ports is unchanged.
+     - ``test=dips`` and ``test=stalls``, which check every output beat and
+       its latency across ``out_tready`` dips of 1 to 20 cycles at every
+       phase of a beat pair, and across random dips and long stalls with
+       input gaps and a swap

@@ -170,9 +170,11 @@ by one, and the input stage and ``in_tready`` always agree because one register
 drives both. Copies of the stall register, loaded from the port on the same
 edge, may be placed near distant loads to shorten wires.
 
-The output register and a 3-entry skid buffer pop on ``out_tready`` itself and
-hold the beats still in flight while the stall spreads. The stall stays up
-until the skid buffer drains.
+The output register and a one-entry skid buffer pop on the port's
+``out_tready`` and hold the beat still in flight while the stall spreads. One
+entry is enough because the stall register samples ``out_tready`` itself at the
+east edge, so at most one beat is in flight when the pipeline stops. The stall
+stays up until the skid buffer drains.
 
 Each macro clock comes through its own clock gate, enabled with its stage, so
 a stall reaches every macro. A stalled macro latches no new address and keeps

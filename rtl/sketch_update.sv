@@ -51,7 +51,9 @@ module sketch_update (
 
   // String register and its hashes, which stay valid until the next sample
   logic        sample_clk;
-  logic [15:0] hash_high;
+  logic [1:0]  high_hash_top;
+  logic [3:0]  unused_high_hash;
+  logic [9:0]  high_hash_low;
   logic [9:0]  index0;
   logic [9:0]  index1;
 
@@ -75,13 +77,14 @@ module sketch_update (
     .hash  (promote_hash)
   );
 
+  // The indices use only bits 15, 14 and 9 to 0 of the upper window's hash
   hasher high_half (
     .window(promote_string[127:64]),
-    .hash  (hash_high)
+    .hash  ({high_hash_top, unused_high_hash, high_hash_low})
   );
 
-  assign index0 = promote_hash[9:0] ^ hash_high[9:0];
-  assign index1 = promote_hash[15:6] ^ {hash_high[7:0], hash_high[15:14]};
+  assign index0 = promote_hash[9:0] ^ high_hash_low;
+  assign index1 = promote_hash[15:6] ^ {high_hash_low[7:0], high_hash_top};
 
   // Read, capture and write steps. Samples are at least four beats apart, so an update
   // always ends before the next one reads, and no two updates meet on a word.
