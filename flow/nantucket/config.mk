@@ -1,0 +1,66 @@
+# Nantucket-CMP revision A on ORFS
+
+export PLATFORM = asap7
+export DESIGN_NAME = nantucket
+export DESIGN_NICKNAME = nantucket
+
+FLOW_DIR := flow/nantucket
+SCRIPT_DIR := flow/scripts
+
+# Design
+export DESIGN_JSON ?= design.json
+export VERILOG_FILES ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
+export SDC_FILE = constraints/flow.sdc
+# ORFS unsets SDC_FILE before the clock tree stage, which reads the constraints again
+export NANTUCKET_SDC = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setup.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(SCRIPT_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Clock gates and scan
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+export SCAN_ENABLE_PORT = scan_en
+# reset synchronizers, kept off the chains
+export SCAN_EXCLUDE = core_reset.* ring_reset.*
+
+# Floorplan
+export DIE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py die)
+export CORE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py core)
+export PRE_FLOORPLAN_TCL = $(SCRIPT_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+# macro keep-outs, um
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/place_repair.tcl
+
+# Timing repair
+# hold margin, ps
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,62 @@
+# Nantucket-CMP revision A: the implementation's side of sign-off
+include = "signoff/nantucket.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/nantucket/results/asap7/nantucket/base/1_2_yosys.v"
+odb = "build/nantucket/results/asap7/nantucket/base/6_final.odb"
+gds = "build/nantucket/results/asap7/nantucket/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's fakeram models OR each write into the old word, so we simulate our own
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/ram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/ram/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/ram/fakeram7_256x32.v"]
+
+# Resets, each through its own synchronizer in the functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "rst_n and ring_rst_n are asynchronous and each enters through a reset synchronizer"
+
+# Resets while shifting
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes each raw reset around its synchronizer, and the tester holds both resets inactive while it shifts"
+
+# Ring and core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.crossing.request$*", "control.crossing.acknowledge$*", "core_reset.second$*"]
+reason = "the 4-phase request and acknowledge, and the core's reset state seen from the ring, each through a two-flop synchronizer"
+
+# Data that the handshake qualifies
+[[crossing]]
+scheme = "qualified"
+from = ["control.crossing.held_address*", "control.crossing.held_data*", "control.crossing.core_snapshot*"]
+reason = "the held write stays still while its request is up, and the snapshot while the acknowledge crosses back"
+
+# Scan flops and chains come after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "plain flops are swapped for scan flops on the database before placement and stitched into chains after it"
