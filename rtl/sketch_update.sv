@@ -179,11 +179,13 @@ module sketch_update (
   assign new_count0 = (old_count0 == 8'hff) ? old_count0 : old_count0 + 8'd1;
   assign new_count1 = (old_count1 == 8'hff) ? old_count1 : old_count1 + 8'd1;
 
+  // Write words, merged byte by byte with fixed selects. A variable part-select on the left
+  // becomes a shift by a negative amount in Yosys, which Verilator then gets wrong.
   always_comb begin
-    write_word0 = read_word0;
-    write_word0[8*index0[1:0] +: 8] = new_count0;
-    write_word1 = read_word1;
-    write_word1[8*index1[1:0] +: 8] = new_count1;
+    for (int i = 0; i < 4; i++) begin
+      write_word0[8*i +: 8] = (index0[1:0] == 2'(i)) ? new_count0 : read_word0[8*i +: 8];
+      write_word1[8*i +: 8] = (index1[1:0] == 2'(i)) ? new_count1 : read_word1[8*i +: 8];
+    end
   end
 
   // Promotion when the smaller count crosses the threshold. It is offered on the edge after
