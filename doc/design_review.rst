@@ -38,9 +38,10 @@ First review
        stage register. Each macro clock is gated with its stage enable, so a
        stalled macro keeps its address and read data. A bank holding a lookup
        word that is not yet registered is busy for the trainer.
-     - ``test=backpressure``, with one-cycle and longer ``out_tready`` dips
-       at every phase of a pair of beats that share banks and of a pair that
-       doesn't, output compared with the model
+     - ``test=dips`` drops ``out_tready`` for 1 to 20 cycles at every phase
+       of a pair of beats that share banks and of a pair that doesn't, and
+       ``test=stalls`` adds random dips and long stalls. Both check every
+       output beat and its latency against the bench's encoder
    * - 2
      - Each swap held ``in_tready`` low for a 513-beat record. At k = 1 and
        T = 1 an epoch fills in about 2,048 beats, which gives about 25.6 bytes
@@ -53,8 +54,8 @@ First review
        after the last record byte. The throughput figure counts every cycle of
        a workload that includes a swap.
      - ``test=workload`` gives 32 bytes per cycle over a run with a swap.
-       ``test=incompressible`` shows the record waiting and the old epoch
-       staying in use while ``record_hold`` is clear
+       ``test=record`` shows the record waiting behind incompressible pages
+       and the old epoch staying in use while ``record_hold`` is clear
    * - 3
      - Epoch numbers were reused. At aggressive training 16 bits wrap in well
        under a second, a core reset restarted the numbering before firmware
@@ -64,9 +65,10 @@ First review
        reset clears the base-loaded flag, and no swap starts until
        ``EPOCH_BASE`` is written. Commands cross as events, and a written value
        takes effect once.
-     - ``test=epoch_limit`` swaps up to the limit and writes other registers
-       after the base. ``test=core_reset`` trains after a core reset with and
-       without a base write. Both check the epoch numbers in the records
+     - ``test=epochs`` swaps up to the limit and writes other registers
+       after the base. ``test=epochs`` and ``test=reset_core`` train after a
+       core reset with and without a base write. Both check the epoch numbers
+       in the records
    * - 4
      - The kit's behavioural macro views OR each write into the old word and
        start as X. The clear after reset then leaves X, sketch counts run 1,
@@ -76,9 +78,10 @@ First review
      - We simulate our own model of each macro with the same pins. A write
        replaces the word, contents start as X, and the outputs go X after an
        edge with ``ce_in`` low.
-     - Every bench run uses these models. ``test=swaps`` checks sketch counts
-       and records against the model, ``test=core_reset`` checks the output
-       after the clear, and the four-state reset simulation finds no unknown
+     - Every bench run uses these models. ``test=patterns`` checks the
+       sketch counts through the lines that thresholds of 3 and 255 promote,
+       ``test=reset_core`` checks the output after each clear, and the
+       four-state reset run (``make own-four-state``) finds no unknown
        control output after the clear
    * - 5
      - With resets taken through plain two-flop synchronizers, ``in_tready``
@@ -89,11 +92,13 @@ First review
        edge, and its output forces ``in_tready``, ``out_tvalid`` and
        ``ring_out_valid`` low. The ring master sends nothing during a ring
        reset or for 3 ring cycles after it.
-     - ``test=core_reset``, ``test=ring_reset`` and ``test=both_resets``
-       assert each reset alone and both together at the minimum length, in
-       mid-traffic and in every cycle of a page beat and of a ring transfer,
-       and check the ports in the cycle of assertion and the first access
-       after release
+     - ``test=reset_core`` asserts the core reset alone at 40 ns in
+       mid-traffic, at every stage of a page's last beat and in every ring
+       cycle of a write. ``test=reset_ring`` asserts the ring reset alone at
+       30 ns and both resets together in every ring cycle of a write.
+       ``test=reset_random`` starts from random port activity and resets at
+       random times. Each checks the ports in the cycle of assertion and the
+       first access after release
    * - 6
      - The identical windows of a zero page asked for the same bucket word,
        and three of four were dropped as conflicts, giving 20 output bytes a
@@ -104,17 +109,19 @@ First review
        or match of fewer than 5 bytes is dropped before it covers anything.
        Tokens carry the line offset (0 or 8), and the continuation needs no
        bank.
-     - ``test=patterns`` runs zero pages and repeated patterns and matches
-       the model's output bytes exactly. ``test=odd_tlast`` checks that a
-       continuation ends at ``tlast`` for pages of odd lengths
+     - ``test=patterns`` runs zero pages and repeated patterns and checks
+       every output byte against the bench's encoder. ``test=stalls`` sends
+       pages of 1 to 300 beats and checks that a continuation ends at
+       ``tlast``
    * - 7
      - After a swap commanded at ``wp`` = 600 the record carried 1,024 lines,
        and a model that rebuilt the buckets from all of them disagreed with
        the hardware.
      - moderate
      - The record header carries ``wp``, and only lines below it are sent.
-     - ``test=swaps`` commands swaps at part fill and compares the records
-       and later output with the model
+     - ``test=workload``, ``test=record`` and ``test=epochs`` command swaps
+       at part fill, check each record, and then check that every line that
+       its own bucket entry names gives a token
    * - 8
      - Under zero pages, bucket bank 0 and the bank of the zero line are read
        in every beat, so a promotion or the clear of the idle halves never got
@@ -132,17 +139,18 @@ First review
      - moderate
      - k is at least 2 (smaller values act as 2), and sampling pauses during
        the sketch clear.
-     - ``test=swaps`` runs at k = 2, and with ``SAMPLE_SHIFT`` written as 0
-       and 1, on repeated strings, with counts and records checked against
-       the model
+     - ``test=patterns`` runs at k = 2, and with ``SAMPLE_SHIFT`` written as
+       0 and 1, on repeated strings, and checks the lines that each
+       threshold promotes
    * - 10
      - A core reset cleared the counter snapshot while the ring was loading
        it, giving zeros without the flag or a torn value.
      - moderate
      - The snapshot register is never reset and is loaded only by the
        handshake.
-     - ``test=snapshot_reset`` asserts a core reset in every ring cycle of a
-       snapshot transfer
+     - ``test=reset_core`` asserts a core reset in every ring cycle of a
+       snapshot transfer and checks that the ring copies are either all old
+       or all new
    * - 11
      - With about 7,400 hold buffers on macro inputs and 8 to 24% cell growth
        through layout, the cells reach about 8,300 um2. A core sized from
@@ -166,7 +174,8 @@ First review
        trainer cannot tell which strings it has already promoted and would
        otherwise insert the same string again and again. T = 0 promotes
        nothing.
-     - ``test=swaps`` runs the sketch at T = 1 and T = 255 against the model
+     - Every training run uses T = 1, and ``test=patterns`` runs the sketch
+       at T = 3, 255 and 0 and checks the lines promoted
 
 Second review
 =============
@@ -187,7 +196,7 @@ Second review
      - serious
      - ``CONTROL.record_hold`` holds the input at the next page boundary while
        a record is pending, until its last byte is packed.
-     - ``test=incompressible`` runs full-rate incompressible pages with
+     - ``test=record`` runs full-rate incompressible pages with
        ``record_hold`` set and checks that the input pauses only at a page
        boundary, the record completes and the swap happens
    * - 14
@@ -198,9 +207,9 @@ Second review
      - A swap is refused while ``wp`` is 0, and promotion starts only after
        the bucket clear has finished. Line 0 of every epoch that becomes
        active has therefore been sent in its record.
-     - ``test=swaps`` commands a swap at ``wp`` = 0 and checks that it is
-       refused and counted, and checks that every token names a line below
-       its epoch's ``wp``
+     - ``test=epochs`` and ``test=patterns`` command a swap at ``wp`` = 0
+       and check that it is refused and counted. Every run checks that every
+       token names a line below its epoch's ``wp``
    * - 15
      - During an output stall, a trainer access reads a bank whose clock is
        gated and gets stale data, or takes a bank whose outputs hold a lookup
@@ -208,15 +217,16 @@ Second review
      - serious
      - Trainer accesses, and the count of 16 cycles before a takeover, use
        only cycles in which the pipeline moves.
-     - ``test=backpressure`` trains, promotes and sends a record while
-       ``out_tready`` dips, and compares records and output with the model
+     - ``test=stalls`` trains, promotes and sends a record while
+       ``out_tready`` dips, and checks the record, every output beat and a
+       token for each line that its own bucket entry names
    * - 16
      - A ring write that arrived while the crossing was busy had no defined
        outcome.
      - moderate
      - The node answers with busy = 1, the write has no effect, and the ring
        master repeats it.
-     - ``test=ring_busy`` sends back-to-back writes and writes during a core
+     - ``test=ring`` sends back-to-back writes and a write during a core
        reset, and checks the busy answers, that no refused write takes effect
        and that the repeated write does
 

@@ -3,7 +3,7 @@
 // stream as literals, tokens and record bytes, 12 cycles after they entered. The
 // training control fills the idle dictionary epoch in bank cycles that lookups leave free.
 module nantucket #(
-  parameter int HASH_POSITIONS = 4
+  parameter int HASH_POSITIONS = 3
 ) (
   input  logic         clk,
   input  logic         ring_clk,

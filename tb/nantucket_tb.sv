@@ -142,6 +142,11 @@ module nantucket_tb;
   longint latency_beats = 0;
   int takeover_beats = 0;
   int ring_frames_checked = 0;
+  int first_accesses = 0;
+  longint counter_check_edge = -1;
+  int expect_passed = 0;
+  int expect_excused = 0;
+  int expect_failed = 0;
   bit finished = 1'b0;
 
   function automatic void report_figures();
@@ -153,6 +158,8 @@ module nantucket_tb;
     end
     $display("NOTE %0d beats timed, %0d beats explained by a trainer takeover, %0d ring frames checked", latency_beats,
              takeover_beats, ring_frames_checked);
+    $display("NOTE directed beats: %0d met their expectation, %0d excused by a possible takeover, %0d failed",
+             expect_passed, expect_excused, expect_failed);
   endfunction
 
   function automatic void finish_now();
@@ -188,12 +195,23 @@ module nantucket_tb;
 
   // Stream stimulus
 
+  // A directed beat can carry an expectation of its output's first bytes, which the monitor checks
+  // on top of the encoder's prediction.
+  typedef enum int {
+    EXPECT_NONE,
+    EXPECT_TOKEN,
+    EXPECT_NO_CONTINUATION
+  } expect_t;
+
   typedef struct {
     bit idle;
     bit [255:0] data;
     bit last;
     int dip_offset;
     int dip_length;
+    expect_t expect_kind;
+    bit [31:0] expect_token;
+    int unsigned expect_epoch;
   } stream_item_t;
 
   stream_item_t send_queue[$];
@@ -207,6 +225,9 @@ module nantucket_tb;
   longint dip_presented_edge = -1;
   longint dip_transfer_edge = -1;
   bit dip_beat_waiting = 1'b0;
+  expect_t in_expect_kind = EXPECT_NONE;
+  bit [31:0] in_expect_token = '0;
+  int unsigned in_expect_epoch = 0;
 
   function automatic void queue_beat(bit [255:0] data, bit last, int dip_offset = -1, int dip_length = 0);
     stream_item_t item;
@@ -215,6 +236,23 @@ module nantucket_tb;
     item.last = last;
     item.dip_offset = dip_offset;
     item.dip_length = dip_length;
+    item.expect_kind = EXPECT_NONE;
+    item.expect_token = '0;
+    item.expect_epoch = 0;
+    send_queue.push_back(item);
+  endfunction
+
+  function automatic void queue_expecting(bit [255:0] data, bit last, expect_t kind, bit [31:0] token,
+                                          int unsigned epoch);
+    stream_item_t item;
+    item.idle = 1'b0;
+    item.data = data;
+    item.last = last;
+    item.dip_offset = -1;
+    item.dip_length = 0;
+    item.expect_kind = kind;
+    item.expect_token = token;
+    item.expect_epoch = epoch;
     send_queue.push_back(item);
   endfunction
 
@@ -225,6 +263,9 @@ module nantucket_tb;
     item.last = 1'b0;
     item.dip_offset = -1;
     item.dip_length = 0;
+    item.expect_kind = EXPECT_NONE;
+    item.expect_token = '0;
+    item.expect_epoch = 0;
     repeat (count)
       send_queue.push_back(item);
   endfunction
@@ -242,10 +283,14 @@ module nantucket_tb;
         in_tvalid <= 1'b0;
         in_tdata <= port_noise.next256();
         in_tlast <= port_noise.next64() % 2 == 1;
+        in_expect_kind <= EXPECT_NONE;
       end else if (send_queue.size() > 0 && !(source_gap_percent > 0 && port_noise.percent(source_gap_percent))) begin
         in_tvalid <= 1'b1;
         in_tdata <= send_queue[0].data;
         in_tlast <= send_queue[0].last;
+        in_expect_kind <= send_queue[0].expect_kind;
+        in_expect_token <= send_queue[0].expect_token;
+        in_expect_epoch <= send_queue[0].expect_epoch;
         if (send_queue[0].dip_offset >= 0) begin
           dip_first.push_back(cycle + 1 + send_queue[0].dip_offset);
           dip_final.push_back(cycle + send_queue[0].dip_offset + send_queue[0].dip_length);
@@ -256,6 +301,7 @@ module nantucket_tb;
         in_tvalid <= 1'b0;
         in_tdata <= port_noise.next256();
         in_tlast <= port_noise.next64() % 2 == 1;
+        in_expect_kind <= EXPECT_NONE;
       end
     end
 
@@ -286,6 +332,9 @@ module nantucket_tb;
     bit last;
     longint in_edge;
     int index;
+    expect_t expect_kind;
+    bit [31:0] expect_token;
+    int unsigned expect_epoch;
   } accepted_beat_t;
 
   accepted_beat_t in_flight[$];
@@ -536,6 +585,59 @@ module nantucket_tb;
     end
   endfunction
 
+  // A directed beat is excused only where the encoder allows a trainer takeover of the bank it
+  // needs, or, for a continuation, where the previous beat's line at position 24 was not held.
+  function automatic void check_expectation(accepted_beat_t beat, longint clock_edge, bit [255:0] data,
+                                            bit [31:0] token_map, bit valid, int unsigned epoch,
+                                            hold_state_t holds[$], bit [3:0] bucket_allowed, bit [7:0] dict_allowed);
+    bit [15:0] hash;
+    bit [9:0] line;
+    bit held;
+    bit excused;
+    string where;
+    where = $sformatf("directed beat %0d (page %0d, in edge %0d, out edge %0d)", beat.index, page_index, beat.in_edge,
+                      clock_edge);
+    if (beat.expect_kind == EXPECT_NO_CONTINUATION) begin
+      if (token_map[0] && data[10]) begin
+        expect_failed++;
+        fail($sformatf("%s: first beat of a page starts with continuation token %08h", where, data[31:0]));
+      end else begin
+        expect_passed++;
+      end
+      return;
+    end
+
+    if (!valid || epoch != beat.expect_epoch) begin
+      expect_failed++;
+      fail($sformatf("%s: page uses epoch %s, expected %0d", where, valid ? $sformatf("%0d", epoch) : "none",
+                     beat.expect_epoch));
+      return;
+    end
+    if (token_map[3:0] == 4'hF && data[31:0] == beat.expect_token) begin
+      expect_passed++;
+      return;
+    end
+
+    line = beat.expect_token[9:0];
+    if (beat.expect_token[10]) begin
+      held = 1'b0;
+      foreach (holds[h])
+        if (holds[h].valid && holds[h].line == line)
+          held = 1'b1;
+      excused = !held;
+    end else begin
+      hash = window_hash(beat.data[63:0]);
+      excused = bucket_allowed[hash[1:0]] || dict_allowed[line % 8];
+    end
+    if (excused) begin
+      expect_excused++;
+      return;
+    end
+    expect_failed++;
+    fail($sformatf("%s, epoch %0d: line %0d should give token %08h at output byte 0, seen %08h with token map %08h",
+                   where, epoch, line, beat.expect_token, data[31:0], token_map));
+  endfunction
+
   function automatic void take_page_beat(longint clock_edge, bit [255:0] data, int keep_count, bit [55:0] user, bit last);
     accepted_beat_t beat;
     bit steady;
@@ -663,6 +765,8 @@ module nantucket_tb;
     end
     if (explained)
       takeover_beats++;
+    if (beat.expect_kind != EXPECT_NONE)
+      check_expectation(beat, clock_edge, data, user[31:0], valid, epoch, hold_options, bucket_allowed, dict_allowed);
     hold_options = next_options;
     foreach (bucket_run[b])
       bucket_run[b] = exact.bucket_banks[b] ? bucket_run[b] + 1 : 0;
@@ -769,6 +873,9 @@ module nantucket_tb;
           beat.last = in_tlast;
           beat.in_edge = cycle;
           beat.index = input_index;
+          beat.expect_kind = in_expect_kind;
+          beat.expect_token = in_expect_token;
+          beat.expect_epoch = in_expect_epoch;
           input_index++;
           in_flight.push_back(beat);
           for (int p = 0; p <= 16; p += 8)
@@ -965,6 +1072,10 @@ module nantucket_tb;
     sequences.wait_quiet(50);
     if (in_flight.size() != 0)
       fail($sformatf("%0d accepted beats never came out", in_flight.size()));
+    // Every sequence ends with a counter check after its last beat, so a sequence cut short fails here.
+    if (counter_check_edge < 0 || last_input_edge > counter_check_edge)
+      fail($sformatf("beats went in after the last counter check (last beat at edge %0d, check at edge %0d)",
+                     last_input_edge, counter_check_edge));
     finish_now();
   end
 

@@ -3,7 +3,9 @@ package nantucket_tb_pkg;
 
   localparam int BEAT_BYTES = 32;
   localparam int LINES = 1024;
-  localparam int POSITIONS = 4;
+  localparam int POSITIONS = 3;
+  // Windows lie 32 / POSITIONS bytes apart, rounded down to a multiple of 8
+  localparam int STEP = ((32 / POSITIONS) / 8) * 8;
 
   typedef struct {
     bit valid;
@@ -199,7 +201,7 @@ package nantucket_tb_pkg;
 
       // windows
       for (int j = 0; j < POSITIONS; j++)
-        hash[j] = window_hash(data[64*j +: 64]);
+        hash[j] = window_hash(data[8*STEP*j +: 64]);
 
       // bucket arbitration
       for (int j = 0; j < POSITIONS; j++) begin
@@ -242,8 +244,8 @@ package nantucket_tb_pkg;
         line_data[j] = '0;
         if (dict_won[j]) begin
           line_data[j] = dictionary.lines[candidate[j]];
-          limit = (j == POSITIONS - 1) ? 8 : 16;
-          while (length[j] < limit && beat_byte(data, 8*j + length[j]) == line_data[j][8*length[j] +: 8])
+          limit = (STEP*j == 24) ? 8 : 16;
+          while (length[j] < limit && beat_byte(data, STEP*j + length[j]) == line_data[j][8*length[j] +: 8])
             length[j]++;
         end
       end
@@ -263,12 +265,12 @@ package nantucket_tb_pkg;
         token_length[0] = continuation;
       end
       for (int j = 0; j < POSITIONS; j++)
-        if (length[j] >= 8 && !covered[8*j]) begin
+        if (length[j] >= 8 && !covered[STEP*j]) begin
           for (int i = 0; i < length[j]; i++)
-            covered[8*j + i] = 1'b1;
-          token_start[8*j] = 1'b1;
-          tokens_at[8*j] = token_word(10'(candidate[j]), 1'b0, length[j]);
-          token_length[8*j] = length[j];
+            covered[STEP*j + i] = 1'b1;
+          token_start[STEP*j] = 1'b1;
+          tokens_at[STEP*j] = token_word(10'(candidate[j]), 1'b0, length[j]);
+          token_length[STEP*j] = length[j];
         end
 
       // packing
@@ -291,8 +293,8 @@ package nantucket_tb_pkg;
       end
       result.page_count = count;
 
-      // continuation hold for the next beat of the page
-      if (dict_won[POSITIONS - 1] && length[POSITIONS - 1] == 8 && !last)
+      // continuation hold for the next beat of the page, only from a window at byte 24
+      if (STEP*(POSITIONS - 1) == 24 && dict_won[POSITIONS - 1] && length[POSITIONS - 1] == 8 && !last)
         result.hold = '{valid: 1'b1, line: 10'(candidate[POSITIONS - 1]), data: line_data[POSITIONS - 1]};
       return result;
     endfunction

@@ -373,12 +373,98 @@
       wait_cycles(1500);
     endtask
 
+    // directed beats are all checked once they are out
+    task check_directed(int checked_before, int excused_before, int queued, input string what);
+      int checked;
+      int excused;
+      wait_quiet(20);
+      checked = expect_passed + expect_excused + expect_failed - checked_before;
+      excused = expect_excused - excused_before;
+      if (checked != queued)
+        fail($sformatf("%s: %0d of %0d directed beats were checked", what, checked, queued));
+      if (2 * excused > queued)
+        fail($sformatf("%s: %0d of %0d directed beats excused by a possible takeover", what, excused, queued));
+    endtask
+
+    // Every line that its own bucket entry still names must give a 16-byte token when it starts a
+    // beat, so that a promotion whose bucket insert was lost shows up even where the encoder's
+    // random stimulus never picks that line.
+    task probe_lines(input string what);
+      epoch_dictionary lines;
+      int found[$];
+      int checked_before;
+      int excused_before;
+      wait_quiet(20);
+      lines = current_dictionary;
+      if (lines == null || !model_epoch_valid) begin
+        fail($sformatf("%s: no epoch in use to probe", what));
+        return;
+      end
+      for (int l = 0; l < int'(lines.line_count); l++)
+        if (lines.self_found(l))
+          found.push_back(l);
+      if (found.size() == 0) begin
+        fail($sformatf("%s: no line of epoch %0d is named by its own bucket entry", what, lines.epoch));
+        return;
+      end
+      checked_before = expect_passed + expect_excused + expect_failed;
+      excused_before = expect_excused;
+      foreach (found[i])
+        queue_expecting({stimulus.next128(), lines.lines[found[i]]}, i % 32 == 31 || i == found.size() - 1,
+                        EXPECT_TOKEN, token_word(10'(found[i]), 1'b0, 16), lines.epoch);
+      check_directed(checked_before, excused_before, found.size(), what);
+      $display("NOTE %s: probed %0d of the %0d lines of epoch %0d", what, found.size(), lines.line_count, lines.epoch);
+    endtask
+
+    // An 8-byte window that finds no candidate and stays off one bucket bank. The first draw comes
+    // before the loop, because Verilator returned the constant start value when every draw was inside it.
+    function bit [63:0] quiet_window(bit [1:0] bank);
+      bit [63:0] text;
+      bit [15:0] hash;
+      int attempt;
+      text = stimulus.next64();
+      hash = window_hash(text);
+      attempt = 0;
+      while ((hash[1:0] == bank || source_dictionary.candidate(hash) >= 0) && attempt < 1000) begin
+        text = stimulus.next64();
+        hash = window_hash(text);
+        attempt++;
+      end
+      return text;
+    endfunction
+
+    // A line that starts at byte 24 goes on into the next beat of its page, in a two-beat page, when
+    // a window sits at byte 24, and never into a beat after tlast, in two one-beat pages. The other
+    // windows find nothing and keep off the line's bucket bank, so that byte 24 gets its lookups.
+    task queue_continuations(int pairs);
+      int line;
+      bit continues;
+      bit [127:0] text;
+      bit [15:0] hash;
+      bit [63:0] quiet [6];
+      continues = ((32 / POSITIONS) / 8) * 8 * (POSITIONS - 1) == 24;
+      for (int i = 0; i < pairs; i++) begin
+        line = any_good_line();
+        text = line_text(line);
+        hash = window_hash(text[63:0]);
+        foreach (quiet[q])
+          quiet[q] = quiet_window(hash[1:0]);
+        queue_beat({text[63:0], quiet[0], quiet[1], quiet[2]}, i % 2 == 1);
+        if (i % 2 == 0 && continues)
+          queue_expecting({quiet[3], quiet[4], quiet[5], text[127:64]}, 1'b1, EXPECT_TOKEN, token_word(10'(line), 1'b1, 8),
+                          source_dictionary.epoch);
+        else
+          queue_expecting({quiet[3], quiet[4], quiet[5], text[127:64]}, 1'b1, EXPECT_NO_CONTINUATION, '0, 0);
+      end
+    endtask
+
     task bring_up(int base);
       power_on();
       configure_training(1, 2, base);
       train_and_swap(48);
       wait_clear();
       use_dictionary(current_dictionary);
+      probe_lines("bring-up record");
     endtask
 
     task check_counters(input string where);
@@ -423,6 +509,7 @@
       if (next_epoch_known && values[SNAPSHOT_NEXT_EPOCH][15:0] != 16'(model_next_epoch))
         fail($sformatf("%s: next epoch %0d, bench expects %0d", where, values[SNAPSHOT_NEXT_EPOCH][15:0],
                        model_next_epoch));
+      counter_check_edge = cycle;
       $display("NOTE counters at %s: pages %0d beats %0d tokens %0d matched %0d literals %0d dropped %0d samples lost %0d promotions %0d refused %0d swaps %0d",
                where, values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7], values[8],
                values[9]);
@@ -446,6 +533,8 @@
       if (offered && last_input_edge != ready_edge)
         fail($sformatf("%s: no beat was taken in the first cycle after the core reset (ready at edge %0d, last beat at %0d)",
                        what, ready_edge, last_input_edge));
+      if (offered)
+        first_accesses++;
     endtask
 
     task ring_burst(input bit [47:0] frames[$], output bit [47:0] responses[$], output bit [31:0] answered);
@@ -508,6 +597,7 @@
         fail($sformatf("in_tready was low in %0d cycles of the sustained workload", measure_stalls));
       if (last_record_edge < measure_first_edge || last_record_edge > measure_last_edge + LATENCY)
         fail("the swap record did not drain inside the sustained workload");
+      probe_lines("record commanded during the sustained workload");
       check_counters("end of the sustained workload");
     endtask
 
@@ -603,6 +693,8 @@
     task test_stalls();
       int length;
       int previous;
+      int checked_before;
+      int excused_before;
       bring_up('h0300);
       ready_low_percent = 8;
       ready_burst_percent = 2;
@@ -628,6 +720,12 @@
       wait_quiet(50);
       if (records_completed <= previous)
         wait_record(previous, 20000, "swap under backpressure");
+      use_dictionary(current_dictionary);
+      checked_before = expect_passed + expect_excused + expect_failed;
+      excused_before = expect_excused;
+      queue_continuations(32);
+      check_directed(checked_before, excused_before, 32, "continuations at page ends");
+      probe_lines("record under backpressure");
       ready_low_percent = 0;
       ready_burst_percent = 0;
       source_gap_percent = 0;
@@ -643,6 +741,7 @@
       bit [255:0] units [6];
       bit [63:0] strings [3];
       int repeats [3] = '{8, 12, 16};
+      bit [19:0] indices [2];
       bit [127:0] line;
       bring_up('h0400);
 
@@ -655,6 +754,7 @@
       stop_feeding();
       wait_record(previous, 20000, "swap after zero pages");
       wait_clear();
+      probe_lines("record after zero pages");
 
       // Zero pages need bucket bank 0 and the zero line's bank in every beat, so the clear and the
       // promotion get them only by taking over.
@@ -673,6 +773,7 @@
       stop_feeding();
       wait_quiet(20);
       wait_clear();
+      probe_lines("record trained on zero pages");
 
       // repeated patterns, learned and then matched
       foreach (units[i])
@@ -687,11 +788,14 @@
           command_swap(1'b0, "");
           wait_record(previous, 20000, "swap after patterns");
           wait_clear();
+          probe_lines("record of repeated patterns");
         end
       end
 
       // At a threshold of 3, a string sampled twice stays out and one sampled three times goes in.
+      // SAMPLE_SHIFT is written as 0, which acts as 2.
       write_register(ADDRESS_THRESHOLD, 32'd3);
+      write_register(ADDRESS_SAMPLE_SHIFT, 32'd0);
       previous = records_completed;
       command_swap(1'b0, "");
       wait_record(previous, 20000, "swap before the sketch check");
@@ -715,6 +819,58 @@
                            line));
         end
       end
+      wait_clear();
+      probe_lines("record of the threshold-3 check");
+
+      // At a threshold of 255, with SAMPLE_SHIFT written as 1 (acting as 2), a string sampled 254
+      // times stays out and one sampled 300 times goes in once. A string of two equal halves always
+      // has row-0 counter 0, so the two strings must differ in row 1.
+      read_lines_written(lines);
+      if (lines != 0)
+        fail($sformatf("threshold-3 probes promoted %0d lines", lines));
+      write_register(ADDRESS_THRESHOLD, 32'd255);
+      write_register(ADDRESS_SAMPLE_SHIFT, 32'd1);
+      do begin
+        strings[0] = stimulus.next64();
+        strings[1] = stimulus.next64();
+        indices[0] = sketch_indices({2{strings[0]}});
+        indices[1] = sketch_indices({2{strings[1]}});
+      end while (indices[0][19:10] == indices[1][19:10]);
+      for (int r = 0; r < 4 * 254; r++)
+        queue_beat({4{strings[0]}}, r % 64 == 63);
+      for (int r = 0; r < 4 * 300; r++)
+        queue_beat({4{strings[1]}}, r % 64 == 63 || r == 4 * 300 - 1);
+      wait_quiet(300);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after the threshold-255 check");
+      if (current_dictionary != null) begin
+        if (current_dictionary.line_count != 1)
+          fail($sformatf("threshold-255 check: %0d lines promoted, expected 1", current_dictionary.line_count));
+        else if (current_dictionary.lines[0] != {2{strings[1]}})
+          fail($sformatf("threshold-255 check: line 0 is %032h, expected %032h", current_dictionary.lines[0],
+                         {2{strings[1]}}));
+      end
+      wait_clear();
+      probe_lines("record of the threshold-255 check");
+
+      // A threshold of 0 promotes nothing, so a swap is then refused at wp = 0.
+      write_register(ADDRESS_THRESHOLD, 32'd0);
+      write_register(ADDRESS_SAMPLE_SHIFT, 32'd2);
+      for (int s = 0; s < 3; s++) begin
+        strings[2] = stimulus.next64();
+        for (int r = 0; r < 16; r++)
+          queue_beat({4{strings[2]}}, r == 15);
+      end
+      wait_quiet(300);
+      read_lines_written(lines);
+      if (lines != 0)
+        fail($sformatf("a threshold of 0 promoted %0d lines", lines));
+      previous = records_started;
+      command_swap(1'b1, "wp = 0 at a threshold of 0");
+      wait_cycles(300);
+      if (records_started != previous)
+        fail("a swap went ahead with no line promoted at a threshold of 0");
       check_counters("end of the pattern run");
     endtask
 
@@ -768,6 +924,9 @@
                  hold_resume_edge, last_record_edge);
       end
       write_register(ADDRESS_CONTROL, 32'h0);
+      stop_feeding();
+      probe_lines("record drained under record_hold");
+      start_feeding(CONTENT_RANDOM, 64);
 
       // a later record waits again and drains in an input gap
       wait_beats(3000);
@@ -779,6 +938,7 @@
         fail("record bytes left with no free output byte and no input gap");
       stop_feeding();
       wait_record(previous, 20000, "record in an input gap");
+      probe_lines("record drained in an input gap");
       check_counters("end of the record run");
     endtask
 
@@ -786,6 +946,7 @@
     task test_epochs();
       int previous;
       int base;
+      int lines;
       base = 'h1230;
       power_on();
       configure_training(1, 2, -1);
@@ -804,6 +965,9 @@
       configure_training(1, 2, -1);
       queue_training(8, 32);
       wait_quiet(300);
+      read_lines_written(lines);
+      if (lines == 0)
+        fail("no line promoted before the swap without a base");
       command_swap(1'b1, "no base after a core reset");
       wait_cycles(300);
       if (records_started != previous)
@@ -821,6 +985,7 @@
       if (last_record_epoch != base)
         fail($sformatf("first record after the base carries epoch %0d, not %0d", last_record_epoch, base));
       wait_clear();
+      probe_lines("record of the base epoch");
       write_register(ADDRESS_THRESHOLD, 32'd1);
       write_register(ADDRESS_SAMPLE_SHIFT, 32'd2);
       queue_training(8, 32);
@@ -831,6 +996,7 @@
       if (last_record_epoch != base + 1)
         fail($sformatf("second record carries epoch %0d, not %0d", last_record_epoch, base + 1));
       wait_clear();
+      probe_lines("second record");
 
       // a swap command while a record waits
       start_feeding(CONTENT_RANDOM, 32);
@@ -840,12 +1006,30 @@
       wait_beats(100);
       command_swap(1'b1, "a swap is in progress");
       stop_feeding();
+
+      // The record then drains behind a page left open, so that the old half stays in use and its
+      // clear cannot start. The swap is still in progress, and a command is refused.
+      for (int i = 0; i < 6; i++)
+        queue_beat(random_beat(), 1'b0);
       wait_record(previous, 20000, "third swap");
+      if (!page_open)
+        fail("the page meant to stay open through the record had ended");
+      previous = records_started;
+      command_swap(1'b1, "the clear of the old half has not started");
+      wait_cycles(300);
+      if (records_started != previous)
+        fail("a swap started before the clear of the old half");
+      queue_beat(random_beat(), 1'b1);
+      wait_quiet(20);
       wait_clear();
+      probe_lines("third record");
 
       // next epoch equals the limit
       queue_training(4, 32);
       wait_quiet(300);
+      read_lines_written(lines);
+      if (lines == 0)
+        fail("no line promoted before the swap at the epoch limit");
       previous = records_started;
       command_swap(1'b1, "epoch limit");
       wait_cycles(600);
@@ -859,32 +1043,28 @@
       wait_record(previous, 20000, "swap after the limit was raised");
       if (last_record_epoch != base + 3)
         fail($sformatf("record after the limit was raised carries epoch %0d, not %0d", last_record_epoch, base + 3));
+      probe_lines("record after the limit was raised");
       check_counters("end of the epoch run");
     endtask
 
-    // Automatic swap at 1024 lines
-    task test_swap_auto();
+    // Each string fills four beats, so that its group holds exactly one sample, and a gap follows
+    // in which the trainer gets the bucket banks. While the row-0 counters last, each string has a
+    // fresh one, so that its sample is promoted at whatever position it is taken. After that the
+    // strings are random, and a dropped sample only costs another group. We stop once wp reaches
+    // 1024 or a record starts.
+    task fill_dictionary(output int lines, output int groups);
       bit row0_used [1024];
       bit [127:0] phrase;
-      int base;
-      int lines;
-      int previous;
-      int groups;
       bit placed;
-      base = 'h7000;
+      int started;
+      int since_poll;
       foreach (row0_used[i])
         row0_used[i] = 1'b0;
-      power_on();
-      configure_training(1, 2, base);
-      write_register(ADDRESS_EPOCH_LIMIT, 32'(base));
-
-      // Each string fills four beats, so that its group holds exactly one sample, and a gap follows
-      // in which the trainer gets the bucket banks. While the row-0 counters last, each string has a
-      // fresh one, so that its sample is promoted at whatever position it is taken. After that the
-      // strings are random, and a dropped sample only costs another group.
+      started = records_started;
       lines = 0;
       groups = 0;
-      for (int page = 0; page < 80 && lines < LINES; page++) begin
+      since_poll = 0;
+      for (int page = 0; page < 80 && lines < LINES && records_started == started; page++) begin
         for (int g = 0; g < 32; g++) begin
           placed = 1'b0;
           for (int attempt = 0; attempt < 4000 && !placed; attempt++) begin
@@ -896,15 +1076,31 @@
             queue_beat({phrase, phrase}, g == 31 && r == 3);
           queue_idle(4);
           groups++;
+          since_poll++;
         end
-        if (page % 8 == 7 || groups >= 960) begin
+        if (page % 8 == 7 || lines + since_poll >= 960) begin
           wait_quiet(200);
           read_lines_written(lines);
+          since_poll = 0;
           $display("NOTE %0d string groups sent, wp %0d", groups, lines);
         end
       end
       wait_quiet(500);
       read_lines_written(lines);
+    endtask
+
+    // Automatic swap at 1024 lines, refused at the limit and then going ahead
+    task test_swap_auto();
+      int base;
+      int lines;
+      int previous;
+      int started;
+      int groups;
+      base = 'h7000;
+      power_on();
+      configure_training(1, 2, base);
+      write_register(ADDRESS_EPOCH_LIMIT, 32'(base));
+      fill_dictionary(lines, groups);
       if (lines != LINES)
         fail($sformatf("wp is %0d after %0d string groups, expected 1024", lines, groups));
       count_refused++;
@@ -921,8 +1117,26 @@
         fail("the full dictionary's record does not hold 1024 lines");
       wait_clear();
       use_dictionary(current_dictionary);
+      probe_lines("full dictionary after a ring swap");
       for (int page = 0; page < 24; page++)
         queue_page(page % 2 == 0 ? CONTENT_LINES : CONTENT_TEXT, 32);
+      check_counters("after the ring swap of a full dictionary");
+
+      // with the limit clear, wp reaching 1024 starts the swap with no command
+      previous = records_completed;
+      started = records_started;
+      fill_dictionary(lines, groups);
+      if (records_started == started) begin
+        fail($sformatf("no automatic swap after %0d string groups, wp %0d", groups, lines));
+        return;
+      end
+      wait_record(previous, 40000, "automatic swap at 1024 lines");
+      if (current_dictionary == null || current_dictionary.line_count != LINES)
+        fail("the automatic swap's record does not hold 1024 lines");
+      if (last_record_epoch != base + 1)
+        fail($sformatf("the automatic swap's record carries epoch %0d, not %0d", last_record_epoch, base + 1));
+      wait_clear();
+      probe_lines("full dictionary after an automatic swap");
       check_counters("end of the automatic swap run");
     endtask
 
@@ -1061,6 +1275,8 @@
     // Core reset alone
     task test_reset_core();
       int previous;
+      int lines;
+      int accesses;
       bit [31:0] earlier [12];
       bit [31:0] later [12];
       bit [31:0] expected [12];
@@ -1070,6 +1286,7 @@
       bit new_set;
       bring_up('h0600);
       start_feeding(CONTENT_LINES, 32);
+      accesses = first_accesses;
       for (int stage = 0; stage <= 12; stage++) begin
         wait_beats(40);
         while (!(in_tvalid && in_tready && in_tlast))
@@ -1086,16 +1303,23 @@
           wait_record(previous, 20000, "swap between core resets");
           wait_clear();
           use_dictionary(current_dictionary);
+          probe_lines("record between core resets");
           start_feeding(CONTENT_LINES, 32);
         end
       end
       stop_feeding();
+      if (first_accesses - accesses != 13)
+        fail($sformatf("only %0d of 13 core resets in traffic had a beat waiting for the first cycle",
+                       first_accesses - accesses));
       check_counters("after core resets in traffic");
 
       // after a reset the base must be written again before a swap
       configure_training(1, 2, -1);
       queue_training(6, 32);
       wait_quiet(300);
+      read_lines_written(lines);
+      if (lines == 0)
+        fail("no line promoted before the swap without a base");
       previous = records_started;
       command_swap(1'b1, "no base after a core reset");
       wait_cycles(400);
@@ -1110,6 +1334,7 @@
 
       // a core reset while a record waits for free bytes
       wait_clear();
+      probe_lines("record after the base was restored");
       start_feeding(CONTENT_RANDOM, 32);
       wait_beats(300);
       command_swap(1'b0, "");
@@ -1281,6 +1506,7 @@
       wait_record(previous, 20000, "first swap of the random run");
       wait_clear();
       use_dictionary(current_dictionary);
+      probe_lines("first record of the random run");
       start_feeding(CONTENT_MIXED, 24);
 
       for (int step = 0; step < 10; step++) begin
