@@ -6,9 +6,9 @@ Nantucket-CMP sits between the page mover to the west and the page packer to
 the east, with the CXL controller's register ring along its north edge and the
 clock, reset and test signals coming in from the south. The expander places two
 of them side by side. These notes cover what the chip around the block must
-provide and what it can rely on. Port-level behaviour is in the interface
-specification (``doc/interface.rst``), and the floorplan and clocking are in the
-block specification (``doc/spec.rst``).
+provide and what it can rely on. Port-level behaviour is in *Nantucket-CMP
+interface*, and the floorplan and clocking are in *Nantucket-CMP
+specification*.
 
 
 Clocks
@@ -26,8 +26,8 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and may be asserted
 and released in any order and at any time. Each must stay low for at least its
-minimum length given in the interface specification. The block forces
-``in_tready``, ``out_tvalid`` and ``ring_out_valid`` low as soon as the
+minimum length given under "Resets" in *Nantucket-CMP interface*. The block
+forces ``in_tready``, ``out_tvalid`` and ``ring_out_valid`` low as soon as the
 matching reset is asserted, and accepts nothing while the logic behind a port
 is in reset.
 
@@ -117,7 +117,10 @@ What the decoder can rely on
 * Every token names a line below its epoch's ``wp``, and every epoch that
   becomes active has at least line 0.
 * A token copies ``length`` bytes from its line, starting at line byte 0 or 8
-  as its offset bit says.
+  as its offset bit says. The block is delivered with ``HASH_POSITIONS`` set
+  to 3 (see "Hash positions" in *Nantucket-CMP specification*), so no match
+  crosses a beat and every token has offset 0. A decoder that also handles
+  offset 1 works at every accepted setting.
 * After a core reset no epoch is valid until the next swap, and a record cut
   short by the reset is incomplete and must be dropped.
 
@@ -129,7 +132,8 @@ What the ring master must do
 ============================
 
 * Address this node with the hop count of its position on the ring, and use
-  the frame format and register map of the interface specification.
+  the frame format and register map under "Register ring" in *Nantucket-CMP
+  interface*.
 * Send no frame during a ring reset or for 3 ``ring_clk`` cycles after it.
   Frames sent then are lost, because the ring has no ready signal.
 * Repeat any write answered with busy = 1. Such a write had no effect.

@@ -7,8 +7,8 @@ node. Pages come in on the west stream, one output beat goes out on the east
 stream for each input beat, and dictionary records ride in the free bytes of
 the output. A register ring on the north edge sets the trainer up and reads
 counters back. This document gives everything a testbench needs to check the
-block from its ports, for the top module ``nantucket`` with the parameter
-``HASH_POSITIONS`` (4 by default, 2 to 4 accepted).
+block from its ports, for the top module ``nantucket`` at any accepted value of
+its parameter ``HASH_POSITIONS``, which is 3 by default.
 
 Bytes are numbered little endian throughout. Byte i of a bus is bits
 [8i+7:8i].
@@ -225,10 +225,10 @@ Matching
 Windows and hash
 ----------------
 
-The window positions are j * step for j = 0 to ``HASH_POSITIONS`` - 1, with
-step = ((32 / ``HASH_POSITIONS``) / 8) * 8 in integer division. That gives 0, 8,
-16, 24 for 4 positions, 0, 8, 16 for 3 and 0, 16 for 2. The window at position
-p is input bytes p to p+7.
+``HASH_POSITIONS`` may be 2, 3 or 4. The window positions are j * step for
+j = 0 to ``HASH_POSITIONS`` - 1, with step = ((32 / ``HASH_POSITIONS``) / 8) * 8
+in integer division. That gives 0, 8, 16 for 3 positions, 0, 8, 16, 24 for 4
+and 0, 16 for 2. The window at position p is input bytes p to p+7.
 
 An 8-byte window b0 to b7 forms four 16-bit chunks c_i = {b(2i+1), b(2i)} for
 i = 0 to 3. Its hash is
@@ -275,11 +275,13 @@ Steps for each accepted beat
    line bytes 0 onward. Its length is the number of equal bytes before the
    first difference (at most 16, or 8 at p = 24), and it matches when the
    length is at least 8.
-6. Continuation. When the candidate at position 24 matched all 8 bytes, its
-   line is held, whether or not the resolver accepts it. The next accepted beat
-   of the same page compares its bytes 0 to 7 with line bytes 8 to 15, and c is
-   the number of equal bytes before the first difference. Nothing is held
-   across a beat with ``tlast``, and a hold stays through input gaps.
+6. Continuation, with 4 positions only. When the candidate at position 24
+   matched all 8 bytes, its line is held, whether or not the resolver accepts
+   it. The next accepted beat of the same page compares its bytes 0 to 7 with
+   line bytes 8 to 15, and c is the number of equal bytes before the first
+   difference. Nothing is held across a beat with ``tlast``, and a hold stays
+   through input gaps. With 2 or 3 positions there is no window at 24, so no
+   line is held and no beat has a continuation.
 7. Resolve. The continuation comes first and is accepted when c is at least
    5. It covers bytes 0 to c-1 and gives the token {line, offset 1, length c}.
    Then the candidates follow in position order. A match is accepted unless its
@@ -296,62 +298,62 @@ Example: zero pages
 -------------------
 
 Take an active epoch 7 in half 1, whose line 5 is 16 zero bytes, and whose
-bucket bank 0, word 0 holds {tag 0, line 5} as the newest entry of half 1. All
-four windows of a zero beat hash to 0, so they share one read of bucket bank 0,
-word 0, and one read of dictionary bank 5 at address 0x80.
+bucket bank 0, word 0 holds {tag 0, line 5} as the newest entry of half 1.
+Every window of a zero beat hashes to 0, so by default the windows at bytes 0,
+8 and 16 share one read of bucket bank 0, word 0, and one read of dictionary
+bank 5 at address 0x80.
 
-In the first beat of a zero page, positions 0, 8 and 16 match with length 16
-and position 24 with length 8. The resolver accepts position 0 (bytes 0 to 15),
-drops 8, accepts 16 (bytes 16 to 31) and drops 24. Position 24 still matched all
-8 bytes, so line 5 is held.
+All three windows match with length 16. The resolver accepts position 0 (bytes
+0 to 15), drops 8 and accepts 16 (bytes 16 to 31). No line is held, so every
+beat of a zero page gives the same output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 40 60
 
-   * -
-     - first beat
-     - each later beat
+   * - field
+     - each beat
    * - tokens
      - {5, 0, 16} at byte 0, {5, 0, 16} at byte 4
-     - {5, 1, 8} at byte 0, {5, 0, 16} at byte 4, {5, 0, 8} at byte 8
    * - page bytes
      - ``05 80 00 00 05 80 00 00``
-     - ``05 44 00 00 05 80 00 00 05 40 00 00``
    * - token map
      - 0x000000FF
-     - 0x00000FFF
    * - ``out_tkeep``, no record pending
      - 0x000000FF, record start 32
-     - 0x00000FFF, record start 32
    * - ``out_tkeep``, record pending
      - 0xFFFFFFFF, record start 8
-     - 0xFFFFFFFF, record start 12
    * - epoch field, epoch valid, page beat
      - 7, 1, 1
-     - 7, 1, 1
 
-In each later beat the continuation covers bytes 0 to 7 with c = 8, position 8
-covers bytes 8 to 23, position 16 is dropped, and position 24 covers bytes 24
-to 31. Each beat adds 32 to the matched bytes counter, 2 or 3 to the tokens
-counter and nothing to dropped candidates.
+Each beat adds 32 to the matched bytes counter, 2 to the tokens counter and
+nothing to dropped candidates.
+
+With 4 positions the first beat is the same, but the window at byte 24 also
+matches all 8 bytes, so line 5 is held. Each later beat then gives the
+continuation {5, 1, 8} at byte 0, {5, 0, 16} from position 8 at byte 4 and
+{5, 0, 8} from position 24 at byte 8, which makes 12 page bytes
+(``05 44 00 00 05 80 00 00 05 40 00 00``) with token map 0x00000FFF and adds 3
+to the tokens counter. In those beats the resolver drops position 16.
 
 Example: continuation
 ---------------------
 
-Line 300 of the active epoch holds "ABCDEFGHIJKLMNOP", and the bucket entry
-{tag 30, line 300} sits in bank 3, word 196, the bucket of "ABCDEFGH". A beat
-without ``tlast`` holds 24 spaces (0x20) and then "ABCDEFGH". The three space
-windows share one read of bucket bank 0 and find no candidate, so the beat
-gives 24 literal bytes and then the token {300, 0, 8} (``2c 41 00 00``), 28
-page bytes with token map 0x0F000000. Line 300 is held.
+This example needs 4 positions. Line 300 of the active epoch holds
+"ABCDEFGHIJKLMNOP", and the bucket entry {tag 30, line 300} sits in bank 3,
+word 196, the bucket of "ABCDEFGH". A beat without ``tlast`` holds 24 spaces
+(0x20) and then "ABCDEFGH". The three space windows share one read of bucket
+bank 0 and find no candidate, so the beat gives 24 literal bytes and then the
+token {300, 0, 8} (``2c 41 00 00``), 28 page bytes with token map 0x0F000000.
+Line 300 is held.
 
 If the next accepted beat of the page is "IJKLMxyz" followed by 24 spaces, then
 c = 5. The continuation token {300, 1, 5} (``2c 2d 00 00``) covers bytes 0 to
 4, and bytes 5 to 31 follow as literals, 31 page bytes with token map
 0x0000000F. If the beat starts with "IJKxyzuv" instead, c = 3, the
 continuation is dropped and all 32 bytes are literals. If the first beat had
-carried ``tlast``, nothing would be held.
+carried ``tlast``, nothing would be held. With 3 positions no window starts at
+byte 24, so the first beat gives 32 literal bytes and nothing is held.
 
 The choice of filler matters. Had bytes 0 to 7 been "abcdefgh", whose hash
 also falls in bucket bank 3 but at word 233, position 0 would have won bank 3

@@ -24,20 +24,19 @@ the north.
 
 Every target in this document is the specification's (Nantucket-CMP block
 implementation specification). What is seen at the ports and registers, with
-exact values, is in the interface specification (``doc/interface.rst``), and we
-don't repeat it here.
+exact values, is in *Nantucket-CMP interface*, and we don't repeat it here.
 
 
 Data flow
 =========
 
 Data runs from west to east. A beat is registered at the west edge and hashed
-at ``HASH_POSITIONS`` byte positions, four in the plan. The hashes address four
-bucket banks, whose words name candidate dictionary lines. The candidates
-address eight dictionary banks, and the lines that come back are compared with
-the input bytes. The resolver picks the matches, the compactor squeezes out the
-bytes that tokens replace, and the packer fills the east output register with
-page bytes and then record bytes. The beat itself travels in a 256-bit delay
+at ``HASH_POSITIONS`` byte positions. The hashes address four bucket banks,
+whose words name candidate dictionary lines. The candidates address eight
+dictionary banks, and the lines that come back are compared with the input
+bytes. The resolver picks the matches, the compactor squeezes out the bytes
+that tokens replace, and the packer fills the east output register with page
+bytes and then record bytes. The beat itself travels in a 256-bit delay
 line beside this path, from the input register to the comparators and on to the
 packer.
 
@@ -56,8 +55,9 @@ Hashing and matching
 
 The hashers take the 8-byte windows that start at ``HASH_POSITIONS`` positions
 of the beat. The positions are spread 32 / ``HASH_POSITIONS`` bytes apart,
-rounded down to a multiple of 8, which gives 0, 8, 16 and 24 for the planned
-value of 4. Each window gives a 16-bit hash in GF(2) XOR form. Its low two bits
+rounded down to a multiple of 8. As built, that puts the windows at bytes 0, 8
+and 16 (`Hash positions`_ gives the choice), and the planned value adds a window
+at byte 24. Each window gives a 16-bit hash in GF(2) XOR form. Its low two bits
 pick the bucket bank, the next eight the word in that bank, and the top six are
 the check tag.
 
@@ -67,15 +67,19 @@ the newest entry whose tag equals the window's tag gives the candidate line.
 An epoch has 1024 lines of 16 bytes, and line L of half E sits in dictionary
 bank L mod 8 at word {E, L / 8}.
 
-A candidate at position p compares input bytes p to p+15 with its line. It
+A candidate at position p compares input bytes p to p+15 with its line, so
+the window at byte 16 compares all 16 bytes up to the end of the beat. It
 matches when at least the first 8 bytes are equal, and its length is the number
-of equal bytes before the first difference. The window at position 24 has only
-8 bytes in its beat. When all 8 match, its line is held, and the next accepted
-beat of the same page compares its bytes 0 to 7 with bytes 8 to 15 of that
-line. This continuation is the only way a match crosses a beat, so we need no
-lookahead and no second read. It pairs consecutive accepted beats of one page
-whatever gap lies between them, and it ends at ``tlast``. A continuation of
-fewer than 5 bytes is dropped before it covers anything.
+of equal bytes before the first difference.
+
+With 4 positions, the window at position 24 has only 8 bytes in its beat.
+When all 8 match, its line is held, and the next accepted beat of the same page
+compares its bytes 0 to 7 with bytes 8 to 15 of that line. This continuation is
+the only way a match crosses a beat, so we need no lookahead and no second
+read. It pairs consecutive accepted beats of one page whatever gap lies between
+them, and it ends at ``tlast``. A continuation of fewer than 5 bytes is dropped
+before it covers anything. With 2 or 3 positions there is no window at
+byte 24, so in the block as built no match continues into the next beat.
 
 The resolver takes the continuation first and then the candidates in position
 order. A candidate whose first byte is already covered is dropped. Each
@@ -115,7 +119,7 @@ and the macro's own input latch is the register at the end of the cycle.
      - west end (x 0 to 32)
    * - 2
      - bucket arbitration
-     - four windows onto four bucket banks
+     - windows onto four bucket banks
      - pins of B0 to B3
    * - 3
      - bucket read
@@ -123,7 +127,7 @@ and the macro's own input latch is the register at the end of the cycle.
      - channels 1 and 2
    * - 4
      - dictionary arbitration
-     - tag and epoch select, four candidates onto eight dictionary banks
+     - tag and epoch select, candidates onto eight dictionary banks
      - band above the dictionary row
    * - 5
      - dictionary read
@@ -131,11 +135,11 @@ and the macro's own input latch is the register at the end of the cycle.
      - channels 2 to 5 and the east end
    * - 6
      - return crossbar
-     - eight bank lines onto four candidate lines, registered at the comparators
+     - eight bank lines onto the candidate lines, registered at the comparators
      - band above the dictionary row
    * - 7
      - compare
-     - 16-byte compares and the continuation compare
+     - 16-byte compares, and the continuation compare with 4 positions
      - band above the dictionary row
    * - 8
      - resolve
@@ -296,8 +300,9 @@ Writes reach the core through a request and acknowledge handshake. Commands
 core. Counters reach the ring as a snapshot that the core copies on request into
 a register that is never reset, so a core reset cannot tear a transfer. Both
 directions are qualified by two-flop synchronizers, each behind the
-``sync_2ff`` wrapper. The frame format, the register map and the outcome of
-each collision are in the interface specification.
+``sync_2ff`` wrapper. The frame format and the register map are under
+"Register ring" in *Nantucket-CMP interface*, and the outcome of each collision
+under "Requests that meet".
 
 
 Clocks and modes
@@ -343,8 +348,8 @@ to zero. The clear uses only cycles in which the pipeline moves, because the
 macro clocks are gated with the stall, so it takes at least 256 cycles and
 longer while ``out_tready`` is low. We need that clear because the macros power
 up unknown, while the sketch counters and bucket entries must start at zero. The
-minimum length of each reset and what it does alone are given in the interface
-specification.
+minimum length of each reset and what it does alone are given under "Resets" in
+*Nantucket-CMP interface*.
 
 
 Ports
@@ -352,8 +357,8 @@ Ports
 
 Every input is driven by ``BUFx4_ASAP7_75t_R``. In ``shift`` every port is
 budgeted at 40% of the 10 ns period. The resets are asynchronous inputs bounded
-by a maximum delay. The interface specification gives each port and its
-protocol.
+by a maximum delay. Each port and its protocol are given under "Ports" and
+"Streams" in *Nantucket-CMP interface*.
 
 =======  ========================================================  =====  ====================================  =======
 edge     ports                                                     pins   budget (``func``)                     load
@@ -566,8 +571,9 @@ We plan about 50,000 cells. The macros have about 1,480 input pins (138 on each
 dictionary bank, 74 on each bucket bank, 42 on each sketch bank), and a 50 ps
 hold at every corner needs about five RVT buffers on each, so we expect roughly
 7,400 hold buffers. Together with 15% growth through layout the cells take
-about 8,300 um2. This cell figure is an estimate until trial synthesis, and the
-hold part of it rests on the typical-only macro model.
+about 8,300 um2. Trial synthesis has since come close to the planned cell count
+(see `Hash positions`_), but the hold part of the figure still rests on the
+typical-only macro model.
 
 Cells and macros then take about 23,050 um2. Filling 50% of the core needs about
 46,100 um2, and with the width twice the height that is about 304 x 152 um.
@@ -624,9 +630,16 @@ level of this block takes a share.
 Hash positions
 --------------
 
-``HASH_POSITIONS`` moves the size more than anything else. The plan is 4, and
-the specification accepts 2 to 4. Each position costs a hasher, a bucket
-request, a tag select, a dictionary request, a 128-bit leg of the return
-crossbar and a 16-byte comparator. Throughput stays 32 bytes per cycle at any
-value, but fewer positions find fewer matches. With 2 or 3 positions there is
-no window at byte 24, so no match continues into the next beat.
+``HASH_POSITIONS`` moves the size more than anything else. The specification
+plans 4 and accepts 2 to 4. Each position costs a hasher, a bucket request, a
+tag select, a dictionary request, a 128-bit leg of the return crossbar and a
+16-byte comparator. Throughput is the same at any value, but fewer positions
+find fewer matches.
+
+Synthesis of the full RTL, with the 14 macros counted as cells, gives 53,688
+cells at 4 positions, 49,727 at 3 and 47,640 at 2. Placement changes the count
+by about 1%, so three positions come nearest the planned cell count (see
+`Core size`_), and ``HASH_POSITIONS`` is set to 3. What the block gives up is
+the continuation across beats (see `Hashing and matching`_). "Example: zero
+pages" in *Nantucket-CMP interface* shows a zero beat at both settings, and the
+run record "Cell count and HASH_POSITIONS" gives the runs behind these figures.

@@ -339,7 +339,9 @@ def main(argv=None):
         epilog="Tokens print as line:first line byte/length@output byte.",
     )
     parser.add_argument("log", help="bench log with IN and OUT lines")
-    parser.add_argument("--positions", type=int, default=4, choices=(2, 3, 4), help="HASH_POSITIONS")
+    parser.add_argument(
+        "--positions", type=int, default=model.HASH_POSITIONS, choices=(2, 3, 4), help="HASH_POSITIONS"
+    )
     arguments = parser.parse_args(argv)
 
     inputs, outputs = read_log(arguments.log)

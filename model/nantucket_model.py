@@ -18,6 +18,7 @@ SAMPLE_OFFSETS = (0, 8, 16)
 RECORD_HEADER_BYTES = 4
 NO_RECORD = 32
 MEMORY_CLEAR_CYCLES = 256
+HASH_POSITIONS = 3
 
 # register addresses
 ID = 0x00
@@ -225,7 +226,7 @@ class BeatResult:
 class Encoder:
     """Per-page matching state: the page's epoch and the line held for a continuation."""
 
-    def __init__(self, positions=4):
+    def __init__(self, positions=HASH_POSITIONS):
         self.positions = hash_positions(positions)
         self.page_open = False
         self.page_epoch = NO_EPOCH
@@ -680,7 +681,7 @@ class Block:
     not the cycle-exact one.
     """
 
-    def __init__(self, positions=4):
+    def __init__(self, positions=HASH_POSITIONS):
         self.positions = positions
         self.memories = Memories()
         self.trainer = Trainer(self.memories)

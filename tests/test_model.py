@@ -1,6 +1,7 @@
 """Tests of the reference model and the trace checker."""
 
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -92,6 +93,14 @@ def test_hash_positions():
         model.hash_positions(5)
 
 
+def test_default_positions_follow_rtl():
+    text = (ROOT / "rtl" / "nantucket.sv").read_text()
+    match = re.search(r"parameter\s+int\s+HASH_POSITIONS\s*=\s*(\d+)", text)
+    assert match and int(match.group(1)) == model.HASH_POSITIONS
+    assert model.Encoder().positions == model.hash_positions(model.HASH_POSITIONS)
+    assert model.Block().encoder.positions == model.hash_positions(model.HASH_POSITIONS)
+
+
 def test_bucket_word_layout():
     word = model.bucket_insert(0, 1, 0x15, 0x2A3)
     assert word == 0x000056A3_00000000
@@ -147,6 +156,29 @@ def test_zero_page():
     assert results[-1].held_line is None
     for result in results:
         assert model.decode_beat(result.page_bytes, result.token_map, [bytes(16)]) == bytes(32)
+
+
+def test_zero_page_at_three_positions():
+    # Epoch 7 in half 1 with a zero line 5, and no window at byte 24
+    memories = model.Memories()
+    memories.insert(1, 5, bytes(16))
+    assert memories.buckets[0][0] == model.make_entry(0, 5) << 32
+    assert (model.dictionary_bank(5), model.dictionary_address(1, 5)) == (5, 0x80)
+    epoch = model.Epoch(7, True, memories, 1)
+    results = encode_page([bytes(32)] * 4, epoch, 3)
+
+    for result in results:
+        tokens = [(t.position, t.line, t.offset, t.length) for t in result.tokens]
+        assert tokens == [(0, 5, 0, 16), (16, 5, 0, 16)]
+        assert result.page_bytes == bytes.fromhex("0580000005800000")
+        assert result.token_map == 0xFF
+        assert (result.matched, result.dropped, result.held_line) == (32, 0, None)
+
+        alone, _ = model.pack_beat(result)
+        assert (alone.keep, alone.record_start) == (0xFF, 32)
+        assert (alone.epoch_number, alone.epoch_valid, alone.page_beat) == (7, True, True)
+        shared, taken = model.pack_beat(result, bytes(64))
+        assert (shared.keep, shared.record_start, taken) == (0xFFFFFFFF, 8, 24)
 
 
 def test_repeated_string():
@@ -290,9 +322,10 @@ def test_dictionary_bank_conflict():
     assert result.dropped == 0
 
 
-def test_trainer_takeover_drops_lookups():
+@pytest.mark.parametrize("positions, second_window_drops", [(4, 2), (3, 1)])
+def test_trainer_takeover_drops_lookups(positions, second_window_drops):
     epoch = epoch_of([X, Y_OTHER_BANK])
-    encoder = model.Encoder()
+    encoder = model.Encoder(positions)
     result = encoder.encode(X + Y_OTHER_BANK, True, epoch, taken_bucket_banks=(2,))
     assert [t.line for t in result.tokens] == [1]
     assert result.dropped == 1
@@ -304,7 +337,7 @@ def test_trainer_takeover_drops_lookups():
     # Banks 0 and 1 serve only the second windows, which have no candidate, yet still count.
     result = encoder.encode(X + Y_OTHER_BANK, True, epoch, taken_bucket_banks=(0, 1))
     assert len(result.tokens) == 2
-    assert result.dropped == 2
+    assert result.dropped == second_window_drops
 
 
 def test_no_drops_counted_without_epoch():
@@ -903,7 +936,7 @@ def run_checker(tmp_path, lines, name="trace.log"):
     checker = check_trace.Checker(4)
     checker.run(*check_trace.read_log(path))
     passed = checker.report(output.append)
-    return passed, output, checker, check_trace.main([str(path)])
+    return passed, output, checker, check_trace.main([str(path), "--positions", "4"])
 
 
 def test_committed_traces_are_current():
@@ -987,15 +1020,28 @@ def record_trace(number, lines):
     return trace
 
 
-def page_trace(beats, epoch, **taken):
+def page_trace(beats, epoch, positions=4, **taken):
     # The trainer takes the given banks from the last beat only.
-    encoder = model.Encoder()
+    encoder = model.Encoder(positions)
     trace = []
     for i, data in enumerate(beats):
         last = i == len(beats) - 1
         result = encoder.encode(data, last, epoch, **(taken if last else {}))
         trace += [model.in_line(data, result.last), model.pack_beat(result)[0].line()]
     return trace
+
+
+def test_checker_default_positions(tmp_path):
+    lines = [X, Y_OTHER_BANK]
+    epoch = model.Epoch(7, True, model.rebuild_memories(lines), 0)
+
+    # Only 4 positions see X at byte 24 and continue it into the last beat.
+    beats = [X + Y_OTHER_BANK, HEAD_FILL + X[:8], X[8:] + TAIL_FILL]
+    for positions in (3, 4):
+        path = tmp_path / ("positions_%d.log" % positions)
+        path.write_text("\n".join(record_trace(7, lines) + page_trace(beats, epoch, positions)) + "\n")
+        assert check_trace.main([str(path), "--positions", str(positions)]) == 0
+        assert check_trace.main([str(path)]) == (0 if positions == model.HASH_POSITIONS else 1)
 
 
 # Lookups of X + Y_OTHER_BANK request bucket banks 2, 0, 3, 1 and dictionary banks 0 and 1.
