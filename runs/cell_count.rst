@@ -34,6 +34,11 @@ placed cells, and ``HASH_POSITIONS`` is set to 3. With no window at byte 24 no
 match can continue into the next beat, and the window at byte 16 compares all
 16 bytes to the end of the beat. Throughput stays 32 bytes per cycle.
 
-The counts at 3 and 2 positions come from ``make synth`` with
+At commit 6d19ab9, with ``HASH_POSITIONS`` at 3 and the sketch write fix in,
+synthesis gave 50,547 cells and global placement 50,649 logic cells, 68 tie
+cells and 6,722 taps (the CI flow run of that commit, 4 threads), 1.3% above
+the plan.
+
+The counts at 3 and 2 positions in the table come from ``make synth`` with
 ``VERILOG_TOP_PARAMS="HASH_POSITIONS 3"`` (and 2) in folders of their own, on
 the RTL of commit f4ecd54.

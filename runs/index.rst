@@ -28,3 +28,13 @@ sign-off run is named.
      - not routed
      - 6,608 at synthesis
      - a01_trial_placement.rst
+   * - a02
+     - 6d19ab9
+     - global placement (the CI flow), 3 positions
+     - -32.2
+     - -1,386
+     - not repaired yet
+     - not routed
+     - not routed
+     - 50,547 cells at synthesis
+     - a02_ci_placement.rst
