@@ -383,6 +383,106 @@ module nantucket_tb;
   bit next_epoch_known = 1'b0;
   int unsigned model_next_epoch = 0;
 
+  // Trainer prediction. A sequence arms it right after a core reset and
+  // keeps the input quiet from each swap command until the clear after the record has ended.
+  bit trainer_exact = 1'b0;
+  bit trainer_paused = 1'b0;
+  bit trainer_stale = 1'b0;
+  bit trainer_clearing = 1'b0;
+  longint trainer_count = 0;
+  int trainer_position = 0;
+  int trainer_threshold = 8;
+  int trainer_shift = 4;
+  bit trainer_idle_half = 1'b1;
+  bit half_lines_known = 1'b1;
+  bit [7:0] sketch_rows [2][1024];
+  bit [127:0] predicted_lines[$];
+  bit predicted_written[$];
+  bit [127:0] half_lines [2][LINES];
+  int exact_records = 0;
+
+  function automatic void trainer_clear_sketch();
+    foreach (sketch_rows[r, i])
+      sketch_rows[r][i] = '0;
+    predicted_lines.delete();
+    predicted_written.delete();
+  endfunction
+
+  // one accepted beat: every 2^k-th is sampled while the trainer fills
+  function automatic void trainer_take_beat(bit [255:0] data);
+    longint group;
+    bit [127:0] text;
+    bit [19:0] index;
+    int old_count [2];
+    int new_count [2];
+    int old_min;
+    int new_min;
+    // The record in progress is still predicted, but the clear's end is not known to the cycle.
+    if (trainer_exact && trainer_clearing) begin
+      trainer_exact = 1'b0;
+      $display("NOTE trainer prediction off: a beat went in during a clear");
+    end
+    if (trainer_exact && trainer_paused && !trainer_stale) begin
+      trainer_stale = 1'b1;
+      $display("NOTE trainer prediction ends with this record: a beat went in during a swap or a clear");
+    end
+    group = 64'd1 << (trainer_shift < 2 ? 2 : trainer_shift);
+    if (trainer_exact && !trainer_paused && trainer_count % group == 0) begin
+      text = data[64*trainer_position +: 128];
+      trainer_position = (trainer_position + 1) % 3;
+      index = sketch_indices(text);
+      old_count[0] = sketch_rows[0][index[9:0]];
+      old_count[1] = sketch_rows[1][index[19:10]];
+      foreach (new_count[r])
+        new_count[r] = old_count[r] == 255 ? 255 : old_count[r] + 1;
+      // test_mode blocks the sketch writes, so the counters keep their old values
+      if (!test_mode) begin
+        sketch_rows[0][index[9:0]] = 8'(new_count[0]);
+        sketch_rows[1][index[19:10]] = 8'(new_count[1]);
+      end
+      old_min = old_count[0] < old_count[1] ? old_count[0] : old_count[1];
+      new_min = new_count[0] < new_count[1] ? new_count[0] : new_count[1];
+      if (old_min < trainer_threshold && new_min >= trainer_threshold) begin
+        predicted_lines.push_back(text);
+        predicted_written.push_back(!test_mode);
+        if (predicted_lines.size() >= LINES) begin
+          trainer_exact = 1'b0;
+          $display("NOTE trainer prediction off: the idle half is full");
+        end
+      end
+    end
+    trainer_count++;
+  endfunction
+
+  // A line promoted in test mode keeps what that half's line held before.
+  function automatic void check_record_prediction(epoch_dictionary record);
+    bit [127:0] expected;
+    int errors;
+    exact_records++;
+    if (int'(record.line_count) != predicted_lines.size()) begin
+      fail($sformatf("record of epoch %0d holds %0d lines, the trainer prediction %0d", record.epoch,
+                     record.line_count, predicted_lines.size()));
+      for (int l = 0; l < predicted_lines.size() && l < 8; l++)
+        $display("NOTE predicted line %0d %032h%s", l, predicted_lines[l], predicted_written[l] ? "" : " (unwritten)");
+    end
+    errors = 0;
+    for (int l = 0; l < int'(record.line_count) && l < predicted_lines.size(); l++) begin
+      if (!predicted_written[l] && !half_lines_known) begin
+        fail($sformatf("record line %0d was promoted in test mode over a half of unknown content", l));
+        continue;
+      end
+      expected = predicted_written[l] ? predicted_lines[l] : half_lines[trainer_idle_half][l];
+      record.inserted[l] = predicted_written[l];
+      if (record.lines[l] != expected && errors < 4) begin
+        errors++;
+        fail($sformatf("record of epoch %0d: line %0d is %032h, the trainer prediction %032h%s", record.epoch, l,
+                       record.lines[l], expected, predicted_written[l] ? "" : " (promoted in test mode)"));
+      end
+    end
+    $display("NOTE record of epoch %0d checked against the trainer prediction (%0d lines)", record.epoch,
+             predicted_lines.size());
+  endfunction
+
   // port history
   longint last_ready_low_edge = -1;
   longint ready_low_total = 0;
@@ -458,6 +558,15 @@ module nantucket_tb;
     next_epoch_known = 1'b0;
     out_held = 1'b0;
     hold_watch_armed = 1'b0;
+    trainer_exact = 1'b0;
+    trainer_paused = 1'b0;
+    trainer_stale = 1'b0;
+    trainer_clearing = 1'b0;
+    trainer_count = 0;
+    trainer_position = 0;
+    trainer_threshold = 8;
+    trainer_shift = 4;
+    trainer_idle_half = 1'b1;
   endfunction
 
   function automatic void start_after_reset(longint clock_edge);
@@ -465,6 +574,10 @@ module nantucket_tb;
     reset_state = new(clock_edge, clock_edge, 1'b0, 0, null);
     epoch_events.push_back(reset_state);
     clear_watch = 1'b1;
+    trainer_clear_sketch();
+    foreach (half_lines[h, l])
+      half_lines[h][l] = '0;
+    half_lines_known = !test_mode;
   endfunction
 
   // A page uses the epoch in force when its first beat passed dictionary arbitration.
@@ -511,8 +624,9 @@ module nantucket_tb;
   endfunction
 
   function automatic void add_hold_option(ref hold_state_t options[$], hold_state_t hold);
+    // fields compared one by one, since Verilator's struct equality let copies through
     foreach (options[i])
-      if (options[i] == hold)
+      if (options[i].valid == hold.valid && options[i].line == hold.line && options[i].data == hold.data)
         return;
     options.push_back(hold);
   endfunction
@@ -523,8 +637,19 @@ module nantucket_tb;
     epoch_event swap_state;
     bit lines_seen [longint unsigned];
     longint unsigned key;
+    if (trainer_exact)
+      check_record_prediction(record_target);
+    for (int l = 0; l < int'(record_target.line_count); l++)
+      half_lines[trainer_idle_half][l] = record_target.lines[l];
+    trainer_idle_half = !trainer_idle_half;
+    trainer_paused = 1'b1;
+    trainer_clearing = 1'b1;
+    if (trainer_stale)
+      trainer_exact = 1'b0;
     record_target.rebuild();
     for (int l = 0; l < int'(record_target.line_count); l++) begin
+      if (!record_target.inserted[l])
+        continue;
       key = string_key(record_target.lines[l]);
       if (!seen_strings.exists(key))
         fail($sformatf("record of epoch %0d: line %0d (%032h) never appeared in the input", record_target.epoch, l,
@@ -656,6 +781,8 @@ module nantucket_tb;
     bit [7:0] dict_allowed;
     bit [3:0] bucket_taken;
     bit [7:0] dict_taken;
+    bit bucket_done;
+    bit dict_done;
     int page_count;
     bit [255:0] plain;
     int plain_count;
@@ -730,27 +857,32 @@ module nantucket_tb;
     if (!matched && (bucket_allowed != 0 || dict_allowed != 0)) begin
       foreach (hold_options[h]) begin
         bucket_taken = bucket_allowed;
-        forever begin
+        bucket_done = 1'b0;
+        while (!bucket_done) begin
           dict_taken = dict_allowed;
-          forever begin
+          dict_done = 1'b0;
+          while (!dict_done) begin
             if (bucket_taken != 0 || dict_taken != 0) begin
               trial = beat_codec::encode_beat(dictionary, valid && dictionary != null, beat.data, beat.last, hold_options[h],
                                   bucket_taken, dict_taken);
               if (beat_matches(trial, data, keep_count, user[31:0], record_start)) begin
                 add_hold_option(next_options, trial.hold);
-                if (!matched)
+                // The counters take the fewest drops that explain the beat, and the slack the rest.
+                if (!matched || trial.dropped < found.dropped)
                   found = trial;
                 matched = 1'b1;
                 explained = 1'b1;
               end
             end
             if (dict_taken == 0)
-              break;
-            dict_taken = (dict_taken - 1) & dict_allowed;
+              dict_done = 1'b1;
+            else
+              dict_taken = (dict_taken - 1) & dict_allowed;
           end
           if (bucket_taken == 0)
-            break;
-          bucket_taken = (bucket_taken - 1) & bucket_allowed;
+            bucket_done = 1'b1;
+          else
+            bucket_taken = (bucket_taken - 1) & bucket_allowed;
         end
       end
     end
@@ -878,6 +1010,7 @@ module nantucket_tb;
           beat.expect_epoch = in_expect_epoch;
           input_index++;
           in_flight.push_back(beat);
+          trainer_take_beat(in_tdata);
           for (int p = 0; p <= 16; p += 8)
             seen_strings[string_key(in_tdata[8*p +: 128])] = 1'b1;
           if (trace)
@@ -1012,6 +1145,10 @@ module nantucket_tb;
   function automatic void note_accepted_write(bit [7:0] address, bit [31:0] value);
     if (address >= ADDRESS_THRESHOLD && address <= ADDRESS_CONTROL)
       ring_shadow[address] = value;
+    if (address == ADDRESS_THRESHOLD)
+      trainer_threshold = int'(value[7:0]);
+    if (address == ADDRESS_SAMPLE_SHIFT)
+      trainer_shift = int'(value[3:0]);
     if (address == ADDRESS_EPOCH_BASE) begin
       model_next_epoch = value[15:0];
       next_epoch_known = 1'b1;

@@ -100,13 +100,17 @@ package nantucket_tb_pkg;
     int unsigned epoch;
     int unsigned line_count;
     bit [127:0] lines [LINES];
+    // A line promoted while test_mode blocked the writes has no bucket entry
+    bit inserted [LINES];
     bit [31:0] buckets [4][256];
 
     function new(int unsigned epoch_number);
       epoch = epoch_number;
       line_count = 0;
-      foreach (lines[i])
+      foreach (lines[i]) begin
         lines[i] = '0;
+        inserted[i] = 1'b1;
+      end
       foreach (buckets[b, w])
         buckets[b][w] = '0;
     endfunction
@@ -118,6 +122,8 @@ package nantucket_tb_pkg;
       foreach (buckets[b, w])
         buckets[b][w] = '0;
       for (int l = 0; l < int'(line_count); l++) begin
+        if (!inserted[l])
+          continue;
         hash = window_hash(lines[l][63:0]);
         entry = {hash[15:10], 10'(l)};
         buckets[hash[1:0]][hash[9:2]] = {buckets[hash[1:0]][hash[9:2]][15:0], entry};
@@ -136,7 +142,7 @@ package nantucket_tb_pkg;
 
     // a line that a window at position 0 or 16 finds by itself
     function bit self_found(int line);
-      return candidate(window_hash(lines[line][63:0])) == line;
+      return inserted[line] && candidate(window_hash(lines[line][63:0])) == line;
     endfunction
   endclass
 

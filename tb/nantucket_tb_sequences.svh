@@ -349,11 +349,135 @@
     endtask
 
     task command_swap(bit refused, input string reason);
+      if (!refused)
+        trainer_paused = 1'b1;
       write_register(ADDRESS_COMMAND, 32'h1);
       if (refused) begin
         count_refused++;
         $display("NOTE swap command, refused: %s", reason);
       end
+    endtask
+
+    // Exact training
+
+    int plan_position = 0;
+
+    function void exact_arm();
+      if (trainer_count != 0)
+        fail($sformatf("trainer prediction armed after %0d beats", trainer_count));
+      trainer_exact = 1'b1;
+      trainer_paused = 1'b0;
+      trainer_stale = 1'b0;
+      trainer_clearing = 1'b0;
+      trainer_clear_sketch();
+      plan_position = 0;
+    endfunction
+
+    // The clear after a record zeros the sketch, and the position goes on where it was.
+    function void exact_resume();
+      if (trainer_stale)
+        trainer_exact = 1'b0;
+      trainer_clear_sketch();
+      trainer_paused = 1'b0;
+      trainer_clearing = 1'b0;
+      plan_position = trainer_position;
+    endfunction
+
+    // 8 bytes whose window hash is the given value
+    function bit [63:0] window_with_hash(bit [15:0] hash);
+      bit [15:0] chunks [4];
+      for (int i = 1; i < 4; i++)
+        chunks[i] = stimulus.next64()[15:0];
+      chunks[0] = hash ^ rotl16(chunks[1], 5) ^ rotl16(chunks[2], 10) ^ rotl16(chunks[3], 15);
+      return {chunks[3], chunks[2], chunks[1], chunks[0]};
+    endfunction
+
+    // A 16-byte string with the given sketch indices. The hash is linear, so we choose the first
+    // half's hash a and then solve for the second half's hash b.
+    function bit [127:0] string_with_indices(bit [9:0] row0, bit [9:0] row1);
+      bit [15:0] a;
+      bit [15:0] b;
+      bit [127:0] text;
+      a = stimulus.next64()[15:0];
+      a[15:8] = row1[9:2] ^ row0[7:0] ^ a[7:0];
+      b = stimulus.next64()[15:0];
+      b[9:0] = row0 ^ a[9:0];
+      b[15:14] = row1[1:0] ^ a[7:6];
+      text = {window_with_hash(b), window_with_hash(a)};
+      if (sketch_indices(text) != {row1, row0})
+        fail($sformatf("bench string for sketch indices %0d and %0d came out as %05h", row0, row1, sketch_indices(text)));
+      return text;
+    endfunction
+
+    // One group of 2^k beats whose first is sampled, with the string at the sample position,
+    // then a gap in which the promotion gets its banks.
+    task queue_sampled(bit [127:0] text, int gap);
+      int group;
+      bit [255:0] beat;
+      group = 1 << (trainer_shift < 2 ? 2 : trainer_shift);
+      for (int r = 0; r < group; r++) begin
+        beat = random_beat();
+        if (r == 0)
+          beat[64*plan_position +: 128] = text;
+        queue_beat(beat, r == group - 1);
+      end
+      queue_idle(gap);
+      plan_position = (plan_position + 1) % 3;
+    endtask
+
+    // Groups start on a sampled beat
+    task exact_align();
+      longint group;
+      wait_quiet(20);
+      group = 64'd1 << (trainer_shift < 2 ? 2 : trainer_shift);
+      while (trainer_count % group != 0) begin
+        queue_beat(random_beat(), 1'b1);
+        wait_quiet(2);
+      end
+      plan_position = trainer_position;
+    endtask
+
+    // Strings that go in and strings that stay out at a threshold of 1: fresh ones, repeats, ones
+    // that share a row-0 counter with an earlier string, and ones whose two counters were both
+    // raised by two other strings.
+    task exact_training(int groups);
+      bit [127:0] sampled[$];
+      bit [127:0] text;
+      bit [19:0] first;
+      bit [19:0] second;
+      int choice;
+      exact_align();
+      for (int g = 0; g < groups; g++) begin
+        choice = sampled.size() < 4 ? 0 : int'(stimulus.below(10));
+        if (choice < 6) begin
+          text = stimulus.next128();
+        end else if (choice < 7) begin
+          text = sampled[stimulus.below(sampled.size())];
+        end else if (choice < 8) begin
+          first = sketch_indices(sampled[stimulus.below(sampled.size())]);
+          text = string_with_indices(first[9:0], 10'(stimulus.below(1024)));
+        end else begin
+          first = sketch_indices(sampled[stimulus.below(sampled.size())]);
+          second = sketch_indices(sampled[stimulus.below(sampled.size())]);
+          text = string_with_indices(first[9:0], second[19:10]);
+        end
+        sampled.push_back(text);
+        queue_sampled(text, 12);
+      end
+      wait_quiet(300);
+    endtask
+
+    task exact_train_and_swap(int groups);
+      int previous;
+      int checked;
+      checked = exact_records;
+      exact_training(groups);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after exact training");
+      if (exact_records != checked + 1)
+        fail("the record after exact training was not checked against the trainer prediction");
+      wait_cycles(20);
     endtask
 
     // train, swap, drain in a gap
@@ -458,10 +582,48 @@
       end
     endtask
 
+    // The first record drains in one-cycle gaps between two-beat pages made of its own lines, so
+    // that the first page with an epoch starts two cycles after a page without one ends, and must
+    // still read its buckets.
+    task exact_train_and_swap_in_traffic(int groups);
+      epoch_dictionary coming;
+      int found[$];
+      int previous;
+      int checked;
+      checked = exact_records;
+      exact_training(groups);
+      coming = new(0);
+      coming.line_count = predicted_lines.size();
+      foreach (predicted_lines[l])
+        coming.lines[l] = predicted_lines[l];
+      coming.rebuild();
+      for (int l = 0; l < int'(coming.line_count); l++)
+        if (coming.self_found(l))
+          found.push_back(l);
+      if (found.size() == 0) begin
+        fail("exact training left no line that its bucket entry names");
+        return;
+      end
+      previous = records_completed;
+      command_swap(1'b0, "");
+      for (int i = 0; i < 320; i++) begin
+        queue_beat({coming.lines[found[stimulus.below(found.size())]], coming.lines[found[stimulus.below(found.size())]]},
+                   i % 2 == 1);
+        if (i % 2 == 1)
+          queue_idle(1);
+      end
+      wait_record(previous, 20000, "swap after exact training");
+      wait_quiet(20);
+      if (exact_records != checked + 1)
+        fail("the record after exact training was not checked against the trainer prediction");
+      wait_cycles(20);
+    endtask
+
     task bring_up(int base);
       power_on();
+      exact_arm();
       configure_training(1, 2, base);
-      train_and_swap(48);
+      exact_train_and_swap_in_traffic(120);
       wait_clear();
       use_dictionary(current_dictionary);
       probe_lines("bring-up record");
@@ -686,7 +848,122 @@
         queue_page(CONTENT_MIXED, 20);
       wait_quiet(50);
       ready_low_percent = 0;
+      check_takeovers();
       check_counters("end of the stall dips");
+    endtask
+
+    // Trainer takeovers on every bank
+
+    // fresh lines for the next record, each sampled once in a gap
+    task train_lines(int count);
+      wait_quiet(20);
+      for (int g = 0; g < count; g++)
+        queue_sampled(stimulus.next128(), 12);
+      wait_quiet(300);
+    endtask
+
+    task read_dropped(output bit [31:0] value);
+      bit [31:0] values [12];
+      take_snapshot(values);
+      value = values[COUNTER_DROPPED];
+    endtask
+
+    // Two current lines, in dictionary banks bank and bank + 1, that one beat reads together, each
+    // giving a token
+    function bit dictionary_pair(int bank, output bit [255:0] beat);
+      int first_lines[$];
+      int second_lines[$];
+      prediction_t result;
+      hold_state_t none;
+      none = '{valid: 1'b0, line: '0, data: '0};
+      foreach (good_lines[i]) begin
+        if (good_lines[i] % 8 == bank)
+          first_lines.push_back(good_lines[i]);
+        if (good_lines[i] % 8 == bank + 1)
+          second_lines.push_back(good_lines[i]);
+      end
+      foreach (first_lines[i])
+        foreach (second_lines[k]) begin
+          beat = {source_dictionary.lines[second_lines[k]], source_dictionary.lines[first_lines[i]]};
+          result = beat_codec::encode_beat(source_dictionary, 1'b1, beat, 1'b0, none, 4'h0, 8'h00);
+          if (result.tokens == 2 && result.dict_banks[bank] && result.dict_banks[bank + 1])
+            return 1'b1;
+        end
+      return 1'b0;
+    endfunction
+
+    // A trainer request that has waited 16 moving cycles on a busy bank takes it, and the lookup it
+    // displaces counts as dropped. In each round the record is read while every beat needs two
+    // dictionary banks, and then the bucket clear runs while every beat needs one bucket bank, on
+    // one word, with all three windows.
+    task check_takeovers();
+      bit [255:0] hog;
+      bit [63:0] window;
+      bit [31:0] dropped_first;
+      bit [31:0] dropped_middle;
+      bit [31:0] dropped_last;
+      longint bench_first;
+      longint bench_middle;
+      int previous;
+      int extra;
+      int lines_in_banks;
+      for (int round = 0; round < 4; round++) begin
+        use_dictionary(current_dictionary);
+        if (!dictionary_pair(2 * round, hog)) begin
+          fail($sformatf("takeovers: no line pair for dictionary banks %0d and %0d", 2 * round, 2 * round + 1));
+          return;
+        end
+        train_lines(48);
+
+        // dictionary banks during the record
+        read_dropped(dropped_first);
+        bench_first = count_dropped;
+        previous = records_completed;
+        for (int i = 0; i < 40; i++)
+          queue_beat(hog, 1'b0);
+        wait_beats(20);
+        fork
+          command_swap(1'b0, "");
+          while (records_completed == previous) begin
+            if (send_queue.size() < 8)
+              queue_beat(hog, 1'b0);
+            @(negedge clk);
+          end
+        join
+        queue_beat(hog, 1'b1);
+        wait_quiet(20);
+        read_dropped(dropped_middle);
+        bench_middle = count_dropped;
+        $display("NOTE takeovers on dictionary banks %0d and %0d during a record of %0d lines: %0d dropped candidates beyond the %0d that the bench counted",
+                 2 * round, 2 * round + 1, current_dictionary.line_count,
+                 int'(dropped_middle - dropped_first) - int'(bench_middle - bench_first), int'(bench_middle - bench_first));
+
+        // Every record line in the two busy banks was read by a takeover.
+        lines_in_banks = 0;
+        for (int l = 0; l < int'(current_dictionary.line_count); l++)
+          if (l % 8 == 2 * round || l % 8 == 2 * round + 1)
+            lines_in_banks++;
+        if (int'(dropped_middle - dropped_first) < lines_in_banks)
+          fail($sformatf("takeovers on dictionary banks %0d and %0d: %0d dropped candidates while the record read %0d lines there",
+                         2 * round, 2 * round + 1, int'(dropped_middle - dropped_first), lines_in_banks));
+
+        // The bucket clear of bank r takes at least 256 accesses. We assume that the trainer, in
+        // whatever order it clears, reaches bank r within 2500 beats. From then on it takes the
+        // bank every 17 cycles, and each takeover drops all three windows.
+        window = window_with_hash({14'(stimulus.below(1 << 14)), 2'(round)});
+        for (int beats = 0; beats < 3000; beats++)
+          queue_beat({4{window}}, beats % 100 == 99);
+        wait_quiet(50);
+        read_dropped(dropped_last);
+        extra = int'(dropped_last - dropped_middle) - int'(count_dropped - bench_middle);
+        if (extra < 3 * 25)
+          fail($sformatf("takeovers on bucket bank %0d during the clear: %0d dropped candidates beyond the %0d that the bench counted, at least %0d expected",
+                         round, extra, int'(count_dropped - bench_middle), 3 * 25));
+        else
+          $display("NOTE takeovers on bucket bank %0d during the clear: %0d dropped candidates beyond the %0d that the bench counted",
+                   round, extra, int'(count_dropped - bench_middle));
+        wait_clear();
+      end
     endtask
 
     // Random backpressure and odd page lengths
@@ -1270,6 +1547,102 @@
       for (int page = 0; page < 4; page++)
         queue_page(CONTENT_RANDOM, 5);
       check_counters("after test mode");
+      check_test_mode_writes();
+    endtask
+
+    // test_mode blocks every macro write. We train two epochs, so that the idle half then holds the
+    // first epoch's lines, and promote strings with test_mode high: their record shows the lines'
+    // earlier content, and their bucket entries are missing. Sketch counts raised in test mode must
+    // not help a later string over the threshold, in either row.
+    task check_test_mode_writes();
+      epoch_dictionary early;
+      bit [127:0] again[$];
+      bit [127:0] raise_row0;
+      bit [127:0] raise_row1;
+      bit [127:0] blocked_row0;
+      bit [127:0] blocked_row1;
+      bit [127:0] late_row0;
+      bit [127:0] late_row1;
+      bit [19:0] first;
+      bit [19:0] second;
+      int keep;
+      int previous;
+      pulse_core_reset(40.0);
+      wait_input_ready(2000);
+      exact_arm();
+      configure_training(1, 2, 'h0800);
+      exact_train_and_swap(40);
+      wait_clear();
+      exact_resume();
+      early = current_dictionary;
+
+      // Half 0 holds only the reset clear's zeros, so the first lines promoted in test mode read as zero.
+      exact_align();
+      test_mode_drive = 1'b1;
+      wait_cycles(4);
+      for (int i = 0; i < 3; i++)
+        queue_sampled(stimulus.next128(), 12);
+      wait_quiet(50);
+      test_mode_drive = 1'b0;
+      wait_cycles(4);
+      exact_train_and_swap(24);
+      wait_clear();
+      exact_resume();
+      if (early == null || early.line_count < 12) begin
+        fail("test mode check: the first epoch has too few lines");
+        return;
+      end
+
+      // strings for the test-mode promotions, each sampled once before
+      keep = int'(early.line_count) - 6;
+      if (keep > 12)
+        keep = 12;
+      for (int l = 0; l < keep; l++)
+        again.push_back(early.lines[l]);
+      for (int j = 0; j < 6; j++)
+        again.push_back(stimulus.next128());
+      raise_row0 = stimulus.next128();
+      raise_row1 = stimulus.next128();
+      blocked_row0 = stimulus.next128();
+      blocked_row1 = stimulus.next128();
+      first = sketch_indices(raise_row0);
+      second = sketch_indices(blocked_row1);
+      late_row1 = string_with_indices(first[9:0], second[19:10]);
+      first = sketch_indices(blocked_row0);
+      second = sketch_indices(raise_row1);
+      late_row0 = string_with_indices(first[9:0], second[19:10]);
+
+      write_register(ADDRESS_THRESHOLD, 32'd2);
+      exact_align();
+      queue_sampled(raise_row0, 12);
+      queue_sampled(raise_row1, 12);
+      foreach (again[i])
+        queue_sampled(again[i], 12);
+      wait_quiet(50);
+      test_mode_drive = 1'b1;
+      wait_cycles(4);
+      queue_sampled(blocked_row0, 12);
+      queue_sampled(blocked_row1, 12);
+      foreach (again[i])
+        queue_sampled(again[i], 12);
+      wait_quiet(50);
+      test_mode_drive = 1'b0;
+      wait_cycles(4);
+      queue_sampled(late_row0, 12);
+      queue_sampled(late_row1, 12);
+      wait_quiet(300);
+      if (predicted_lines.size() != again.size())
+        fail($sformatf("test mode check: the trainer prediction holds %0d lines, the check meant %0d",
+                       predicted_lines.size(), again.size()));
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after promotions in test mode");
+      wait_clear();
+
+      // The first epoch's lines are back in their places but have no bucket entries.
+      for (int l = 0; l < keep; l++)
+        queue_beat({stimulus.next128(), early.lines[l]}, l == keep - 1);
+      check_counters("after promotions in test mode");
     endtask
 
     // Core reset alone

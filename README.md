@@ -58,7 +58,7 @@ under `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs through `.ci/run`:
 
-    signoff run signoff/nantucket.toml --only lock,design,bench --out build/signoff-ci
+    signoff run signoff/nantucket.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
     make ci-flow
     make early
     make check-floorplan
