@@ -28,33 +28,115 @@ SYNTH_ODB := $(RESULTS)/1_synth.odb
 FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 GLOBAL_PLACE_ODB := $(RESULTS)/3_3_place_gp.odb
 PLACE_ODB := $(RESULTS)/3_place.odb
+CTS_ODB := $(RESULTS)/4_cts.odb
+GLOBAL_ROUTE_ODB := $(RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(RESULTS)/5_route.odb
+FINAL_ODB := $(RESULTS)/6_final.odb
+GDS := $(RESULTS)/6_final.gds
+VIEWS := $(BUILD)/views
 # The checks read the globally placed database unless told otherwise (PLACED=$(PLACE_ODB))
 PLACED ?= $(GLOBAL_PLACE_ODB)
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan early image clean
+# Content stamps
+# Each stage waits on a stamp of its scripts and of its sections of the config, which is
+# rewritten only when that content changes. An edit to a later stage's settings, or a checkout
+# that only touches dates, then rebuilds nothing before it.
+STAMPS := $(BUILD)/stamps
+STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(CONFIG)
+BASE_SECTIONS := Nantucket-CMP revision A on ORFS,Design,Macros,Libraries and corners
+
+.PHONY: synth floorplan global-place place cts global-route route final gds views signoff \
+  check-own ci-flow check-floorplan early image pictures clean FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
 global-place: $(GLOBAL_PLACE_ODB)
 place: $(PLACE_ODB)
+cts: $(CTS_ODB)
+global-route: $(GLOBAL_ROUTE_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB)
+gds: $(GDS)
 
 # Synthesis
-$(SYNTH_ODB): $(RTL) $(DESIGN_JSON) $(CONFIG) flow/scripts/synth.tcl constraints/flow.sdc constraints/func.sdc
+$(STAMPS)/synth: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Synthesis,Clock gates and scan" \
+	  $(RTL) $(DESIGN_JSON) flow/scripts/synth.tcl constraints/flow.sdc constraints/func.sdc
+$(SYNTH_ODB): $(STAMPS)/synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan: scan swap, outline, macros, pins, taps and supply grid
-FLOORPLAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/core_size.py flow/nantucket/setup.tcl \
-  flow/nantucket/floorplan.tcl flow/nantucket/pins.tcl flow/nantucket/tapcell.tcl flow/nantucket/pdn.tcl
-$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOORPLAN_SCRIPTS)
+$(STAMPS)/floorplan: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Clock gates and scan,Floorplan" \
+	  flow/scripts/scan_swap.tcl flow/scripts/core_size.py flow/nantucket/setup.tcl \
+	  flow/nantucket/floorplan.tcl flow/nantucket/pins.tcl flow/nantucket/tapcell.tcl flow/nantucket/pdn.tcl
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(STAMPS)/floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
 # Global placement
-$(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) flow/scripts/supply_connect.tcl
+$(STAMPS)/global-place: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Placement" flow/scripts/supply_connect.tcl
+$(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) $(STAMPS)/global-place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-# Repair, detailed placement and setup repair
-$(PLACE_ODB): $(GLOBAL_PLACE_ODB) flow/scripts/place_repair.tcl flow/scripts/supply_connect.tcl
+# Scan stitching, repair, detailed placement and setup repair
+$(STAMPS)/place: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Clock gates and scan,Placement" \
+	  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/supply_connect.tcl
+$(PLACE_ODB): $(GLOBAL_PLACE_ODB) $(STAMPS)/place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock trees, then setup and hold repair against them
+$(STAMPS)/cts: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Clock tree,Timing repair" \
+	  flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl constraints/flow.sdc constraints/func.sdc
+$(CTS_ODB): $(PLACE_ODB) $(STAMPS)/cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+# Global route with repair
+$(STAMPS)/global-route: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Global route" flow/nantucket/route.tcl \
+	  flow/scripts/route_congestion.tcl
+$(GLOBAL_ROUTE_ODB): $(CTS_ODB) $(STAMPS)/global-route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+
+# Detailed route and fill cells
+$(STAMPS)/route: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Detailed route and finishing"
+$(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database and report, with parasitics of every corner
+$(STAMPS)/final: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Detailed route and finishing" flow/scripts/final_timing.tcl
+$(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish
+
+# Stream out
+$(GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
+
+# Hand-off views: netlist, SDC, LEF abstract, and SPEF and Liberty for each corner
+views: $(GDS)
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner $(ORFS) \
+	    RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
+	done
+	cp $(GDS) $(VIEWS)/nantucket.gds
+
+# The project's own checks of what sign-off does not measure, on the final database
+check-own: $(FINAL_ODB)
+	$(MAKE) -k own-checks
+
+# Every level from a clean checkout to GDS, then sign-off and our own checks
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds views NUM_CORES=$(NUM_CORES)
+	status=0; \
+	signoff run signoff/nantucket.toml || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 # Continuous integration: through global placement, then each mode's constraints and the layout
 CHECK_CONSTRAINTS = CHECK_ODB=$(GLOBAL_PLACE_ODB) CHECK_SDC=constraints/$(1).sdc CHECK_ENDPOINTS=$(2) \
@@ -80,5 +162,42 @@ image: $(PLACED)
 	IMAGE_ODB=$(PLACED) IMAGE_PNG=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/scripts/save_image.tcl </dev/null
 
+# Pictures of the routed layout and its congestion, and the worst paths
+pictures: $(FINAL_ODB)
+	PICTURE_DIR=$(abspath $(BUILD)) $(ORFS) RUN_SCRIPT=flow/scripts/save_pictures.tcl \
+	  RUN_LOG_NAME_STEM=pictures run
+
 clean:
 	rm -rf $(BUILD)
+
+# Own checks
+# Each target runs one of our own scripts and fails when its check fails. By default they
+# read the routed revision A, and OWN_ODB or OWN_NETLIST point them at another stage.
+OWN_ODB ?= $(RESULTS)/6_final.odb
+OWN_NETLIST ?= $(RESULTS)/6_final.v
+OWN_WORK := $(BUILD)/own_checks
+UTILIZATION_TARGET ?= 50
+# percent points either side of the target
+UTILIZATION_TOLERANCE ?= 2
+
+.PHONY: own-checks own-four-state own-four-state-netlist own-scan-flush own-utilization own-vt-share own-clock-tree
+
+own-checks: own-four-state own-four-state-netlist own-scan-flush own-utilization own-vt-share own-clock-tree
+
+own-four-state: $(RTL)
+	$(PYTHON) scripts/four_state.py --work $(OWN_WORK)/four_state
+
+own-four-state-netlist: $(OWN_NETLIST)
+	$(PYTHON) scripts/four_state.py $(OWN_NETLIST) --work $(OWN_WORK)/four_state_netlist
+
+own-scan-flush: $(OWN_NETLIST)
+	$(PYTHON) scripts/scan_flush.py $(OWN_NETLIST) --work $(OWN_WORK)/scan_flush
+
+own-utilization: $(OWN_ODB)
+	$(PYTHON) scripts/utilization.py $(OWN_ODB) --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
+
+own-vt-share: $(OWN_ODB)
+	$(PYTHON) scripts/vt_share.py $(OWN_ODB)
+
+own-clock-tree: $(OWN_ODB)
+	$(PYTHON) scripts/clock_tree.py $(OWN_ODB)

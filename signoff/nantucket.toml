@@ -1,6 +1,8 @@
 # Nantucket-CMP revision A: the implementation's side of sign-off
 include = "signoff/nantucket.limits.toml"
 design = "design.json"
+# a flat block of about 60,000 cells takes the tools three times their usual time
+patience = 3
 
 [files]
 synth = "build/nantucket/results/asap7/nantucket/base/1_2_yosys.v"
@@ -49,9 +51,10 @@ from = ["control.crossing.request$*", "control.crossing.acknowledge$*", "core_re
 reason = "the 4-phase request and acknowledge, and the core's reset state seen from the ring, each through a two-flop synchronizer"
 
 # Data that the handshake qualifies
+# Synthesis names the held write data after the net that it drives, control.base_value.
 [[crossing]]
 scheme = "qualified"
-from = ["control.crossing.held_address*", "control.crossing.held_data*", "control.crossing.core_snapshot*"]
+from = ["control.crossing.held_address*", "control.base_value*", "control.crossing.core_snapshot*"]
 reason = "the held write stays still while its request is up, and the snapshot while the acknowledge crosses back"
 
 # Scan flops and chains come after synthesis
@@ -60,3 +63,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "plain flops are swapped for scan flops on the database before placement and stitched into chains after it"
+
+# Token-map bits that no token reaches
+[[allow]]
+what = "constant_output"
+names = ["out_tuser[20]", "out_tuser[21]", "out_tuser[22]", "out_tuser[23]", "out_tuser[24]", "out_tuser[25]",
+  "out_tuser[26]", "out_tuser[27]", "out_tuser[28]", "out_tuser[29]", "out_tuser[30]", "out_tuser[31]"]
+reason = "a token starts no later in the output than its window starts in the input, and with three hash positions the last window starts at byte 16, so no token byte lies above output byte 19"

@@ -60,7 +60,23 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/place_repair.tcl
+# chains stitched on the globally placed database, ahead of repair
+export PRE_RESIZE_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(SCRIPT_DIR)/cts_repair.tcl
+# repair runs in our own hook, after the constraints are read against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
 # hold margin, ps
 export HOLD_SLACK_MARGIN = 15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_congestion.tcl
+
+# Detailed route and finishing
+export POST_FINAL_REPORT_TCL = $(SCRIPT_DIR)/final_timing.tcl

@@ -47,6 +47,9 @@ set columns [list \
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set site_width 0.054
+# A pin at the foot of a stacked macro came within M4 spacing of the macro under it, which
+# the router can't repair, so stacked macros stand four rows apart.
+set stack_gap 1.08
 set x [expr { $core_left + $west_band }]
 foreach column $columns {
   if { [llength $column] == 1 } {
@@ -67,7 +70,7 @@ foreach column $columns {
       [expr { max([$box yMin] - round($halo_y * $dbu), [$core yMin]) }] \
       [expr { min([$box xMax] + round($halo_x * $dbu), [$core xMax]) }] \
       [expr { min([$box yMax] + round($halo_y * $dbu), [$core yMax]) }]
-    set y [expr { $y + [$master getHeight] / double($dbu) }]
+    set y [expr { $y + [$master getHeight] / double($dbu) + $stack_gap }]
     set width [expr { max($width, [$master getWidth] / double($dbu)) }]
   }
   set x [expr { $x + $width }]
