@@ -38,3 +38,13 @@ sign-off run is named.
      - not routed
      - 50,547 cells at synthesis
      - a02_ci_placement.rst
+   * - a03
+     - 8589943 (flow); netlist of a01
+     - routed, GDS, views; sign-off stopped
+     - -31.8
+     - -1,856
+     - -20.6
+     - 0
+     - 3
+     - 9,220 after global route
+     - a03_first_route.rst

@@ -10,26 +10,35 @@ block is ASAP7 at 1.0 GHz, flat, with 14 SRAM macros in one row along the south
 edge. Revision A is described here; revision B, the same logic in a shorter
 outline, follows it.
 
-![Placed revision A (run a01)](runs/a01_placed.png)
+![Routed revision A, run a03](runs/a03_routed.png)
 
 ## Status
 
-Figures below come from commit f4ecd54 and the runs named beside them. The
-block is **not signed off**. What is closed and what is open:
+The block is **not signed off**, and revision B has not been started. The RTL
+is not frozen yet. Figures name the run that made them; the run table is
+`runs/index.rst`. Run a03 routed the four-position netlist of a01, before the
+choice of three positions and the sketch write fix, so its layout figures are
+a first look, not the design's.
 
-| target (the specification's) | measured | where | state |
+| target (the specification's) | measured | run, commit | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload` | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 | every bench run | met in RTL simulation |
-| about 50,000 placed cells | 53,011 at 4 positions (a01); 49,727 synthesized at 3 | runs/cell_count.rst | `HASH_POSITIONS` set to 3 |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +3.8 ps after placement, ideal clocks | a01 | open: no clock tree or routing yet |
-| hold at SS and FF, 8 ps uncertainty | -16.4 ps before the tree | a01 | open |
-| utilization 50% (revision A) | 48.8% after placement | a01 | open: routed figure needed |
-| SLVT at most 28% of cells | 15.8% at synthesis | a01 | open: routed figure needed |
-| static IR drop 3% per rail | not run | | open |
-| port budgets, clocks, DRC, LVS, sign-off | not run beyond `--early` | | open |
+| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298 | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 | every bench run, 9756298 | met in RTL simulation |
+| about 50,000 placed cells | 50,649 logic cells at global placement, 3 positions | a02, 6d19ab9 | met |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -31.8 ps after routing (4 positions) | a03 | open |
+| hold at SS and FF, 8 ps uncertainty | -20.6 ps at FF after routing | a03 | open |
+| utilization 50% (revision A) | 51.9% after routing | a03 | open: outline to be corrected |
+| SLVT at most 28% of cells | 9.8% after the tree | a03 database, `scripts/vt_share.py` | met on a03 |
+| static IR drop 3% per rail | not judged (run stopped) | a03 | open |
+| port budgets and skew at port registers | port skew 83 ps against 50 | a03 | open |
+| DRC and LVS | LVS passed; 3 router markers; DRC not judged | a03 | open |
+| mutants and coverage | 27 of 30 and 20 of 20; 100% lines and branches | 9756298 | met |
 
-Revision B has not been started.
+Checks of the project's own that are open: the four-state run of the routed
+netlist leaves `scan_out` unknown in the functional mode, because 13 of the
+16 chains end on flops without a reset. Revision A is flat, so flat timing
+across a hierarchy does not apply to it. Every miss of the last sign-off run
+is listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -64,5 +73,9 @@ The test command, which CI runs through `.ci/run`:
     make check-floorplan
     python3 -m pytest -q tests
 
-`make place` builds revision A through detailed placement, saving a database
-after each stage under `build/nantucket`. `build/` is not committed.
+`make gds` builds revision A from the RTL to GDS, saving a database after each
+stage under `build/nantucket`; a stage is rebuilt when the content of its
+inputs changes. `make views` writes the hand-off views (netlist, SDC, LEF,
+Liberty and SPEF for each corner, GDS) and `make signoff` runs the whole
+sign-off and the project's own checks. `make signoff` has not yet been run
+from a clean checkout. `build/` is not committed.
