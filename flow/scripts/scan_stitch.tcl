@@ -118,12 +118,259 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
 }
 lappend chains [chain_order [dict get $domains ring_clk]]
 
-# A chain that would end on a synchronizer's first stage ends one flop earlier instead
-for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
-  set flops [lindex $chains $chain]
-  if { [is_sync_first [lindex $flops end 0]] } {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+# Logic function of each output pin of a master, as a Tcl expression over its input pins
+proc cell_functions { master_name } {
+  global cell_function_cache
+  if { [info exists cell_function_cache($master_name)] } {
+    return $cell_function_cache($master_name)
+  }
+  set functions {}
+  set cell [lindex [get_lib_cells -quiet */$master_name] 0]
+  if { $cell != "" } {
+    set inputs {}
+    foreach port [get_lib_pins -of_objects $cell] {
+      if { [get_property $port direction] == "input" } {
+        lappend inputs [get_property $port name]
+      }
+    }
+    foreach port [get_lib_pins -of_objects $cell] {
+      set function [$port function]
+      if { [get_property $port direction] != "output" || $function == "" } {
+        continue
+      }
+      # Sequential outputs name internal states, which are not input pins
+      set used [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+      set combinational 1
+      foreach name $used {
+        if { [lsearch -exact $inputs $name] < 0 } {
+          set combinational 0
+        }
+      }
+      if { !$combinational } {
+        continue
+      }
+      set template [string map {* " && " + " || " ^ " ^ "} $function]
+      set template [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $template {$value(\1)}]
+      lappend functions [get_property $port name] $used $template
+    }
+  }
+  set cell_function_cache($master_name) $functions
+  return $functions
+}
+
+# Output of a function with some inputs known, or "" while it still depends on the others
+proc evaluate { used template known } {
+  set free {}
+  foreach name $used {
+    if { [dict exists $known $name] } {
+      set value($name) [dict get $known $name]
+    } else {
+      lappend free $name
+    }
+  }
+  set result ""
+  for { set pattern 0 } { $pattern < (1 << [llength $free]) } { incr pattern } {
+    set bit 0
+    foreach name $free {
+      set value($name) [expr { ($pattern >> $bit) & 1 }]
+      incr bit
+    }
+    set output [expr { [expr [subst -nocommands $template]] ? 1 : 0 }]
+    if { $result == "" } {
+      set result $output
+    } elseif { $result != $output } {
+      return ""
+    }
+  }
+  return $result
+}
+
+# Whether a clock pin sees its port's edges, through clock gates enabled by known constants
+proc clock_runs { iterm constants } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 32 } { incr depth } {
+    if { [$net getBTerms] != {} } {
+      return 1
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      set enable [[$inst findITerm ENA] getNet]
+      if { ![dict exists $constants $enable] || [dict get $constants $enable] != 1 } {
+        return 0
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB)} $master_name] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Scan flops whose D input is forced to a constant, with the clock running, while a reset
+# synchronizer holds its reset in the functional mode
+proc reset_flops { synchronizer } {
+  set block [ord::get_db_block]
+  set constants [dict create]
+  set pending {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if { [string match "$synchronizer.*" [$inst getName]] && [$inst findITerm QN] != "NULL" } {
+      set reset_port [source_port [$inst findITerm RESETN]]
+      dict set constants [[$inst findITerm QN] getNet] 1
+      lappend pending [[$inst findITerm QN] getNet]
+    } elseif { [regexp {^TIE(HI|LO)} $master_name -> level] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+          dict set constants [$iterm getNet] [expr { $level == "HI" }]
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+  # Functional mode, with the reset port low
+  foreach { port level } [list $reset_port 0 $::env(SCAN_ENABLE_PORT) 0 test_mode 0] {
+    set net [[$block findBTerm $port] getNet]
+    dict set constants $net $level
+    lappend pending $net
+  }
+
+  while { $pending != {} } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach sink [$net getITerms] {
+      if { ![$sink isInputSignal] } {
+        continue
+      }
+      set inst [$sink getInst]
+      set known [dict create]
+      foreach iterm [$inst getITerms] {
+        set input_net [$iterm getNet]
+        if { [$iterm isInputSignal] && $input_net != "NULL" && [dict exists $constants $input_net] } {
+          dict set known [[$iterm getMTerm] getName] [dict get $constants $input_net]
+        }
+      }
+      foreach { pin used template } [cell_functions [[$inst getMaster] getName]] {
+        set output_net [[$inst findITerm $pin] getNet]
+        if { $output_net == "NULL" || [dict exists $constants $output_net] } {
+          continue
+        }
+        set output [evaluate $used $template $known]
+        if { $output != "" } {
+          dict set constants $output_net $output
+          lappend pending $output_net
+        }
+      }
+    }
+  }
+
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match SDF* [[$inst getMaster] getName]] } {
+      set data [[$inst findITerm D] getNet]
+      if { $data != "NULL" && [dict exists $constants $data] \
+        && [clock_runs [$inst findITerm CLK] $constants] } {
+        dict set flops [$inst getName] 1
+      }
+    }
+  }
+  return $flops
+}
+
+# Nearest free reset flop to a chain's end, in that chain or in the others
+proc nearest_end { chains chain others resets taken own } {
+  lassign [lindex $chains $chain end] last_inst last_x last_y
+  set best {}
+  set best_distance 0.0
+  foreach other $others {
+    if { ($other == $chain) != $own } {
+      continue
+    }
+    set flops [lindex $chains $other]
+    for { set k 0 } { $k < [llength $flops] } { incr k } {
+      lassign [lindex $flops $k] inst x y
+      if { ![dict exists $resets [$inst getName]] || [lsearch -exact $taken [$inst getName]] >= 0 \
+        || [is_sync_first $inst] } {
+        continue
+      }
+      set distance [expr { abs($x - $last_x) + abs($y - $last_y) }]
+      if { $best == {} || $distance < $best_distance } {
+        set best [list $other $k]
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Chain ends
+# Each chain ends on a flop that its domain's reset clears, so that scan_out is known in the
+# functional mode once the resets have acted. We find these flops from the netlist rather than
+# from their names, because the synthesis names mark other synchronous clears as well and say
+# nothing of a clock gate that is shut during reset. A chain without such a flop borrows the
+# nearest one from a neighbouring chain of its clock and gives back a flop in exchange.
+set reset_by_domain [dict create clk [reset_flops core_reset] ring_clk [reset_flops ring_reset]]
+set ends [dict create]
+foreach own {1 0} {
+  for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
+    if { [dict exists $ends $chain] } {
+      continue
+    }
+    set domain [expr { $chain < $core_chains ? "clk" : "ring_clk" }]
+    set resets [dict get $reset_by_domain $domain]
+    set others $chain
+    if { $domain == "clk" } {
+      set others {}
+      for { set other 0 } { $other < $core_chains } { incr other } {
+        lappend others $other
+      }
+    }
+    lassign [nearest_end $chains $chain $others $resets [dict values $ends] $own] best distance
+    if { $best == {} } {
+      if { !$own } {
+        utl::error FLW 935 "Scan chain $chain has no flop cleared by its reset"
+      }
+      continue
+    }
+    lassign $best donor k
+    set flops [lindex $chains $chain]
+    set end_flop [lindex $chains $donor $k]
+    if { $donor == $chain } {
+      set flops [lreplace $flops $k $k]
+    } else {
+      # The donor takes in exchange our flop nearest the one it gives, so both lengths hold
+      lassign $end_flop end_inst end_x end_y
+      set swap 0
+      set swap_distance -1.0
+      for { set j 0 } { $j < [llength $flops] } { incr j } {
+        lassign [lindex $flops $j] inst x y
+        set gap [expr { abs($x - $end_x) + abs($y - $end_y) }]
+        if { $swap_distance < 0 || $gap < $swap_distance } {
+          set swap $j
+          set swap_distance $gap
+        }
+      }
+      set donor_flops [lindex $chains $donor]
+      lset donor_flops $k [lindex $flops $swap]
+      lset chains $donor $donor_flops
+      set flops [lreplace $flops $swap $swap]
+    }
+    lappend flops $end_flop
     lset chains $chain $flops
+    dict set ends $chain [[lindex $end_flop 0] getName]
+    utl::info FLW 936 "Scan chain $chain ends on [[lindex $end_flop 0] getName],\
+      [format %.1f $distance] um from the old end"
   }
 }
 
