@@ -34,9 +34,11 @@ a first look, not the design's.
 | DRC and LVS | LVS passed; 3 router markers; DRC not judged | a03 | open |
 | mutants and coverage | 27 of 30 and 20 of 20; 100% lines and branches | 9756298 | met |
 
-Checks of the project's own that are open: the four-state run of the routed
-netlist leaves `scan_out` unknown in the functional mode, because 13 of the
-16 chains end on flops without a reset. Revision A is flat, so flat timing
+The four-state run of the routed netlist of a03 left `scan_out` unknown in
+the functional mode, because 13 of the 16 chains ended on flops without a
+reset. The stitch now ends every chain on a reset flop; on a newly stitched
+netlist the four-state run and the scan flush both pass, and the later stages
+have not been rerun since. Revision A is flat, so flat timing
 across a hierarchy does not apply to it. Every miss of the last sign-off run
 is listed in `signoff/pending`.
 
