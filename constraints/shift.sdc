@@ -66,11 +66,11 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
-# South: resets, held inactive by the tester while it shifts
-set_input_delay {*}$core -max 4000 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# South: resets
+# The tester holds both resets inactive while it shifts, so in this mode they are constants and
+# no recovery or removal check belongs to it; the functional mode times their deassertion.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
 
 # Crossings between clk and ring_clk
 # The clocks stay asynchronous while shifting, and no chain crosses between them. We bound each

@@ -46,5 +46,15 @@ foreach inst [$block getInsts] {
   lappend ::macro_clock_pins [list $clock_pin $net]
   $clock_pin disconnect
 }
+# Other clock gates sized up
+# An ICGx1 from synthesis drives the root of its branch weakly, and those branches came out up
+# to 120 ps after the rest of the tree.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster $gate_master
+  }
+}
+
 detailed_placement
 utl::info FLW 941 "[llength $::macro_clock_pins] macro clock pins held off the tree, their gates beside them"

@@ -10,8 +10,16 @@ set ::clock_tree_built 1
 source $::env(NANTUCKET_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair at both corners
+# Gated branches balanced against their clock's largest branch
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::balance clk
+clock_balance::balance ring_clk
+estimate_parasitics -placement
+clock_balance::report clk
+clock_balance::report ring_clk
+
+# Repair at both corners
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper -setup
