@@ -260,9 +260,10 @@ Clear and refill
 ----------------
 
 Once no beat in dictionary arbitration or read still uses the old epoch, and
-the page open there has ended, training restarts. The trainer clears the sketch
-with sampling paused, clears the new idle half of every bucket word, and sets
-``wp`` to 0. Promotion starts only after the clear has finished. Bucket
+the page open there has ended, training restarts. The trainer sets ``wp`` to 0
+as the clear starts, then clears the sketch with sampling paused and the new
+idle half of every bucket word. Promotion starts only after the clear has
+finished. Bucket
 contents are then a function of the record alone, so the reference model can
 rebuild them from it. The swap counts as in progress until this clear has
 finished, and a swap command before then is refused.

@@ -390,6 +390,7 @@ module nantucket_tb;
   bit trainer_stale = 1'b0;
   bit trainer_clearing = 1'b0;
   longint trainer_count = 0;
+  longint sample_slot_edge = -1;
   int trainer_position = 0;
   int trainer_threshold = 8;
   int trainer_shift = 4;
@@ -427,6 +428,8 @@ module nantucket_tb;
       $display("NOTE trainer prediction ends with this record: a beat went in during a swap or a clear");
     end
     group = 64'd1 << (trainer_shift < 2 ? 2 : trainer_shift);
+    if (trainer_count % group == 0)
+      sample_slot_edge = cycle;
     if (trainer_exact && !trainer_paused && trainer_count % group == 0) begin
       text = data[64*trainer_position +: 128];
       trainer_position = (trainer_position + 1) % 3;

@@ -438,17 +438,20 @@
     endtask
 
     // Strings that go in and strings that stay out at a threshold of 1: fresh ones, repeats, ones
-    // that share a row-0 counter with an earlier string, and ones whose two counters were both
-    // raised by two other strings.
+    // that share a row-0 counter with an earlier string, ones whose two counters were both raised
+    // by two other strings, and ones whose counter in one row sits beside an earlier string's in
+    // the same sketch word while the other row's counter was raised. The last kind goes in only if
+    // the earlier write of that word kept its other counters.
     task exact_training(int groups);
       bit [127:0] sampled[$];
       bit [127:0] text;
       bit [19:0] first;
       bit [19:0] second;
+      bit [1:0] beside;
       int choice;
       exact_align();
       for (int g = 0; g < groups; g++) begin
-        choice = sampled.size() < 4 ? 0 : int'(stimulus.below(10));
+        choice = sampled.size() < 4 ? 0 : int'(stimulus.below(12));
         if (choice < 6) begin
           text = stimulus.next128();
         end else if (choice < 7) begin
@@ -456,10 +459,18 @@
         end else if (choice < 8) begin
           first = sketch_indices(sampled[stimulus.below(sampled.size())]);
           text = string_with_indices(first[9:0], 10'(stimulus.below(1024)));
-        end else begin
+        end else if (choice < 10) begin
           first = sketch_indices(sampled[stimulus.below(sampled.size())]);
           second = sketch_indices(sampled[stimulus.below(sampled.size())]);
           text = string_with_indices(first[9:0], second[19:10]);
+        end else begin
+          first = sketch_indices(sampled[stimulus.below(sampled.size())]);
+          second = sketch_indices(sampled[stimulus.below(sampled.size())]);
+          beside = 2'(1 + stimulus.below(3));
+          if (choice == 10)
+            text = string_with_indices({first[9:2], first[1:0] ^ beside}, second[19:10]);
+          else
+            text = string_with_indices(second[9:0], {first[19:12], first[11:10] ^ beside});
         end
         sampled.push_back(text);
         queue_sampled(text, 12);
@@ -849,6 +860,7 @@
       wait_quiet(50);
       ready_low_percent = 0;
       check_takeovers();
+      check_promotion_under_stall();
       check_counters("end of the stall dips");
     endtask
 
@@ -964,6 +976,101 @@
                    round, extra, int'(count_dropped - bench_middle));
         wait_clear();
       end
+    endtask
+
+    // A promotion is a line write and then a read-modify-write of its bucket word, and wp counts it
+    // once the word is written back. While every moving cycle has a lookup on the word's bank, the
+    // read and the write-back each take the bank only after waiting 16 moving cycles, so the
+    // write-back cannot land within 33 moving edges of the sampled beat's edge. A long stall at about
+    // 30 such edges must find wp and the promotions counter as they were, and both go up by 1 after it.
+    task check_promotion_under_stall();
+      int line;
+      bit [127:0] text;
+      bit [127:0] fresh;
+      bit [255:0] hog;
+      bit [15:0] hash;
+      bit [19:0] taken [2];
+      bit [19:0] indices;
+      bit [31:0] values [12];
+      int lines_before;
+      int promotions_before;
+      int index;
+      int moves;
+      longint sampled;
+      use_dictionary(current_dictionary);
+      line = any_good_line();
+      if (line < 0) begin
+        fail("promotion under a stall: no usable line in the current epoch");
+        return;
+      end
+      text = line_text(line);
+      hog = {text, text};
+      hash = window_hash(text[63:0]);
+
+      // The hog beats' own samples are the line and its two halves swapped, so they are counted
+      // first and promote nothing later.
+      wait_quiet(20);
+      for (int g = 0; g < 3; g++) begin
+        for (int r = 0; r < 4; r++)
+          queue_beat(hog, r == 3);
+        queue_idle(12);
+      end
+      wait_quiet(300);
+      take_snapshot(values);
+      lines_before = int'(values[SNAPSHOT_EPOCH_STATE][28:18]);
+      promotions_before = int'(values[COUNTER_PROMOTIONS]);
+
+      // A fresh string whose halves both hash to the line's bucket bank, so that whichever of its
+      // two forms is sampled, the promotion needs that bank. Its row-0 counter is one that no string
+      // sampled since the clear has raised: strings of two equal halves all use counter 0.
+      taken[0] = sketch_indices(text);
+      taken[1] = sketch_indices({text[63:0], text[127:64]});
+      do begin
+        fresh = {window_with_hash({14'(stimulus.below(1 << 14)), hash[1:0]}),
+                 window_with_hash({14'(stimulus.below(1 << 14)), hash[1:0]})};
+        indices = sketch_indices(fresh);
+      end while (indices[9:0] == 0 || indices[9:0] == taken[0][9:0] || indices[9:0] == taken[1][9:0]);
+
+      index = input_index;
+      for (int b = 0; b < 20; b++)
+        queue_beat(hog, b % 8 == 7);
+      for (int b = 0; b < 4; b++)
+        queue_beat({fresh, fresh}, 1'b0);
+      for (int b = 0; b < 60; b++)
+        queue_beat(hog, b % 8 == 7 || b == 59);
+      while (input_index < index + 24)
+        @(negedge clk);
+      sampled = sample_slot_edge;
+      if (sampled <= last_input_edge - 4) begin
+        fail("promotion under a stall: the sampled beat was not one of the fresh string's");
+        return;
+      end
+      hold_ready(sampled + 30, sampled + 2500);
+
+      // moving edges since the sampled beat
+      moves = 0;
+      while (cycle <= sampled + 60) begin
+        if (in_tready && cycle > sampled)
+          moves++;
+        @(negedge clk);
+      end
+      if (moves > 33) begin
+        fail($sformatf("promotion under a stall: %0d moving edges passed before the stall", moves));
+      end else begin
+        take_snapshot(values);
+        if (int'(values[SNAPSHOT_EPOCH_STATE][28:18]) != lines_before
+            || int'(values[COUNTER_PROMOTIONS]) != promotions_before)
+          fail($sformatf("promotion under a stall: wp %0d and %0d promotions %0d moving edges after the sample, before the write-back could land (wp was %0d, promotions %0d)",
+                         values[SNAPSHOT_EPOCH_STATE][28:18], values[COUNTER_PROMOTIONS], moves, lines_before,
+                         promotions_before));
+      end
+      while (cycle <= sampled + 2500)
+        @(negedge clk);
+      wait_quiet(300);
+      take_snapshot(values);
+      if (int'(values[SNAPSHOT_EPOCH_STATE][28:18]) != lines_before + 1)
+        fail($sformatf("promotion under a stall: wp %0d after it, expected %0d", values[SNAPSHOT_EPOCH_STATE][28:18],
+                       lines_before + 1));
     endtask
 
     // Random backpressure and odd page lengths
@@ -1219,6 +1326,52 @@
       check_counters("end of the record run");
     endtask
 
+    // out_tready low at the edges from first_edge to last_edge
+    function void hold_ready(longint first_edge, longint last_edge);
+      dip_first.push_back(first_edge);
+      dip_final.push_back(last_edge);
+    endfunction
+
+    // The old epoch's last page ends with a beat that a long stall holds in dictionary read, behind
+    // a beat of the same page that waits in the output register. The stall register samples
+    // out_tready with that beat waiting and stops the stages from the next edge, and in_tready shows
+    // each edge on which they moved. After four moves the last beat is in dictionary read, so the
+    // clear of the old half must not have started and wp still holds the record's line count.
+    task close_page_under_stall();
+      int index;
+      int lines;
+      int moves;
+      longint held_edge;
+      index = input_index;
+      queue_beat(random_beat(), 1'b0);
+      queue_idle(7);
+      queue_beat(random_beat(), 1'b1);
+      while (input_index == index)
+        @(negedge clk);
+      held_edge = last_input_edge;
+      hold_ready(held_edge + 12, held_edge + 3000);
+      while (input_index == index + 1)
+        @(negedge clk);
+
+      // moves of the last beat
+      moves = 0;
+      while (cycle <= held_edge + 40) begin
+        if (in_tready)
+          moves++;
+        @(negedge clk);
+      end
+      if (moves > 4) begin
+        fail($sformatf("the stall let the old page's last beat move %0d times, past dictionary read", moves));
+      end else begin
+        read_lines_written(lines);
+        if (lines != int'(last_record_lines))
+          fail($sformatf("wp reads %0d with the old page's last beat held after %0d moves, not the record's %0d lines",
+                         lines, moves, last_record_lines));
+      end
+      while (cycle <= held_edge + 3000)
+        @(negedge clk);
+    endtask
+
     // Swap refusals and epoch numbering
     task test_epochs();
       int previous;
@@ -1296,7 +1449,7 @@
       wait_cycles(300);
       if (records_started != previous)
         fail("a swap started before the clear of the old half");
-      queue_beat(random_beat(), 1'b1);
+      close_page_under_stall();
       wait_quiet(20);
       wait_clear();
       probe_lines("third record");
@@ -1327,8 +1480,9 @@
     // Each string fills four beats, so that its group holds exactly one sample, and a gap follows
     // in which the trainer gets the bucket banks. While the row-0 counters last, each string has a
     // fresh one, so that its sample is promoted at whatever position it is taken. After that the
-    // strings are random, and a dropped sample only costs another group. We stop once wp reaches
-    // 1024 or a record starts.
+    // strings are random, and a dropped sample only costs another group. The last 64 lines come
+    // without gaps, so that promotions are still queued when wp reaches 1024 and must then wait.
+    // We stop once wp reaches 1024 or a record starts.
     task fill_dictionary(output int lines, output int groups);
       bit row0_used [1024];
       bit [127:0] phrase;
@@ -1351,7 +1505,8 @@
           row0_used[sketch_indices(phrase) % 1024] = 1'b1;
           for (int r = 0; r < 4; r++)
             queue_beat({phrase, phrase}, g == 31 && r == 3);
-          queue_idle(4);
+          if (lines < 960)
+            queue_idle(4);
           groups++;
           since_poll++;
         end
@@ -1550,6 +1705,27 @@
       check_test_mode_writes();
     endtask
 
+    // whether a string shares a sketch counter, in either row, with one of the others
+    function bit shares_counter(bit [127:0] text, bit [127:0] others[$]);
+      bit [19:0] mine;
+      bit [19:0] theirs;
+      mine = sketch_indices(text);
+      foreach (others[i]) begin
+        theirs = sketch_indices(others[i]);
+        if (mine[9:0] == theirs[9:0] || mine[19:10] == theirs[19:10])
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit [127:0] unshared_string(bit [127:0] others[$]);
+      bit [127:0] text;
+      text = stimulus.next128();
+      while (shares_counter(text, others))
+        text = stimulus.next128();
+      return text;
+    endfunction
+
     // test_mode blocks every macro write. We train two epochs, so that the idle half then holds the
     // first epoch's lines, and promote strings with test_mode high: their record shows the lines'
     // earlier content, and their bucket entries are missing. Sketch counts raised in test mode must
@@ -1557,6 +1733,7 @@
     task check_test_mode_writes();
       epoch_dictionary early;
       bit [127:0] again[$];
+      bit [127:0] others[$];
       bit [127:0] raise_row0;
       bit [127:0] raise_row1;
       bit [127:0] blocked_row0;
@@ -1576,11 +1753,13 @@
       exact_resume();
       early = current_dictionary;
 
-      // Half 0 holds only the reset clear's zeros, so the first lines promoted in test mode read as zero.
+      // Half 0 holds only the reset clear's zeros, so the first lines promoted in test mode read as
+      // zero. Seventeen lines reach two words of every dictionary bank, so a word that the clear
+      // skipped would show its power-up content.
       exact_align();
       test_mode_drive = 1'b1;
       wait_cycles(4);
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 17; i++)
         queue_sampled(stimulus.next128(), 12);
       wait_quiet(50);
       test_mode_drive = 1'b0;
@@ -1593,18 +1772,22 @@
         return;
       end
 
-      // strings for the test-mode promotions, each sampled once before
-      keep = int'(early.line_count) - 6;
-      if (keep > 12)
-        keep = 12;
-      for (int l = 0; l < keep; l++)
-        again.push_back(early.lines[l]);
-      for (int j = 0; j < 6; j++)
-        again.push_back(stimulus.next128());
-      raise_row0 = stimulus.next128();
-      raise_row1 = stimulus.next128();
-      blocked_row0 = stimulus.next128();
-      blocked_row1 = stimulus.next128();
+      // Strings for the test-mode promotions, each sampled once before. No two of these strings
+      // share a sketch counter, so that each count below is the string's own.
+      for (int l = 0; l < int'(early.line_count) - 6 && again.size() < 12; l++)
+        if (!shares_counter(early.lines[l], again))
+          again.push_back(early.lines[l]);
+      keep = again.size();
+      while (again.size() < keep + 6)
+        again.push_back(unshared_string(again));
+      others = again;
+      raise_row0 = unshared_string(others);
+      others.push_back(raise_row0);
+      raise_row1 = unshared_string(others);
+      others.push_back(raise_row1);
+      blocked_row0 = unshared_string(others);
+      others.push_back(blocked_row0);
+      blocked_row1 = unshared_string(others);
       first = sketch_indices(raise_row0);
       second = sketch_indices(blocked_row1);
       late_row1 = string_with_indices(first[9:0], second[19:10]);
