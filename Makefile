@@ -89,7 +89,7 @@ $(PLACE_ODB): $(GLOBAL_PLACE_ODB) $(STAMPS)/place
 # Clock trees, then setup and hold repair against them
 $(STAMPS)/cts: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Clock tree,Timing repair" \
-	  flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl constraints/flow.sdc constraints/func.sdc
+	  flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/nantucket/route.tcl constraints/flow.sdc constraints/func.sdc
 $(CTS_ODB): $(PLACE_ODB) $(STAMPS)/cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 

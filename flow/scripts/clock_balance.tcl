@@ -5,17 +5,20 @@
 # We compare each gate's mean slow-corner arrival at its clock pins with the mean of the largest
 # branch. An early branch gets delay buffers ahead of its gate, and a late one has its gate fed
 # from a net further up the tree. Each round is timed again, until every branch is within the
-# tolerance. The tree's placement parasitics must be current.
+# tolerance. Parasitics must be current, from placement or from a global route; the global
+# route is updated incrementally with each round.
 
 namespace eval clock_balance {
   variable tolerance 10.0
-  variable rounds 8
+  variable rounds 10
   # slow-corner delay of one delay buffer with a gate's clock pin as its load, ps
   variable step 20.0
   variable delay_cell BUFx2_ASAP7_75t_L
   variable moved 0
   variable inserted 0
   variable serial 0
+  # estimate_parasitics source: -placement, or -global_routing once the design is globally routed
+  variable parasitics -placement
 }
 
 # Slow-corner arrival of the rising clock at a pin, in ps
@@ -187,18 +190,30 @@ proc clock_balance::round { clock_name {edit 1} } {
     return [llength $edits]
   }
 
-  # Buffers first, through the resizer; then the moves, in the database alone
-  set dbu [$block getDbUnitsPerMicron]
+  # Buffers first, then the moves
+  variable parasitics
+  if { $parasitics eq "-global_routing" } {
+    global_route -start_incremental
+  }
+  set delay_master [[ord::get_db] findMaster $delay_cell]
   foreach change [concat [lsearch -all -inline -index 0 $edits insert] \
                        [lsearch -all -inline -index 0 $edits move]] {
     lassign $change kind gate clock_pin detail
     if { $kind eq "insert" } {
-      set location [$gate getLocation]
+      # Built in the database: the resizer's insert_buffer crashes in legalization once the
+      # global route is incremental
+      lassign [$gate getLocation] x y
       for { set k 0 } { $k < $detail } { incr k } {
-        insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $clock_pin] \
-          -buffer_name clock_balance_$serial -net_name clock_balance_net_$serial \
-          -location [list [expr { [lindex $location 0] / double($dbu) }] \
-                          [expr { [lindex $location 1] / double($dbu) }]]
+        set buffer [odb::dbInst_create $block $delay_master clock_balance_$serial]
+        set net [odb::dbNet_create $block clock_balance_net_$serial]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed [$clock_pin getNet]
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $clock_pin connect $net
         incr inserted
         incr serial
       }
@@ -209,12 +224,17 @@ proc clock_balance::round { clock_name {edit 1} } {
       incr moved
     }
   }
+  if { $parasitics eq "-global_routing" } {
+    detailed_placement
+    global_route -end_incremental
+  }
   set corrected [llength $edits]
   return $corrected
 }
 
 proc clock_balance::balance { clock_name } {
   variable rounds
+  variable parasitics
   variable moved
   variable inserted
   set moved 0
@@ -225,7 +245,7 @@ proc clock_balance::balance { clock_name } {
     if { $corrected == 0 } {
       break
     }
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
   }
   utl::info FLW 954 "Clock $clock_name: $inserted delay buffers inserted, $moved gates moved up the tree"
 }

@@ -1,4 +1,4 @@
-# Macro clocks back on their gates, then setup and hold repair against the built tree
+# Macro clocks back on their gates, then branch balancing and repair against a global route
 
 foreach entry $::macro_clock_pins {
   lassign $entry clock_pin net
@@ -10,12 +10,21 @@ set ::clock_tree_built 1
 source $::env(NANTUCKET_SDC)
 set_propagated_clock [all_clocks]
 
+# Clock timing from a global route
+# Branches balanced on placement parasitics came apart by up to 70 ps on the global route, so
+# we balance and repair on the routed estimate.
+source [file join [file dirname [info script]] .. nantucket route.tcl]
+global_route
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 # Gated branches balanced against their clock's largest branch
-estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
+set clock_balance::parasitics -global_routing
 clock_balance::balance clk
 clock_balance::balance ring_clk
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 clock_balance::report clk
 clock_balance::report ring_clk
 
@@ -24,12 +33,14 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper -setup
 repair_timing_helper -hold
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement
 global_connect
 
 # Figures after repair
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
