@@ -1,4 +1,4 @@
-# Macro clocks back on their gates, then branch balancing and repair against a global route
+# Macro clocks back on their gates, then branch balancing against a global route
 
 foreach entry $::macro_clock_pins {
   lassign $entry clock_pin net
@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 
 # Clock timing from a global route
 # Branches balanced on placement parasitics came apart by up to 70 ps on the global route, so
-# we balance and repair on the routed estimate.
+# we balance on the routed estimate.
 source [file join [file dirname [info script]] .. nantucket route.tcl]
 global_route
 estimate_parasitics -global_routing
@@ -27,21 +27,14 @@ clock_balance::balance ring_clk
 estimate_parasitics -global_routing
 clock_balance::report clk
 clock_balance::report ring_clk
+report_tns
+report_clock_skew
 
-# Repair at both corners
-report_worst_slack -max
-report_worst_slack -min
-repair_timing_helper -setup
-repair_timing_helper -hold
-global_route -start_incremental
+# Legal placement of the delay buffers
 detailed_placement
-global_route -end_incremental
 check_placement
 global_connect
 
-# Figures after repair
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_clock_skew
+# Setup and hold are repaired at the global-route stage
+# Repair in this session stopped with EST-0104 (inconsistent parasitics) after the balancing
+# edits, so it waits for the next stage's own global route.
