@@ -48,3 +48,33 @@ sign-off run is named.
      - 3
      - 9,220 after global route
      - a03_first_route.rst
+   * - a04
+     - 271f80f
+     - global route, stopped during hold repair
+     - -21.2 (global route)
+     - -2,442
+     - -138.4 before repair
+     - not routed
+     - not routed
+     - 49% after the tree, before repair
+     - a04_clock_balance.rst
+   * - a05
+     - 0e86500
+     - tree, stopped by EST-0104
+     - -390.6 (before repair)
+     -
+     - -173.7 (before repair)
+     - not routed
+     - not routed
+     -
+     - a04_clock_balance.rst
+   * - a06
+     - 00a8e9c
+     - global route, hold repair running
+     - -14.0 (global route)
+     - -14.0
+     - -334.1 during repair
+     - not routed
+     - not routed
+     - 49% after the tree, before repair
+     - a04_clock_balance.rst

@@ -1,0 +1,112 @@
+Clock branches behind clock gates (runs a04, a05 and a06)
+=========================================================
+
+The tree builder puts the clock pins of clock gates on a tree of its own and
+balances that tree against the registers' tree with chains of delay buffers.
+On the tree of run a03, read on placement parasitics at the slow corner, the
+registers behind some gates were clocked up to 124 ps after the largest branch
+and the SRAM clock pins from 112 ps before to 206 ps after it. That spread
+gave the capture-clock error of a03's worst setup path, most of its hold repair
+and its port skew.
+
+Three changes followed. Every clock gate from synthesis is sized to ICGx4 before
+the tree is built, since an ICGx1 drove the root of its branch weakly. A
+post-tree step (``flow/scripts/clock_balance.tcl``) compares the mean arrival
+behind each gate with the mean of the largest branch, moves a late gate up the
+tree and puts delay buffers ahead of an early one, and repeats until every
+branch is within 10 ps. The step first worked on placement parasitics and now
+works on a global route.
+
+Run a04: balancing on placement parasitics
+------------------------------------------
+
+``make signoff`` from a clean checkout of commit 271f80f, stopped by hand during
+the hold repair of the global-route stage. Its log of that stage was lost with
+the stop, so the global-route rows come from a second build of the same commit
+in a working folder, whose tree stage gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold buffers
+   * - tree, before repair
+     - -252.9
+     -
+     - -69.3
+     -
+   * - tree, after repair (placement parasitics)
+     - -10.3
+     - -69
+     - +9.6
+     - 9,216
+   * - global route, before repair
+     - -187.6
+     - -62,436
+     -
+     -
+   * - global route, after setup repair
+     - -21.2
+     - -2,442 (322 endpoints)
+     - -138.4, before hold repair
+     -
+
+The balancing took 141 delay buffers and 174 gate moves, and left every branch
+within 10 ps at the slow corner. A timing session of our own on the tree
+database, with a global route of it, showed why the global-route stage lost so
+much: on the routed estimate the largest branch moved from 490 to 554 ps, while
+the other branches stayed 22 to 73 ps earlier. Setup worst paths run from the
+record buffer's control registers into its 64-byte queue.
+
+Run a05: balancing on a global route
+------------------------------------
+
+``make signoff`` from a clean checkout of commit 0e86500. The tree stage routed
+globally, balanced on that estimate in 10 rounds (140 delay buffers, 92 gate
+moves, no branch left outside 10 ps) and then stopped: the setup repair that
+followed in the same session ended with EST-0104 (inconsistent parasitics).
+Commit 00a8e9c leaves setup and hold repair to the global-route stage, which
+starts its own route.
+
+Run a06: repair left to the global-route stage
+-----------------------------------------------
+
+``make signoff`` from a clean checkout of commit 00a8e9c, still running when
+this record was written. The tree stage balanced as in a05 (140 delay buffers,
+92 gate moves, no branch outside 10 ps on the global route). The global-route
+stage then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - violating endpoints
+   * - before repair
+     - -332.2
+     - -158,895
+     - 1,467
+   * - after setup repair
+     - -14.0
+     - -14.0
+     - 1
+
+The one setup miss left runs from ``test_mode`` into
+``control.crossing.core_reset_sync.first``, a path that only the flow's own
+constraints time. Hold repair started at -366.3 ps (total -126,827 ps) and
+moved at about 1 ns of total negative slack a minute; after 2,370 rounds it
+stood at -334.1 ps (total -64,589 ps) with 1.1% of area added.
+
+The worst hold paths end on ``SI`` pins and are clocked through a few long
+nets that the tree builder made itself. A timing session of our own on the
+tree database of this commit, with a global route, showed
+``clkbuf_5_21__f__44962_`` driving 67 fF over a net of 125 um (half-perimeter)
+whose leaf buffers then took 257 ps at the slow corner. Two nets of the
+builder's delay chains span 173 and 188 um. Buffering or widening these nets
+ahead of the balancing is the next step. A first attempt to run
+``repair_clock_nets`` in the tree stage after the macro clock pins were
+connected again stopped with EST-0104, like the repair in a05.

@@ -14,33 +14,69 @@ outline, follows it.
 
 ## Status
 
-The block is **not signed off**, and revision B has not been started. The RTL
-is not frozen yet. Figures name the run that made them; the run table is
-`runs/index.rst`. Run a03 routed the four-position netlist of a01, before the
-choice of three positions and the sketch write fix, so its layout figures are
-a first look, not the design's.
+The block is **not signed off**, and revision B has not been started. No
+routed database of the three-position netlist exists yet: the last routed
+pass (a03) used the four-position netlist of a01, so its layout figures are a
+first look, not the design's. Figures name the run that made them; the run
+table is `runs/index.rst`.
+
+**RTL freeze.** The RTL is frozen at commit 7412038 (`rtl/` and the file list
+in `design.json`, `HASH_POSITIONS` = 3). Later commits changed the bench, the
+documents and the flow only. From here on an RTL change needs a reason from a
+report, a review or a failing test.
 
 | target (the specification's) | measured | run, commit | state |
 |---|---|---|---|
 | 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298 | met in RTL simulation |
 | latency at most 16 cycles, identical for every beat | 12, spread 0 | every bench run, 9756298 | met in RTL simulation |
 | about 50,000 placed cells | 50,649 logic cells at global placement, 3 positions | a02, 6d19ab9 | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -31.8 ps after routing (4 positions) | a03 | open |
-| hold at SS and FF, 8 ps uncertainty | -20.6 ps at FF after routing | a03 | open |
-| utilization 50% (revision A) | 51.9% after routing | a03 | open: outline to be corrected |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -14.0 ps after repair at global route, on one path that neither sign-off mode times (see below); -31.8 ps after routing at 4 positions (a03) | a06, 00a8e9c | open: not routed |
+| hold at SS and FF, 8 ps uncertainty | -334 ps during repair at global route | a06, 00a8e9c | open |
+| utilization 50% (revision A) | 49% after the tree, before repair; 51.9% after routing at 4 positions (a03) | a06; a03 | open: routed figure at 3 positions to come |
 | SLVT at most 28% of cells | 9.8% after the tree | a03 database, `scripts/vt_share.py` | met on a03 |
-| static IR drop 3% per rail | not judged (run stopped) | a03 | open |
+| static IR drop 3% per rail | not judged | a03 | open |
 | port budgets and skew at port registers | port skew 83 ps against 50 | a03 | open |
 | DRC and LVS | LVS passed; 3 router markers; DRC not judged | a03 | open |
-| mutants and coverage | 27 of 30 and 20 of 20; 100% lines and branches | 9756298 | met |
+| mutants and coverage | 29 of 30 (default draw) and 20 of 20 in the control logic; 100% lines and branches | bench of d146260 | met |
 
-The four-state run of the routed netlist of a03 left `scan_out` unknown in
-the functional mode, because 13 of the 16 chains ended on flops without a
-reset. The stitch now ends every chain on a reset flop; on a newly stitched
-netlist the four-state run and the scan flush both pass, and the later stages
-have not been rerun since. Revision A is flat, so flat timing
-across a hierarchy does not apply to it. Every miss of the last sign-off run
-is listed in `signoff/pending`.
+The setup miss that remains at the global route of a06 runs from `test_mode`
+into `control.crossing.core_reset_sync.first`. Only the flow's own constraints
+time it: both sign-off modes hold `test_mode` constant.
+
+The clock tree was the main work since a03. The tree builder left the
+registers behind clock gates up to 124 ps late and the SRAM clock pins from
+112 ps early to 206 ps late against the largest branch. Every clock gate is
+now sized to ICGx4, and a post-tree step balances each gate's branch within
+10 ps of the largest one on a global route of the tree
+(`runs/a04_clock_balance.rst`). Setup then closes at the global route but for
+the path above. Hold does not: a few long nets of the tree builder's own, up
+to 188 um, reach 160 to 257 ps of wire delay on the global route, and the hold
+repair of the global-route stage needs hours for the paths that they clock.
+That stage is where a06 stands at this commit.
+
+Every miss of the last sign-off run (a03) is listed in `signoff/pending`; no
+sign-off run of the three-position netlist has been made. Revision A is flat,
+so flat timing across a hierarchy does not apply to it. The scan stitch ends
+every chain on a reset flop; on a newly stitched netlist the four-state run
+and the scan flush both pass.
+
+### Open items
+
+- Long clock nets: buffer the tree builder's longest nets, or give the tree
+  wider wires, then balance again; repair at the tree stopped with EST-0104
+  after database edits, so the repair of hold at the tree needs a session of
+  its own.
+- The flow's constraints time `test_mode` as a data input; a false path from
+  it, with its reason, would spare the repair work on paths that no mode has.
+- A routed database, GDS and a whole sign-off run of the three-position
+  netlist, then `signoff/pending` from that run.
+- `make signoff` from a clean checkout has run twice (a04, a05) and stopped
+  both times by the steps described in `runs/a04_clock_balance.rst`; a06 is
+  the third.
+- The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um) stays until a
+  routed utilization at three positions shows it off 50%.
+- One surviving mutant in each draw, and two equivalent ones, are described in
+  `runs/mutants.rst`.
 
 ## Layout of the repository
 
@@ -79,5 +115,4 @@ The test command, which CI runs through `.ci/run`:
 stage under `build/nantucket`; a stage is rebuilt when the content of its
 inputs changes. `make views` writes the hand-off views (netlist, SDC, LEF,
 Liberty and SPEF for each corner, GDS) and `make signoff` runs the whole
-sign-off and the project's own checks. `make signoff` has not yet been run
-from a clean checkout. `build/` is not committed.
+sign-off and the project's own checks. `build/` is not committed.
