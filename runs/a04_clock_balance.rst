@@ -110,3 +110,45 @@ builder's delay chains span 173 and 188 um. Buffering or widening these nets
 ahead of the balancing is the next step. A first attempt to run
 ``repair_clock_nets`` in the tree stage after the macro clock pins were
 connected again stopped with EST-0104, like the repair in a05.
+
+Tree-builder settings on the global route
+-----------------------------------------
+
+To find settings that shorten those nets, we built the tree again from the
+placed database of commit 00a8e9c in timing sessions of our own (not a flow
+stage), with the same gate sizing, macro handling and global route, and no
+balancing or repair. Arrivals are at the slow corner; hold endpoints count
+those below -50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree-builder options beyond the flow's
+     - register arrivals, 1st to 99th percentile (ps)
+     - worst hold (ps)
+     - hold endpoints below -50 ps
+     - tree buffers
+   * - none
+     - 469 to 678
+     - -176.9
+     - 722
+     - 1,126
+   * - ``-distance_between_buffers 60``
+     - 448 to 671
+     - -190.6
+     - 493
+     - 1,062
+   * - ``-distance_between_buffers 40``
+     - 444 to 682
+     - -179.9
+     - 832
+     - 1,057
+   * - ``-sink_clustering_max_diameter 40 -sink_clustering_size 15``
+     - 453 to 644
+     - -151.8
+     - 822
+     - 987
+
+None of them narrows the spread much, so the settings alone are not the
+answer. A session with the tree's nets limited to M6 and M7 did not finish its
+global route in 20 minutes and was stopped.
