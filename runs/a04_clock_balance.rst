@@ -152,3 +152,12 @@ those below -50 ps.
 None of them narrows the spread much, so the settings alone are not the
 answer. A session with the tree's nets limited to M6 and M7 did not finish its
 global route in 20 minutes and was stopped.
+
+EST-0104
+--------
+
+On the tree database of commit 00a8e9c, read into a new session, setup repair
+ran without EST-0104, both on placement parasitics and on a global route (the
+second was stopped after 418 rounds). The error therefore comes only in the
+session that has just edited the clock nets in the database, and repair at
+the tree can run in a step of its own after it.

@@ -63,9 +63,9 @@ and the scan flush both pass.
 ### Open items
 
 - Long clock nets: buffer the tree builder's longest nets, or give the tree
-  wider wires, then balance again; repair at the tree stopped with EST-0104
-  after database edits, so the repair of hold at the tree needs a session of
-  its own.
+  wider wires, then balance again. Repair in the session that balanced the
+  tree stops with EST-0104, while a new session on its database repairs
+  without it, so hold repair at the tree belongs in a step of its own.
 - The flow's constraints time `test_mode` as a data input; a false path from
   it, with its reason, would spare the repair work on paths that no mode has.
 - A routed database, GDS and a whole sign-off run of the three-position
