@@ -74,10 +74,10 @@ starts its own route.
 Run a06: repair left to the global-route stage
 -----------------------------------------------
 
-``make signoff`` from a clean checkout of commit 00a8e9c, still running when
-this record was written. The tree stage balanced as in a05 (140 delay buffers,
-92 gate moves, no branch outside 10 ps on the global route). The global-route
-stage then gave:
+``make signoff`` from a clean checkout of commit 00a8e9c. The tree stage
+balanced as in a05 (140 delay buffers, 92 gate moves, no branch outside 10 ps
+on the global route). The global-route stage then gave, from its log and its
+metrics:
 
 .. list-table::
    :header-rows: 1
@@ -85,21 +85,38 @@ stage then gave:
    * - step
      - setup WNS (ps)
      - setup TNS (ps)
-     - violating endpoints
+     - setup endpoints
+     - hold WNS (ps)
+     - hold TNS (ps)
+     - hold endpoints
    * - before repair
      - -332.2
      - -158,895
      - 1,467
+     - -366.3
+     - -126,827
+     -
    * - after setup repair
      - -14.0
      - -14.0
      - 1
+     -
+     -
+     -
+   * - end of stage
+     - -131.9
+     - -2,111
+     - 184
+     - -299.0
+     - -30,466
+     - 566
 
-The one setup miss left runs from ``test_mode`` into
+The one setup miss left after setup repair runs from ``test_mode`` into
 ``control.crossing.core_reset_sync.first``, a path that only the flow's own
-constraints time. Hold repair started at -366.3 ps (total -126,827 ps) and
-moved at about 1 ns of total negative slack a minute; after 2,370 rounds it
-stood at -334.1 ps (total -64,589 ps) with 1.1% of area added.
+constraints time. Hold repair took 7,611 s and stopped with RSZ-0064; the
+buffers that it added cost setup the figures of the last row. The global route
+had no overflow, and utilization reached 51%. Detailed routing of this
+database was running when this record was written.
 
 The worst hold paths end on ``SI`` pins and are clocked through a few long
 nets that the tree builder made itself. A timing session of our own on the

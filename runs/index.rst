@@ -70,11 +70,11 @@ sign-off run is named.
      - a04_clock_balance.rst
    * - a06
      - 00a8e9c
-     - global route, hold repair running
-     - -14.0 (global route)
-     - -14.0
-     - -334.1 during repair
+     - global route done, detailed route running
+     - -131.9 (global route)
+     - -2,111
+     - -299.0 (global route)
+     - 0
      - not routed
-     - not routed
-     - 49% after the tree, before repair
+     - 51% after global route
      - a04_clock_balance.rst

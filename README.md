@@ -30,9 +30,9 @@ report, a review or a failing test.
 | 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298 | met in RTL simulation |
 | latency at most 16 cycles, identical for every beat | 12, spread 0 | every bench run, 9756298 | met in RTL simulation |
 | about 50,000 placed cells | 50,649 logic cells at global placement, 3 positions | a02, 6d19ab9 | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -14.0 ps after repair at global route, on one path that neither sign-off mode times (see below); -31.8 ps after routing at 4 positions (a03) | a06, 00a8e9c | open: not routed |
-| hold at SS and FF, 8 ps uncertainty | -299 ps during repair at global route | a06, 00a8e9c | open |
-| utilization 50% (revision A) | 49% after the tree, before repair; 51.9% after routing at 4 positions (a03) | a06; a03 | open: routed figure at 3 positions to come |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -131.9 ps at the end of global route, after hold repair; -14.0 ps after setup repair there, on one path that neither sign-off mode times (see below) | a06, 00a8e9c | open: not routed |
+| hold at SS and FF, 8 ps uncertainty | -299.0 ps, 566 endpoints, at the end of global route | a06, 00a8e9c | open |
+| utilization 50% (revision A) | 51% after global route; 51.9% after routing at 4 positions (a03) | a06; a03 | open: routed figure at 3 positions to come |
 | SLVT at most 28% of cells | 9.8% after the tree | a03 database, `scripts/vt_share.py` | met on a03 |
 | static IR drop 3% per rail | not judged | a03 | open |
 | port budgets and skew at port registers | port skew 83 ps against 50 | a03 | open |
@@ -51,9 +51,10 @@ now sized to ICGx4, and a post-tree step balances each gate's branch within
 (`runs/a04_clock_balance.rst`). Setup then closes at the global route but for
 the path above. Hold does not: a few long nets of the tree builder's own, up
 to 188 um, reach 160 to 257 ps of wire delay on the global route, and the hold
-repair of the global-route stage is slow on the paths that they clock: after
-6,090 rounds a06 stood at -299 ps (-52 ns in all, from -366 ps and -127 ns),
-with 2.4% of area added. That stage is where a06 stands at this commit.
+repair of the global-route stage is slow on the paths that they clock. In
+a06 it took 7,611 s, stopped with RSZ-0064 at -299 ps (566 endpoints), and its
+buffers took setup back to -131.9 ps. Detailed routing of a06 was running at
+this commit.
 
 Every miss of the last sign-off run (a03) is listed in `signoff/pending`; no
 sign-off run of the three-position netlist has been made. Revision A is flat,
@@ -71,9 +72,9 @@ and the scan flush both pass.
   it, with its reason, would spare the repair work on paths that no mode has.
 - A routed database, GDS and a whole sign-off run of the three-position
   netlist, then `signoff/pending` from that run.
-- `make signoff` from a clean checkout has run twice (a04, a05) and stopped
-  both times by the steps described in `runs/a04_clock_balance.rst`; a06 is
-  the third.
+- `make signoff` from a clean checkout has not finished yet: a04 was stopped
+  by hand and a05 by EST-0104 (`runs/a04_clock_balance.rst`), and a06 was in
+  detailed routing at this commit.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um) stays until a
   routed utilization at three positions shows it off 50%.
 - Four mutants survive across the two draws: two that we argue equivalent,
