@@ -30,7 +30,7 @@ report, a review or a failing test.
 | 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298 | met in RTL simulation |
 | latency at most 16 cycles, identical for every beat | 12, spread 0 | every bench run, 9756298 | met in RTL simulation |
 | about 50,000 placed cells | 50,649 logic cells at global placement, 3 positions | a02, 6d19ab9 | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -131.9 ps at the end of global route, after hold repair; -14.0 ps after setup repair there, on one path that neither sign-off mode times (see below) | a06, 00a8e9c | open: not routed |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -131.9 ps at the end of global route, after hold repair; -14.0 ps after setup repair there, on one path that neither sign-off mode times (below) | a06, 00a8e9c | open: not routed |
 | hold at SS and FF, 8 ps uncertainty | -299.0 ps, 566 endpoints, at the end of global route | a06, 00a8e9c | open |
 | utilization 50% (revision A) | 51% after global route; 51.9% after routing at 4 positions (a03) | a06; a03 | open: routed figure at 3 positions to come |
 | SLVT at most 28% of cells | 9.8% after the tree | a03 database, `scripts/vt_share.py` | met on a03 |
@@ -39,9 +39,9 @@ report, a review or a failing test.
 | DRC and LVS | LVS passed; 3 router markers; DRC not judged | a03 | open |
 | mutants and coverage | 29 of 30 (default draw) and 20 of 20 in the control logic; 100% lines and branches | bench of d146260 | met |
 
-The setup miss that remains at the global route of a06 runs from `test_mode`
-into `control.crossing.core_reset_sync.first`. Only the flow's own constraints
-time it: both sign-off modes hold `test_mode` constant.
+After setup repair at the global route of a06, the one miss left ran from
+`test_mode` into `control.crossing.core_reset_sync.first`. Only the flow's own
+constraints time that path: both sign-off modes hold `test_mode` constant.
 
 The clock tree was the main work since a03. The tree builder left the
 registers behind clock gates up to 124 ps late and the SRAM clock pins from
