@@ -115,8 +115,16 @@ The one setup miss left after setup repair runs from ``test_mode`` into
 ``control.crossing.core_reset_sync.first``, a path that only the flow's own
 constraints time. Hold repair took 7,611 s and stopped with RSZ-0064; the
 buffers that it added cost setup the figures of the last row. The global route
-had no overflow, and utilization reached 51%. Detailed routing of this
-database was running when this record was written.
+had no overflow, and utilization reached 51%.
+
+Detailed routing then stopped after 6 minutes with DRT-0255: the router found
+no path to ten pins on the channel side of the two upper stacked macros,
+``buckets.bucket_bank[2]`` (channel from x = 88.0 to 100.0 um) and
+``control.trainer.sketch.row0`` (x = 42.5 to 54.5 um), all between y = 47 and
+84 um (``a06_route_error.txt``). Those two channels also hold the macros'
+clock gates, the delay buffers that the balancing put ahead of them and the
+hold buffers of the macro inputs. a03 routed the same floorplan before any of
+these were added. We have not yet looked at the placement in those channels.
 
 The worst hold paths end on ``SI`` pins and are clocked through a few long
 nets that the tree builder made itself. A timing session of our own on the

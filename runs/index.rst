@@ -70,11 +70,11 @@ sign-off run is named.
      - a04_clock_balance.rst
    * - a06
      - 00a8e9c
-     - global route done, detailed route running
+     - detailed route, stopped by DRT-0255
      - -131.9 (global route)
      - -2,111
      - -299.0 (global route)
      - 0
-     - not routed
+     - 10 pins without a path
      - 51% after global route
      - a04_clock_balance.rst

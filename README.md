@@ -53,8 +53,9 @@ the path above. Hold does not: a few long nets of the tree builder's own, up
 to 188 um, reach 160 to 257 ps of wire delay on the global route, and the hold
 repair of the global-route stage is slow on the paths that they clock. In
 a06 it took 7,611 s, stopped with RSZ-0064 at -299 ps (566 endpoints), and its
-buffers took setup back to -131.9 ps. Detailed routing of a06 was running at
-this commit.
+buffers took setup back to -131.9 ps. Detailed routing of a06 then stopped
+with DRT-0255 on ten pins of the two upper stacked macros, on the sides that
+face the channels (`runs/a06_route_error.txt`).
 
 Every miss of the last sign-off run (a03) is listed in `signoff/pending`; no
 sign-off run of the three-position netlist has been made. Revision A is flat,
@@ -73,8 +74,11 @@ and the scan flush both pass.
 - A routed database, GDS and a whole sign-off run of the three-position
   netlist, then `signoff/pending` from that run.
 - `make signoff` from a clean checkout has not finished yet: a04 was stopped
-  by hand and a05 by EST-0104 (`runs/a04_clock_balance.rst`), and a06 was in
-  detailed routing at this commit.
+  by hand, a05 by EST-0104 and a06 by DRT-0255 in detailed routing
+  (`runs/a04_clock_balance.rst`).
+- Pin access of the upper stacked macros (`buckets.bucket_bank[2]`,
+  `control.trainer.sketch.row0`) in the channels that also hold their clock
+  gates, delay buffers and hold buffers.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um) stays until a
   routed utilization at three positions shows it off 50%.
 - Four mutants survive across the two draws: two that we argue equivalent,
