@@ -124,7 +124,36 @@ no path to ten pins on the channel side of the two upper stacked macros,
 84 um (``a06_route_error.txt``). Those two channels also hold the macros'
 clock gates, the delay buffers that the balancing put ahead of them and the
 hold buffers of the macro inputs. a03 routed the same floorplan before any of
-these were added. We have not yet looked at the placement in those channels.
+these were added. On the global-route database of a06, the part of each
+channel beside the upper macro (y = 45 to 87 um, 504 um2) holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - hold buffers
+     - tree buffers
+     - balancing buffers
+     - clock gates
+     - other cells
+     - cell area (um2)
+   * - beside ``buckets.bucket_bank[2]``
+     - 812
+     - 125
+     - 21
+     - 6
+     - 1,468
+     - 333.1
+   * - beside ``control.trainer.sketch.row0``
+     - 631
+     - 48
+     - 11
+     - 4
+     - 1,132
+     - 215.3
+
+Two thirds of the channel beside bucket bank 2 is cell area, against 51% over
+the core, and the hold buffers are a third of its cells.
 
 The worst hold paths end on ``SI`` pins and are clocked through a few long
 nets that the tree builder made itself. A timing session of our own on the
