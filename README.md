@@ -81,6 +81,10 @@ and the scan flush both pass.
   gates, delay buffers and hold buffers.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um) stays until a
   routed utilization at three positions shows it off 50%.
+- A scripted ECO stage for the last violations on the routed database is
+  drafted on the branch `eco-stage`. Its test on the routed database of a03
+  met DRT-1231 and was stopped before its reroute ended, so it is not on the
+  main line yet.
 - Four mutants survive across the two draws: two that we argue equivalent,
   one that changes only what the specification leaves open, and one that no
   port shows (`runs/mutants.rst`).
