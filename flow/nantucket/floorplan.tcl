@@ -48,8 +48,19 @@ set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set site_width 0.054
 # A pin at the foot of a stacked macro came within M4 spacing of the macro under it, which
-# the router can't repair, so stacked macros stand four rows apart.
-set stack_gap 1.08
+# the router can't repair, so stacked macros stand apart. At 1.08 um the upper macro's pins
+# fell half an M4 pitch off the routing grid (DRT-0418 on each of them), and the detailed
+# router found no path to ten of them (DRT-0255). 1.104 um is 23 M4 pitches, so the upper
+# macro keeps the lower macro's pin grid.
+set stack_gap 1.104
+set m4_pitch 0.048
+# Each macro of a stack stands a whole number of M4 pitches above the core edge.
+proc check_stack_offset { name offset pitch } {
+  set steps [expr { $offset / $pitch }]
+  if { abs($steps - round($steps)) > 1e-6 } {
+    utl::error FLW 911 "$name stands $offset um above the core edge, off the $pitch um M4 pitch"
+  }
+}
 set x [expr { $core_left + $west_band }]
 foreach column $columns {
   if { [llength $column] == 1 } {
@@ -62,6 +73,7 @@ foreach column $columns {
   set width 0.0
   foreach inst [lrange $column 1 end] {
     set master [$inst getMaster]
+    check_stack_offset [$inst getName] [expr { $y - $core_bottom }] $m4_pitch
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
