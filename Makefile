@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PYTHON ?= python3
 BUILD ?= build/nantucket
 DESIGN_JSON ?= design.json
@@ -89,9 +89,12 @@ $(PLACE_ODB): $(GLOBAL_PLACE_ODB) $(STAMPS)/place
 # Clock trees, then setup and hold repair against them
 $(STAMPS)/cts: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Clock tree,Timing repair" \
-	  flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/nantucket/route.tcl constraints/flow.sdc constraints/func.sdc
+	  flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl flow/scripts/cts_hold.tcl flow/scripts/clock_split.tcl flow/scripts/clock_balance.tcl flow/nantucket/route.tcl constraints/flow.sdc constraints/func.sdc
 $(CTS_ODB): $(PLACE_ODB) $(STAMPS)/cts
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold run
+	test -s $(RESULTS)/4_2_cts_hold.odb
+	cp $(RESULTS)/4_2_cts_hold.odb $(CTS_ODB)
 
 # Global route with repair
 $(STAMPS)/global-route: FORCE

@@ -19,6 +19,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Long nets between tree levels split under buffers near their loads
+source [file join [file dirname [info script]] clock_split.tcl]
+clock_split::split_all
+estimate_parasitics -global_routing
+report_worst_slack -min
+
 # Gated branches balanced against their clock's largest branch
 source [file join [file dirname [info script]] clock_balance.tcl]
 set clock_balance::parasitics -global_routing
@@ -35,6 +41,5 @@ detailed_placement
 check_placement
 global_connect
 
-# Setup and hold are repaired at the global-route stage
-# Repair in this session stopped with EST-0104 (inconsistent parasitics) after the balancing
-# edits, so it waits for the next stage's own global route.
+# Setup and hold are repaired in a session of their own (cts_hold.tcl): repair in this session
+# stopped with EST-0104 (inconsistent parasitics) after the balancing edits.

@@ -1,0 +1,123 @@
+# Long clock nets split under buffers near their loads
+
+# The tree builder left some nets between tree levels spanning over 120 um with a dozen loads.
+# Routed, such a net reached its far loads some 250 ps after its near ones, at every corner,
+# and that spread inside one branch gave hold misses of 300 ps that branch balancing can't
+# reach. Each clock net whose pins span more than `span` um (half-perimeter) has its loads
+# split into groups of at most `group_span` um, and every group is driven by a buffer of its
+# own at the group's centre, so that each load sees one more buffer and a short wire.
+# Parasitics must come from a global route, which is updated incrementally.
+
+namespace eval clock_split {
+  variable span 50.0
+  variable group_span 25.0
+  variable buffer_cell BUFx12_ASAP7_75t_L
+  variable serial 0
+  variable split 0
+  variable inserted 0
+}
+
+# Location of a load pin, in database units: its instance's centre
+proc clock_split::location { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Half-perimeter of a list of {iterm x y}, in database units
+proc clock_split::hpwl { loads } {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+# Groups of loads, bisected at the median of the longer side until each is small enough
+proc clock_split::groups { loads limit } {
+  if { [llength $loads] < 2 || [hpwl $loads] <= $limit } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set index [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+                 [groups [lrange $sorted $half end] $limit]]
+}
+
+# Clock nets driven by a cell (not a port), with loads that span more than the limit
+proc clock_split::long_nets { limit } {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [concat [list $iterm] [location $iterm]]
+      }
+    }
+    if { [llength $loads] < 2 } {
+      continue
+    }
+    set all [concat $loads [list [concat [list $driver] [location $driver]]]]
+    if { [hpwl $all] > $limit } {
+      lappend found [list $net $driver $loads]
+    }
+  }
+  return $found
+}
+
+proc clock_split::split_all { } {
+  variable span
+  variable group_span
+  variable buffer_cell
+  variable serial
+  variable split
+  variable inserted
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set nets [long_nets [expr { round($span * $dbu) }]]
+  global_route -start_incremental
+  foreach entry $nets {
+    lassign $entry net driver loads
+    set parts [groups $loads [expr { round($group_span * $dbu) }]]
+    if { [llength $parts] < 2 } {
+      continue
+    }
+    utl::info FLW 960 [format "Clock net %s: %d loads over %.1f um split into %d groups" \
+      [$net getName] [llength $loads] [expr { [hpwl $loads] / double($dbu) }] [llength $parts]]
+    foreach part $parts {
+      set xs [lmap load $part { lindex $load 1 }]
+      set ys [lmap load $part { lindex $load 2 }]
+      set x [expr { round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) }]
+      set y [expr { round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) }]
+      set buffer [odb::dbInst_create $block $master clock_split_$serial]
+      set group_net [odb::dbNet_create $block clock_split_net_$serial]
+      $group_net setSigType CLOCK
+      $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      foreach load $part {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr serial
+      incr inserted
+    }
+    incr split
+  }
+  detailed_placement
+  global_route -end_incremental
+  utl::info FLW 961 "$split long clock nets split, $inserted buffers inserted"
+}
