@@ -78,3 +78,13 @@ sign-off run is named.
      - 10 pins without a path
      - 51% after global route
      - a04_clock_balance.rst
+   * - a07
+     - 7c46100
+     - GDS; whole sign-off run (a07_signoff.txt)
+     - -104.3 (routed, flow constraints; -85.4 in clk)
+     - -57,690
+     - -7.75 (routed)
+     - 0
+     - 0 router violations
+     - 50.9% at global route
+     - a07_route.rst

@@ -10,81 +10,78 @@ block is ASAP7 at 1.0 GHz, flat, with 14 SRAM macros in one row along the south
 edge. Revision A is described here; revision B, the same logic in a shorter
 outline, follows it.
 
-![Routed revision A, run a03](runs/a03_routed.png)
+![Routed revision A, run a07](runs/a07_routed.png)
 
 ## Status
 
-The block is **not signed off**, and revision B has not been started. No
-routed database of the three-position netlist exists yet: the last routed
-pass (a03) used the four-position netlist of a01, so its layout figures are a
-first look, not the design's. Figures name the run that made them; the run
-table is `runs/index.rst`.
+The block is **not signed off**, and revision B has not been started. Run a07
+(flow of commit 7c46100) is the first routed database of the three-position
+netlist: detailed routing ended with no violation, fill and GDS followed, and a
+whole sign-off run judged it in both modes at every corner (`runs/a07_route.rst`,
+`runs/a07_signoff.txt`). Its verdict was SIGNOFF FAIL: 24 checks passed,
+among them drc, lvs, routing, ir, power, gatesim, equiv and coverage; crossings,
+slack, clocks and electrical have misses, every one now in `signoff/pending`
+with its figure; and record failed since `runs/signoff.csv` had no row yet.
+Figures name the run that made them; the run table is `runs/index.rst`.
+
+a07 is not yet the product of `make signoff` from a clean checkout: its stages
+ran with `make` in a working folder from synthesis on (synthesis taken over
+from a06, whose inputs are the same), and a clean `make signoff` of the same
+flow has not been run to its end.
 
 **RTL freeze.** The RTL is frozen at commit 7412038 (`rtl/` and the file list
 in `design.json`, `HASH_POSITIONS` = 3). Later commits changed the bench, the
-documents and the flow only. From here on an RTL change needs a reason from a
-report, a review or a failing test.
+documents, the flow and the sign-off configuration only. From here on an RTL
+change needs a reason from a report, a review or a failing test.
 
 | target (the specification's) | measured | run, commit | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298 | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 | every bench run, 9756298 | met in RTL simulation |
-| about 50,000 placed cells | 50,649 logic cells at global placement, 3 positions | a02, 6d19ab9 | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -131.9 ps at the end of global route, after hold repair; -14.0 ps after setup repair there, on one path that neither sign-off mode times (below) | a06, 00a8e9c | open: not routed |
-| hold at SS and FF, 8 ps uncertainty | -299.0 ps, 566 endpoints, at the end of global route | a06, 00a8e9c | open |
-| utilization 50% (revision A) | 51% after global route; 51.9% after routing at 4 positions (a03) | a06; a03 | open: routed figure at 3 positions to come |
-| SLVT at most 28% of cells | 9.8% after the tree | a03 database, `scripts/vt_share.py` | met on a03 |
-| static IR drop 3% per rail | not judged | a03 | open |
-| port budgets and skew at port registers | port skew 83 ps against 50 | a03 | open |
-| DRC and LVS | LVS passed; 3 router markers; DRC not judged | a03 | open |
-| mutants and coverage | 29 of 30 (default draw) and 20 of 20 in the control logic; 100% lines and branches | bench of d146260 | met |
+| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298; sign-off bench of a07 | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 | sign-off bench of a07 | met in RTL simulation |
+| about 50,000 placed cells | 50,533 cells at synthesis (sign-off figure) | a07, 7c46100 | met |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -85.4 ps, 479 of 19,598 endpoints, the record buffer's queue | sign-off of a07 | open |
+| hold at SS, TT and FF, 8 ps uncertainty | -7.9 ps (1 endpoint) at SS, -7.7 ps (16) at FF | sign-off of a07 | open |
+| utilization 50% (revision A) | 50.90% routed (`scripts/utilization.py`) | a07, 7c46100 | met |
+| SLVT at most 28% of cells | 9.27% | a07, `scripts/vt_share.py` | met |
+| static IR drop 3% per rail | ir passed | sign-off of a07 | met |
+| port budgets and skew at port registers | port skew 82 ps against 50 at SS, 2 of 623 registers | sign-off of a07 | open |
+| DRC and LVS | drc and lvs passed; 0 router violations | sign-off of a07 | met |
+| clock and signal slew | 69 clock pins over 60 ps at TT; 121 signal pins over 0.32 ns at SS | sign-off of a07 | open |
+| mutants and coverage | mutants and coverage passed | sign-off of a07 | met |
 
-After setup repair at the global route of a06, the one miss left ran from
-`test_mode` into `control.crossing.core_reset_sync.first`. Only the flow's own
-constraints time that path: both sign-off modes hold `test_mode` constant.
+Three changes made a07 route. The upper macros of the three stacks had stood
+half an M4 pitch off the routing grid, which stopped a06's detailed route; the
+stacks now stand 1.104 um apart, a whole number of pitches. Clock nets that
+spanned more than 50 um get a buffer for each 25 um group of loads before the
+branches are balanced. Setup and hold are repaired after the tree in a session
+of their own. The global-route stage then took 21 minutes instead of 2 h 20,
+with no overflow and hold met there; detailed routing took 54 minutes at eight
+threads.
 
-The clock tree was the main work since a03. The tree builder left the
-registers behind clock gates up to 124 ps late and the SRAM clock pins from
-112 ps early to 206 ps late against the largest branch. Every clock gate is
-now sized to ICGx4, and a post-tree step balances each gate's branch within
-10 ps of the largest one on a global route of the tree
-(`runs/a04_clock_balance.rst`). Setup then closes at the global route but for
-the path above. Hold does not: a few long nets of the tree builder's own, up
-to 188 um, reach 160 to 257 ps of wire delay on the global route, and the hold
-repair of the global-route stage is slow on the paths that they clock. In
-a06 it took 7,611 s, stopped with RSZ-0064 at -299 ps (566 endpoints), and its
-buffers took setup back to -131.9 ps. Detailed routing of a06 then stopped
-with DRT-0255 on ten pins of the two upper stacked macros, on the sides that
-face the channels (`runs/a06_route_error.txt`).
-
-Every miss of the last sign-off run (a03) is listed in `signoff/pending`; no
-sign-off run of the three-position netlist has been made. Revision A is flat,
-so flat timing across a hierarchy does not apply to it. The scan stitch ends
-every chain on a reset flop; on a newly stitched netlist the four-state run
-and the scan flush both pass.
+The project's own checks all passed on a07's routed database: the four-state
+simulation of the RTL and of the routed netlist, the scan flush through every
+chain of the routed netlist, utilization (50.90%), the SLVT share (9.27%) and
+the clock-tree figures. The clock-tree script reads placement parasitics, not
+the extracted ones. Revision A is flat, so flat timing across a hierarchy does
+not apply to it.
 
 ### Open items
 
-- Long clock nets: buffer the tree builder's longest nets, or give the tree
-  wider wires, then balance again. Repair in the session that balanced the
-  tree stops with EST-0104, while a new session on its database repairs
-  without it, so hold repair at the tree belongs in a step of its own.
-- The flow's constraints time `test_mode` as a data input; a false path from
-  it, with its reason, would spare the repair work on paths that no mode has.
-- A routed database, GDS and a whole sign-off run of the three-position
-  netlist, then `signoff/pending` from that run.
-- `make signoff` from a clean checkout has not finished yet: a04 was stopped
-  by hand, a05 by EST-0104 and a06 by DRT-0255 in detailed routing
-  (`runs/a04_clock_balance.rst`).
-- Pin access of the upper stacked macros (`buckets.bucket_bank[2]`,
-  `control.trainer.sketch.row0`) in the channels that also hold their clock
-  gates, delay buffers and hold buffers.
-- The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um) stays until a
-  routed utilization at three positions shows it off 50%.
-- A scripted ECO stage for the last violations on the routed database is
-  drafted on the branch `eco-stage`. Its test on the routed database of a03
-  met DRT-1231 and was stopped before its reroute ended, so it is not on the
-  main line yet.
+- `make signoff` from a clean checkout, to the end, on the flow of a07.
+- Setup in the record buffer's queue (-85.4 ps at SS), and the hold misses
+  (-7.9 ps): the ECO stage drafted on the branch `eco-stage` is the means; its
+  test on a03's routed database met DRT-1231 and was stopped, so it is not on
+  the main line yet.
+- Signal slew: buffers that hold repair put on long nets (hold21579,
+  place11650) see 0.73 ns at their inputs.
+- Clock slew at TT (69 pins of `control.record.slot[0].even_line` over 60 ps)
+  and port skew at `dictionary.bank_line[524]` (82 ps against 50).
+- The shift-mode [[crossing]] entry for `rst_n` and `ring_rst_n` matches
+  nothing, since sign-off searches no crossing in `shift`; it is to go.
+- The flow's constraints time `scan_en` into the ring-domain scan enables
+  from a port budget (-104 ps routed) that neither sign-off mode uses.
+- The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um,
+  `die_area_um2` 48,203) gave 50.90% routed utilization in a07 and stays.
 - Four mutants survive across the two draws: two that we argue equivalent,
   one that changes only what the specification leaves open, and one that no
   port shows (`runs/mutants.rst`).
