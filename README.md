@@ -21,7 +21,8 @@ whole sign-off run judged it in both modes at every corner (`runs/a07_route.rst`
 `runs/a07_signoff.txt`). Its verdict was SIGNOFF FAIL: 24 checks passed,
 among them drc, lvs, routing, ir, power, gatesim, equiv and coverage; crossings,
 slack, clocks and electrical have misses, every one now in `signoff/pending`
-with its figure; and record failed since `runs/signoff.csv` had no row yet.
+with its figure; and record failed since `runs/signoff.csv` had no row yet; a second whole run
+with `--record` wrote that row.
 Figures name the run that made them; the run table is `runs/index.rst`.
 
 a07 is not yet the product of `make signoff` from a clean checkout: its stages
