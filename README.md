@@ -22,7 +22,8 @@ whole sign-off run judged it in both modes at every corner (`runs/a07_route.rst`
 among them drc, lvs, routing, ir, power, gatesim, equiv and coverage; crossings,
 slack, clocks and electrical have misses, every one now in `signoff/pending`
 with its figure; and record failed since `runs/signoff.csv` had no row yet; a second whole run
-with `--record` wrote that row.
+with `--record` wrote that row. A third whole run, against the new pending list,
+ended SIGNOFF OPEN: 25 passed, and crossings, slack, clocks and electrical open.
 Figures name the run that made them; the run table is `runs/index.rst`.
 
 a07 is not yet the product of `make signoff` from a clean checkout: its stages
