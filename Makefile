@@ -31,6 +31,7 @@ PLACE_ODB := $(RESULTS)/3_place.odb
 CTS_ODB := $(RESULTS)/4_cts.odb
 GLOBAL_ROUTE_ODB := $(RESULTS)/5_1_grt.odb
 ROUTE_ODB := $(RESULTS)/5_route.odb
+ECO_ODB := $(RESULTS)/6_1_fill.odb
 FINAL_ODB := $(RESULTS)/6_final.odb
 GDS := $(RESULTS)/6_final.gds
 VIEWS := $(BUILD)/views
@@ -45,7 +46,7 @@ STAMPS := $(BUILD)/stamps
 STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(CONFIG)
 BASE_SECTIONS := Nantucket-CMP revision A on ORFS,Design,Macros,Libraries and corners
 
-.PHONY: synth floorplan global-place place cts global-route route final gds views signoff \
+.PHONY: synth floorplan global-place place cts global-route route eco final gds views signoff \
   check-own ci-flow check-floorplan early image pictures clean FORCE
 
 synth: $(SYNTH_ODB)
@@ -55,6 +56,7 @@ place: $(PLACE_ODB)
 cts: $(CTS_ODB)
 global-route: $(GLOBAL_ROUTE_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(GDS)
 
@@ -109,11 +111,25 @@ $(STAMPS)/route: FORCE
 $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Routed ECO: slew, setup and hold repaired on the extracted wires, then a new detailed route.
+# The extraction runs in a session of its own. The result takes the place of the flow's
+# density-fill step (6_1_fill), which is empty on this platform.
+$(STAMPS)/eco: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO" \
+	  flow/scripts/eco.tcl flow/nantucket/route.tcl
+$(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco
+	rm -f $(ECO_ODB) $(RESULTS)/6_1_fill.sdc
+	ECO_STEP=extract $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_extract run
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_ODB)
+	test -s $(RESULTS)/6_1_fill.sdc
+
 # Final database and report, with parasitics of every corner
 $(STAMPS)/final: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Detailed route and finishing" flow/scripts/final_timing.tcl
-$(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish
+$(FINAL_ODB): $(ECO_ODB) $(STAMPS)/final
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report elapsed
 
 # Stream out
 $(GDS): $(FINAL_ODB)

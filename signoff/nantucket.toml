@@ -41,13 +41,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "rst_n and ring_rst_n are asynchronous and each enters through a reset synchronizer"
 
-# Resets while shifting
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes each raw reset around its synchronizer, and the tester holds both resets inactive while it shifts"
-
 # Ring and core handshake
 [[crossing]]
 scheme = "synchroniser"

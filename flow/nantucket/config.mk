@@ -80,3 +80,11 @@ export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_congestion.tcl
 
 # Detailed route and finishing
 export POST_FINAL_REPORT_TCL = $(SCRIPT_DIR)/final_timing.tcl
+
+# Routed ECO
+# Repair on the extracted wires of the routed database (flow/scripts/eco.tcl), with margins in
+# ps for setup and hold and in percent for slew and capacitance
+export ECO_SETUP_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10

@@ -6,6 +6,10 @@
 # reach. Each clock net whose pins span more than `span` um (half-perimeter) has its loads
 # split into groups of at most `group_span` um, and every group is driven by a buffer of its
 # own at the group's centre, so that each load sees one more buffer and a short wire.
+# A net whose loads lie close together but far from their driver (the tree builder left leaf
+# buffers up to 55 um from their registers, whose clock pins then saw 255 ps of slew at the
+# typical corner) gets such a buffer too, once the driver is more than `group_span` um from
+# the group's centre. A macro's clock pin counts at its pin shape, not at the macro's centre.
 # Parasitics must come from a global route, which is updated incrementally.
 
 namespace eval clock_split {
@@ -20,6 +24,9 @@ namespace eval clock_split {
 # Location of a load pin, in database units: its instance's centre
 proc clock_split::location { iterm } {
   set box [[$iterm getInst] getBBox]
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    set box [$iterm getBBox]
+  }
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
@@ -89,9 +96,18 @@ proc clock_split::split_all { } {
   global_route -start_incremental
   foreach entry $nets {
     lassign $entry net driver loads
-    set parts [groups $loads [expr { round($group_span * $dbu) }]]
+    set limit [expr { round($group_span * $dbu) }]
+    set parts [groups $loads $limit]
     if { [llength $parts] < 2 } {
-      continue
+      # one compact group: split only when its driver is far from it
+      set xs [lmap load $loads { lindex $load 1 }]
+      set ys [lmap load $loads { lindex $load 2 }]
+      lassign [location $driver] dx dy
+      set cx [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }]
+      set cy [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]
+      if { abs($cx - $dx) + abs($cy - $dy) <= $limit } {
+        continue
+      }
     }
     utl::info FLW 960 [format "Clock net %s: %d loads over %.1f um split into %d groups" \
       [$net getName] [llength $loads] [expr { [hpwl $loads] / double($dbu) }] [llength $parts]]

@@ -1,0 +1,238 @@
+# Last setup and hold repair on the routed database, then a new detailed route
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/6_eco.rpt
+set spef $::env(OBJECTS_DIR)/6_eco.spef
+
+proc read_extracted { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_corners { report when } {
+  set worst {}
+  set file [open $report a]
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -scene $corner -max]
+    set hold [sta::worst_slack -scene $corner -min]
+    set line [format "%-6s %-6s setup %8.2f ps  hold %8.2f ps" $when $corner $setup $hold]
+    puts $line
+    puts $file $line
+    lappend worst $setup $hold
+  }
+  close $file
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+# Master, place and connections of every cell, to find what repair and placement changed
+proc cell_states { block } {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation] $pins]
+  }
+  return $states
+}
+
+proc changed_cells { before after } {
+  set names {}
+  dict for {name state} $after {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $state } {
+      lappend names $name
+    }
+  }
+  dict for {name state} $before {
+    if { ![dict exists $after $name] } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Parasitics of the routed wires
+# Extraction rewrites every wire in its own order and leaves its resistors and capacitors in
+# the database, so the routed database is extracted in a session of its own, and this one
+# reads the result.
+define_process_corner -ext_model_index 0 X
+if { [env_var_equals ECO_STEP extract] } {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  exit
+}
+
+# Timing before
+file delete $report
+read_extracted $spef
+report_tns -max
+report_tns -min
+
+# A database without violations passes unchanged. The hold margin is a target for repair,
+# not a reason on its own to reroute a clean block.
+if { [report_corners $report before] >= 0 } {
+  utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# Repair
+# The global-route estimate goes in first so that nets that repair changes are estimated
+# from their new routes, and the extracted values then replace it on every other net.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_extracted $spef
+set cells_before [cell_states $block]
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
+# Slew and capacitance first: hold buffers on long nets had left their inputs at up to 0.73 ns
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+set changed [changed_cells $cells_before [cell_states $block]]
+utl::info FLW 961 "[llength $changed] cells added, removed, resized or reconnected"
+
+# Placement of new and resized cells only
+set locked {}
+set moving [dict create]
+foreach name $changed {
+  dict set moving $name 1
+}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Changes
+set cells_after [cell_states $block]
+set changed [changed_cells $cells_before $cells_after]
+set nets [dict create]
+set added 0
+set added_masters [dict create]
+set removed 0
+set resized 0
+foreach name $changed {
+  set old [expr { [dict exists $cells_before $name] ? [dict get $cells_before $name] : "" }]
+  set new [expr { [dict exists $cells_after $name] ? [dict get $cells_after $name] : "" }]
+  if { $old eq "" } {
+    incr added
+    dict incr added_masters [lindex $new 0]
+  } elseif { $new eq "" } {
+    incr removed
+  } elseif { [lindex $old 0] ne [lindex $new 0] } {
+    incr resized
+  }
+  foreach state [list $old $new] {
+    foreach {pin net_name} [lindex $state 3] {
+      dict set nets $net_name 1
+    }
+  }
+}
+set summary "$added cells added, $removed removed, $resized resized, [dict size $nets] nets changed"
+utl::info FLW 962 $summary
+set file [open $report a]
+puts $file $summary
+dict for {master count} $added_masters {
+  puts $file "  added $count $master"
+}
+close $file
+
+# Reroute
+# Unrouting only the changed nets did not work here. The detailed router stopped on untouched
+# scan pins without an access point (DRT-1231), a different pin on each restart, and a second
+# run in the same session started from the first run's markers and stalled near 3,150
+# violations. Its iterations covered the whole block in either case, so every signal net is
+# routed again from its guides, as in the full route. Only new and resized cells have moved.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { ![$net isSpecial] && $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set_thread_count $::env(NUM_CORES)
+# The same settings as the full route, and the same antenna repair after it
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt] $route_args -verbose 1]
+log_cmd detailed_route {*}$route_args
+if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && \
+     [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+  set antenna_rounds 1
+  if { [repair_antennas] } {
+    detailed_route {*}$route_args
+  }
+  while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+}
+
+# The full route may already have left a few violations that no iteration removes. We stop
+# when the reroute leaves more than that, so a patch that does not route never passes.
+set violations [detailed_route_num_drvs]
+set route_violations 0
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $route_report] } {
+  set route_file [open $route_report]
+  set route_violations [regexp -all -line {^violation type} [read $route_file]]
+  close $route_file
+}
+set line "routing violations: $violations after the reroute, $route_violations after the full route"
+puts $line
+set file [open $report a]
+puts $file $line
+close $file
+if { $violations > $route_violations } {
+  utl::error FLW 963 "The reroute left $violations violations, see 6_eco_drc.rpt"
+}
+if { ![design_is_routed] } {
+  utl::error FLW 964 "The reroute left unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# Finishing
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Timing after, from the new wires
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $spef
+read_extracted $spef
+report_tns -max
+report_tns -min
+report_corners $report after
