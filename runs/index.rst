@@ -88,3 +88,14 @@ sign-off run is named.
      - 0 router violations
      - 50.9% at global route
      - a07_route.rst
+   * - a08
+     - db5401b
+     - ``make signoff`` from a clean checkout: GDS, views, whole sign-off
+       run and own checks (a08_signoff.txt)
+     - -32.9 (routed after the ECO; sign-off -32.9)
+     - -1,085
+     - -6.86 (routed after the ECO; sign-off +0.5)
+     - 0
+     - 0 router violations
+     - 51.41% routed
+     - a08_clean.rst
