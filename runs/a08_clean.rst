@@ -119,7 +119,11 @@ drc, lvs, routing, ir, power, gatesim, equiv, rtl, coverage and mutants.
 * record: cell area and setup slack had moved from a07's row.
 
 A second whole run on the same results with ``--record``, started alongside,
-wrote ``runs/signoff.csv``; its lines are in ``a08_signoff.txt``.
+wrote ``runs/signoff.csv``. A third, in the working checkout (where ``lock``
+compares the locked limits) against the pending list of commit 1fc490d,
+ended SIGNOFF OPEN: 27 passed, with slack (setup and output setup) and clocks
+(port skew, clock slew at TT) open. The lines of all three are in
+``a08_signoff.txt``.
 
 The project's own checks, run by ``make signoff`` on the final database, all
 passed: four-state simulation of the RTL and of the routed netlist (657

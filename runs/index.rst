@@ -91,7 +91,8 @@ sign-off run is named.
    * - a08
      - db5401b
      - ``make signoff`` from a clean checkout: GDS, views, whole sign-off
-       run and own checks (a08_signoff.txt)
+       run and own checks; SIGNOFF OPEN against its pending list
+       (a08_signoff.txt)
      - -32.9 (routed after the ECO; sign-off -32.9)
      - -1,085
      - -6.86 (routed after the ECO; sign-off +0.5)

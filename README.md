@@ -25,7 +25,11 @@ ir, power, gatesim, equiv, rtl, coverage and mutants; slack and electrical
 failed where hold and signal slew, listed as misses from a07, now pass (those
 pending rows are gone); setup and the clock checks stay open, and record
 failed until a second whole run with `--record` wrote a08's row of
-`runs/signoff.csv`. In the clean clone `lock` had nothing to compare. Figures name the run that made them; the run
+`runs/signoff.csv`. In the clean clone `lock` had nothing to compare. A third whole run on
+a08's results, in this checkout against the new pending list and a08's row,
+ended **SIGNOFF OPEN**: 27 checks passed, lock, electrical and record among
+them, and slack and clocks are open with every miss in `signoff/pending`.
+Figures name the run that made them; the run
 table is `runs/index.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 7412038 (`rtl/` and the file list
