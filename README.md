@@ -82,8 +82,14 @@ passed all five steps.
 - Port skew: `data_to_resolve.q[91]` at 634 ps against a port-register mean
   of 515 at SS (119 ps against 50). On a07 the late register
   (`dictionary.bank_line[524]`) hung on a tree buffer that drove its split
-  groups over about 100 um of wire; a08's late register has not been traced,
-  and the tree's own buffers are not yet moved towards their loads.
+  groups over about 100 um of wire. On a08 (signoff's SS parasitics) the late
+  register hangs behind `clkbuf_4_11_0__44962_`, which drives two loads over
+  33.7 fF of wire; the buffer that the split put at one far group
+  (`clock_split_198`) arrives 103 ps after that driver, about 70 ps more than
+  a stage near its load. The split thus shortens the leaf wires but leaves
+  the long wire ahead of the new buffer, and nothing balances such ungated
+  branches. Moving the tree's own buffers towards their loads, or putting the
+  new buffer halfway, has not been tried.
 - Clock slew at TT: 7 pins of `control.record.slot[0].odd_line` over 60 ps.
 - The ECO's guard that stops on more routing violations after its reroute
   than after the full route has not been seen to fail on a bad input.
