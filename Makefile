@@ -47,7 +47,7 @@ STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(CONFIG)
 BASE_SECTIONS := Nantucket-CMP revision A on ORFS,Design,Macros,Libraries and corners
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds views signoff \
-  check-own ci-flow check-floorplan early image pictures clean FORCE
+  check-own ci-flow check-floorplan early image pictures clock-leaves clean FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -185,6 +185,14 @@ image: $(PLACED)
 pictures: $(FINAL_ODB)
 	PICTURE_DIR=$(abspath $(BUILD)) $(ORFS) RUN_SCRIPT=flow/scripts/save_pictures.tcl \
 	  RUN_LOG_NAME_STEM=pictures run
+
+# Clock arrivals of every register against its clock's mean, leaf by leaf, on a global route
+CLOCK_ODB ?= $(RESULTS)/4_1_cts.odb
+CLOCK_SDC ?= $(RESULTS)/4_cts.sdc
+CLOCK_LEAVES_LOG ?= clock_leaves
+clock-leaves: $(CLOCK_ODB)
+	CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=$(abspath $(CLOCK_SDC)) $(ORFS) \
+	  RUN_SCRIPT=flow/scripts/clock_leaves.tcl RUN_LOG_NAME_STEM=$(CLOCK_LEAVES_LOG) run
 
 clean:
 	rm -rf $(BUILD)

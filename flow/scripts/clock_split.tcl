@@ -10,6 +10,11 @@
 # buffers up to 55 um from their registers, whose clock pins then saw 255 ps of slew at the
 # typical corner) gets such a buffer too, once the driver is more than `group_span` um from
 # the group's centre. A macro's clock pin counts at its pin shape, not at the macro's centre.
+# Nets inside the tree, whose loads are all tree buffers, are left as built: the tree builder
+# times their wires itself, and a buffer put ahead of one far branch made that whole branch a
+# stage late. On the big gated branch of run a08 such splits left the leaves on its far side
+# 120 to 140 ps after the clock's mean (global-route estimate), which no branch balancing sees,
+# and one of them was the port register that missed the port-skew limit.
 # Parasitics must come from a global route, which is updated incrementally.
 
 namespace eval clock_split {
@@ -66,12 +71,16 @@ proc clock_split::long_nets { limit } {
       continue
     }
     set loads {}
+    set leaf 0
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
         lappend loads [concat [list $iterm] [location $iterm]]
+        if { [[$iterm getMTerm] getName] ne "A" } {
+          set leaf 1
+        }
       }
     }
-    if { [llength $loads] < 2 } {
+    if { [llength $loads] < 2 || !$leaf } {
       continue
     }
     set all [concat $loads [list [concat [list $driver] [location $driver]]]]
@@ -109,7 +118,7 @@ proc clock_split::split_all { } {
         continue
       }
     }
-    utl::info FLW 960 [format "Clock net %s: %d loads over %.1f um split into %d groups" \
+    utl::info FLW 945 [format "Clock net %s: %d loads over %.1f um split into %d groups" \
       [$net getName] [llength $loads] [expr { [hpwl $loads] / double($dbu) }] [llength $parts]]
     foreach part $parts {
       set xs [lmap load $part { lindex $load 1 }]
@@ -135,5 +144,95 @@ proc clock_split::split_all { } {
   }
   detailed_placement
   global_route -end_incremental
-  utl::info FLW 961 "$split long clock nets split, $inserted buffers inserted"
+  utl::info FLW 946 "$split long clock nets split, $inserted buffers inserted"
+}
+
+# Tree buffers moved to their loads
+# The logic lies in the channels between the macro columns, and the tree builder's branch
+# points fall over the macros, so legalization left some tree buffers in the channel on the
+# wrong side: in run a08 a buffer in one channel drove 16 leaf buffers in the next one, over
+# some 40 um of wire across a macro, and those leaves came out 120 to 180 ps after the clock's
+# mean (global-route estimate). Each tree buffer whose loads' centre lies more than
+# `move_distance` um away is moved onto the load nearest to that centre, where legalization
+# finds it a site. The long wire then carries one input pin instead of many, and moving the
+# children first lets their parents follow in the next pass.
+namespace eval clock_split {
+  variable move_distance 20.0
+  variable move_passes 4
+  variable buffer_pattern BUFx12*
+}
+
+proc clock_split::move_to_loads { } {
+  variable move_distance
+  variable move_passes
+  variable buffer_pattern
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { $move_distance * $dbu }]
+  set total 0
+  for { set pass 1 } { $pass <= $move_passes } { incr pass } {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if { ![string match $buffer_pattern [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+        continue
+      }
+      set net [$output getNet]
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads [concat [list $iterm] [location $iterm]]
+        }
+      }
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      set xs [lmap load $loads { lindex $load 1 }]
+      set ys [lmap load $loads { lindex $load 2 }]
+      set cx [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }]
+      set cy [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]
+      lassign [location $output] bx by
+      if { abs($cx - $bx) + abs($cy - $by) <= $limit } {
+        continue
+      }
+      # the load nearest to the centre, other than a macro, gives the new place
+      set best ""
+      set best_gap 1e18
+      foreach load $loads {
+        lassign $load iterm x y
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          continue
+        }
+        set gap [expr { abs($x - $cx) + abs($y - $cy) }]
+        if { $gap < $best_gap } {
+          set best [list $x $y]
+          set best_gap $gap
+        }
+      }
+      if { $best eq "" } {
+        continue
+      }
+      lassign $best x y
+      set master [$inst getMaster]
+      set place [list [expr { round($x - [$master getWidth] / 2.0) }] \
+        [expr { round($y - [$master getHeight] / 2.0) }]]
+      if { $place ne [$inst getLocation] } {
+        $inst setLocation {*}$place
+        incr moved
+      }
+    }
+    utl::info FLW 943 "Tree buffers, pass $pass: $moved moved to their loads"
+    incr total $moved
+    if { $moved == 0 } {
+      break
+    }
+  }
+  detailed_placement
+  utl::info FLW 944 "$total moves of tree buffers to their loads"
 }

@@ -10,6 +10,10 @@ set ::clock_tree_built 1
 source $::env(NANTUCKET_SDC)
 set_propagated_clock [all_clocks]
 
+# Tree buffers that legalization left away from their loads go to them, ahead of any route
+source [file join [file dirname [info script]] clock_split.tcl]
+clock_split::move_to_loads
+
 # Clock timing from a global route
 # Branches balanced on placement parasitics came apart by up to 70 ps on the global route, so
 # we balance on the routed estimate.
@@ -20,7 +24,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Long nets between tree levels split under buffers near their loads
-source [file join [file dirname [info script]] clock_split.tcl]
 clock_split::split_all
 estimate_parasitics -global_routing
 report_worst_slack -min

@@ -12,5 +12,5 @@ if { [catch {
     save_image -resolution 0.2 $::env(REPORTS_DIR)/congestion.png
   } false
 } message] } {
-  utl::warn FLW 950 "No congestion picture: $message"
+  utl::warn FLW 947 "No congestion picture: $message"
 }
