@@ -83,8 +83,10 @@ export POST_FINAL_REPORT_TCL = $(SCRIPT_DIR)/final_timing.tcl
 
 # Routed ECO
 # Repair on the extracted wires of the routed database (flow/scripts/eco.tcl), with margins in
-# ps for setup and hold and in percent for slew and capacitance
-export ECO_SETUP_SLACK_MARGIN = 5
+# ps for setup and hold and in percent for slew and capacitance. The new detailed route of
+# every signal net moved the worst setup paths by up to 38 ps in run a08 (repaired to +5.1 ps,
+# routed at -32.9 ps), so setup is repaired with 30 ps to spare.
+export ECO_SETUP_SLACK_MARGIN = 30
 export ECO_HOLD_SLACK_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10

@@ -163,15 +163,39 @@ close $file
 # Unrouting only the changed nets did not work here. The detailed router stopped on untouched
 # scan pins without an access point (DRT-1231), a different pin on each restart, and a second
 # run in the same session started from the first run's markers and stalled near 3,150
-# violations. Its iterations covered the whole block in either case, so every signal net is
+# violations. Its iterations covered the whole block in either case, so every data net is
 # routed again from its guides, as in the full route. Only new and resized cells have moved.
+# Repair changes no clock net, so the clock tree keeps its routed wires: rerouted in run a08,
+# its branches came out differently, and with them the skew on the worst setup paths. Should
+# the router stop on the kept wires, they go too and the route runs again.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { ![$net isSpecial] && $wire ne "NULL" } {
+proc destroy_wires { block keep_clocks } {
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    if { $keep_clocks && [$net getSigType] eq "CLOCK" } {
+      continue
+    }
     odb::dbWire_destroy $wire
+    incr count
+  }
+  return $count
+}
+set kept 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" } {
+    incr kept
   }
 }
+set destroyed [destroy_wires $block 1]
+set line "reroute: $destroyed data nets unrouted, $kept clock nets keep their wires"
+puts $line
+set file [open $report a]
+puts $file $line
+close $file
 set_thread_count $::env(NUM_CORES)
 # The same settings as the full route, and the same antenna repair after it
 set route_args {}
@@ -184,7 +208,15 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt] $route_args -verbose 1]
-log_cmd detailed_route {*}$route_args
+if { [catch { log_cmd detailed_route {*}$route_args } message] } {
+  set line "reroute with the clock wires kept stopped ($message); clock wires unrouted too"
+  puts $line
+  set file [open $report a]
+  puts $file $line
+  close $file
+  destroy_wires $block 0
+  log_cmd detailed_route {*}$route_args
+}
 if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && \
      [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
   set antenna_rounds 1

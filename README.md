@@ -131,6 +131,7 @@ The test command, which CI runs through `.ci/run`:
     make early
     make check-floorplan
     python3 -m pytest -q tests
+    make eco-guard-test
 
 `make gds` builds revision A from the RTL to GDS, saving a database after each
 stage under `build/nantucket` (the last before the final report is the routed
