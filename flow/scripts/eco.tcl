@@ -168,7 +168,11 @@ close $file
 # Repair changes no clock net, so the clock tree keeps its routed wires: rerouted in run a08,
 # its branches came out differently, and with them the skew on the worst setup paths. Should
 # the router stop on the kept wires, they go too and the route runs again.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The patch's global route may leave a little overflow where the new and resized cells went
+# (run a09: 597 cells added and 1,084 resized stopped it with GRT-0116). The detailed router then
+# clears it or leaves violations, which the guard below counts, so overflow alone does not stop.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 proc destroy_wires { block keep_clocks } {
   set count 0
   foreach net [$block getNets] {
