@@ -64,7 +64,9 @@ What the reports showed:
   (``control.record.slot[0].odd_line[109]``, the pin that missed the clock
   slew limit at TT in a08).
 * Moving each tree buffer whose loads' centre lies more than 20 um away onto
-  the load nearest that centre (four passes, 259 moves, most in the first two)
+  the load nearest that centre (four passes; the run's log counted 86, 61, 56
+and 56 buffers, a count that also took in buffers set again on the spot they
+already had, which the committed script no longer counts)
   put 94.4% of the pins within 30 ps of the mean. The worst register clock
   pin slew was 39.3 ps; the ten slowest clock pins are now the SRAMs' (64 to
   66 ps). Branch balancing then needed 60 gate moves up the tree instead of
@@ -78,8 +80,8 @@ What the reports showed:
   reason was not traced further.
 
 The figures come from single runs on one placement, and the global-route
-estimate of a clock net changes with each route: a08's tree read 0 branches
-outside 10 ps inside its own run and 51 on the fresh route above. The chosen
+estimate of a clock net changes with each route: a08's tree read 0 gated branches
+outside 10 ps inside its own run and 51 on a fresh route of its database. The chosen
 tree is the flow of the commit that adds this record
 (``flow/scripts/clock_split.tcl``: ``move_to_loads``, and ``long_nets``
 skipping nets whose loads are all tree buffers). Its database was built at four threads and copied into the main

@@ -100,3 +100,13 @@ sign-off run is named.
      - 0 router violations
      - 51.41% routed
      - a08_clean.rst
+   * - a09
+     - c103920 to 33db204 (placement of c72f095)
+     - detailed route, then the routed ECO; its reroute was running at this record, no GDS or sign-off
+     - -172.3 (routed, before the ECO); -126.7 at the end of the global-route stage
+     - -69,989 (global route)
+     - -84.8 (routed, before the ECO)
+     - 0
+     - 0 router violations before the ECO
+     - 51% after global route
+     - a09_tree.rst, a09_route.rst

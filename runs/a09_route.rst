@@ -1,0 +1,70 @@
+Run a09: the new clock tree routed, the ECO with kept clock wires
+==================================================================
+
+Run a09 took revision A from a new placement (``make place NUM_CORES=8`` on the
+netlist and flow of commit c72f095) through the tree chosen in
+``a09_tree.rst`` (commit c103920; tree stage at four threads in its own build
+folder, copied in) and on in the main build folder at twelve threads:
+``cts_hold.tcl``, global route, detailed route, the routed ECO of commit
+5d3b4b1, with the change of commit 33db204 after a first ECO attempt, GDS, views and sign-off. The tree changes and the
+ECO changes were not judged separately: a08 is the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - added
+     - time
+   * - repair after the tree (placement parasitics)
+     - -1.8 (a08: -0.8)
+     - +13.7 (a08: +6.2)
+     - 9,954 hold buffers (a08: 6,998)
+     - 163 s setup, 143 s hold
+   * - global route, after setup repair
+     - +0.04 (685 endpoints repaired)
+     - 1,836 endpoints to repair
+     -
+     -
+   * - end of the global-route stage
+     - -126.7 (TNS -69,989; a08: -62.8 and -7,980)
+     - -70.0 (a08: -20.5)
+     - overflow 0, 781,639 um of global route; hold repair stopped with
+       RSZ-0064
+     - 51 min 49 s, of which 2,535 s in repair
+   * - detailed route
+     - -172.3 (extracted; a08: -71.3)
+     - -84.8 (extracted; a08: -29.5)
+     - 0 violations, 687,808 um, 769,778 vias
+     - 51 min 9 s at twelve threads, 30.8 GB
+   * - ECO repair (extracted wires; changed nets estimated)
+     - +15.8 (setup margin 30 ps; 61 endpoints inside it, RSZ-0062)
+     - +5.2
+     - 280 slew buffers, 45 setup buffers, 56 hold buffers, 1,129 resized;
+       in all 597 cells added, 1,084 resized, 7,136 nets changed
+     - 32 s slew, 361 s setup, 39 s hold
+   * - ECO reroute (data nets again from their guides, 1,426 clock nets
+       keeping their wires)
+     - not finished at this record
+     - -
+     - iteration 0: 31,003 violations; 1: 3,956; 2: 2,750
+     - -
+
+At the end of the global-route stage the worst path overall was a flow-only
+one, from ``scan_en`` to the scan-enable pins of the east output register (a
+hold buffer on the ``scan_en`` tree drove 51.9 fF, 485 ps of slew); sign-off
+holds ``scan_en`` by case analysis in ``func``. The worst register-to-register
+path was again the record buffer's queue
+(``control.record.append_line[1]`` to ``control.record.queue[20]``, -106.9
+ps), and the worst hold path a scan hop between the record buffer's slots
+(``control.record.slot[1].even_line[82]`` to ``slot[0].even_line[82]``, -70.0
+ps), which hold repair left. The tree that put 94% of the register clock pins
+within 30 ps of the mean at the tree stage thus did not carry over into
+setup: from the global route on, a09 was further from closure than a08.
+
+The first ECO attempt stopped after its repair: the incremental global route
+of the patch ended with GRT-0116 (congestion). Its repair figures were the same
+as the second attempt's, which ran with the change of commit 33db204 (overflow
+left to the detailed router and the guard); the size of the overflow was not
+reported by the incremental route. The reroute was still running when this record was written.

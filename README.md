@@ -14,23 +14,23 @@ outline, follows it.
 
 ## Status
 
-The block is **not signed off**, and revision B has not been started. Run a08
-is `make signoff` from a clean checkout of commit db5401b, run to its end in a
-fresh clone with an empty build folder: synthesis, scan, clock trees, global
-and detailed route, the routed ECO, GDS, views, the whole sign-off run in both
-modes at every corner, and the project's own checks, in 4 h 15 min at eight
-threads (`runs/a08_clean.rst`, `runs/a08_signoff.txt`). Its sign-off verdict
-was SIGNOFF FAIL: 24 checks passed, among them crossings, drc, lvs, routing,
-ir, power, gatesim, equiv, rtl, coverage and mutants; slack and electrical
-failed where hold and signal slew, listed as misses from a07, now pass (those
-pending rows are gone); setup and the clock checks stay open, and record
-failed until a second whole run with `--record` wrote a08's row of
-`runs/signoff.csv`. In the clean clone `lock` had nothing to compare. A third whole run on
-a08's results, in this checkout against the new pending list and a08's row,
-ended **SIGNOFF OPEN**: 27 checks passed, lock, electrical and record among
-them, and slack and clocks are open with every miss in `signoff/pending`.
-Figures name the run that made them; the run
-table is `runs/index.rst`.
+The block is **not signed off**, and revision B has not been started. The
+last whole sign-off is still that of run a08: `make signoff` from a clean
+checkout of commit db5401b, run to its end in a fresh clone with an empty
+build folder (synthesis, scan, clock trees, global and detailed route, the
+routed ECO, GDS, views, the whole sign-off run in both modes at every corner,
+and the project's own checks, in 4 h 15 min at eight threads;
+`runs/a08_clean.rst`, `runs/a08_signoff.txt`). Against its pending list a08
+ended **SIGNOFF OPEN**: 27 checks passed, among them lock, crossings, drc,
+lvs, routing, ir, power, gatesim, equiv, rtl, electrical, record, coverage
+and mutants, and slack and clocks are open with every miss in
+`signoff/pending`. Figures name the run that made them; the run table is
+`runs/index.rst`.
+
+Run a09 (commits c103920 to 33db204) changed the clock tree and the routed
+ECO and was taken from a new placement through detailed route and into the
+ECO's new detailed route; its reroute was still running when this was written, so a09 has no GDS or sign-off yet. Up to the ECO it came out further from closure than a08: setup -172.3 ps and hold -84.8 ps on the routed block before the ECO (a08: -71.3 and -29.5). Its records are `runs/a09_tree.rst`
+and `runs/a09_route.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 7412038 (`rtl/` and the file list
 in `design.json`, `HASH_POSITIONS` = 3). Later commits changed the bench, the
@@ -52,16 +52,20 @@ change needs a reason from a report, a review or a failing test.
 | clock and signal slew | 7 clock pins over 60 ps at TT (70.7 ps worst); no signal pin over 0.32 ns | sign-off of a08 | open (clock), met (signal) |
 | mutants and coverage | mutants and coverage passed | sign-off of a08 | met |
 
-The flow now ends with a routed ECO (`flow/scripts/eco.tcl`, `make eco`):
-on the extracted routed wires it repairs slew, setup and hold, places only the
-changed cells, routes every signal net again from its guides and refills. In
-a08 it took hold from -29.5 to -6.9 ps on the flow's own extraction (+0.5 ps
-at sign-off) and removed every slew miss; setup, repaired to +5.1 ps on its
-estimate, came out at -32.9 ps after the new route (a07: -85.4 ps at
-sign-off). Clock groups whose driver stood far from them now get a buffer of
-their own, which took the clock slew at TT from 255 ps on 69 pins to 70.7 ps
-on 7. The flow's constraints bound `scan_en` into the ring domain by the ring
-cycle, which removed a flow-only miss of -104 ps that repair had chased.
+The flow ends with a routed ECO (`flow/scripts/eco.tcl`, `make eco`): on
+the extracted routed wires it repairs slew, setup (with 30 ps to spare since
+a09) and hold, places only the changed cells, routes every data net again
+from its guides while the clock nets keep their routed wires (since a09), and
+refills. A guard stops it when the new route leaves more violations than the
+full route did; `make eco-guard-test`, in CI, sees that guard pass a full
+reroute of ORFS's gcd example and stop one cut short after the router's first
+iteration (69 violations, FLW-0963; `runs/eco_guard.txt`). In a08 the ECO took hold from
+-29.5 to -6.9 ps on the flow's own extraction (+0.5 ps at sign-off) and
+removed every slew miss; setup, repaired to +5.1 ps on its estimate, came out
+at -32.9 ps after the new route. The clock tree stage now moves tree buffers
+onto their loads and splits only leaf nets (a09): on one placement that put
+94.4% of the register clock pins within 30 ps of their clock's mean, against
+59.5% with a08's flow (`make clock-leaves`, `runs/a09_tree.rst`).
 
 The project's own checks all passed on a08's routed database, run by
 `make signoff`: the four-state simulation of the RTL and of the routed
@@ -69,30 +73,34 @@ netlist, the scan flush through every chain of the routed netlist (16 chains,
 9,033 flops), utilization (51.41%), the SLVT share (9.28%) and the clock-tree
 figures. The clock-tree script reads placement parasitics, not the extracted
 ones. Revision A is flat, so flat timing across a hierarchy does not apply to
-it. A dry run of `.ci/run` in a fresh clone of db5401b with an empty HOME
-passed all five steps.
+it. A dry run of `.ci/run` in a fresh clone of 5d3b4b1 with an empty HOME
+passed all six steps in 17 min 21 s.
 
 ### Open items
 
-- Setup in the record buffer's queue (-32.9 ps at SS, 114 endpoints): the
-  paths have long nets that route differently each time, and lost 38 ps from
-  the ECO's estimate to its new route. A second ECO round, or a placement that
-  keeps the queue's logic together, has not been tried.
-- Output setup at `out_tvalid` (-8.1 ps at SS, from `core_reset.second`).
-- Port skew: `data_to_resolve.q[91]` at 634 ps against a port-register mean
-  of 515 at SS (119 ps against 50). On a07 the late register
-  (`dictionary.bank_line[524]`) hung on a tree buffer that drove its split
-  groups over about 100 um of wire. On a08 (signoff's SS parasitics) the late
-  register hangs behind `clkbuf_4_11_0__44962_`, which drives two loads over
-  33.7 fF of wire; the buffer that the split put at one far group
-  (`clock_split_198`) arrives 103 ps after that driver, about 70 ps more than
-  a stage near its load. The split thus shortens the leaf wires but leaves
-  the long wire ahead of the new buffer, and nothing balances such ungated
-  branches. Moving the tree's own buffers towards their loads, or putting the
-  new buffer halfway, has not been tried.
-- Clock slew at TT: 7 pins of `control.record.slot[0].odd_line` over 60 ps.
-- The ECO's guard that stops on more routing violations after its reroute
-  than after the full route has not been seen to fail on a bad input.
+- Setup in the record buffer's queue (-32.9 ps at SS, 114 endpoints, sign-off
+  of a08): the paths have long nets that route differently each time, and
+  lost 38 ps from the ECO's estimate to its new route in a08. In a09 the same
+  paths were -106.9 ps at the end of the global-route stage (a08: -62.8 ps
+  worst) and the routed block read -172.3 ps before the ECO; a placement that
+  keeps the queue's logic together has not been tried.
+- Output setup at `out_tvalid` (-8.1 ps at SS, from `core_reset.second`,
+  sign-off of a08).
+- Port skew (119 ps against 50 at SS, sign-off of a08): a08's late port
+  register `data_to_resolve.q[91]` hung on the far side of the largest gated
+  branch, which the long-net split had made one or two stages deeper than the
+  rest (`runs/a09_tree.rst`). a09's tree leaves such nets as built and moves
+  tree buffers onto their loads; sign-off has not judged it yet.
+- Clock slew at TT: 7 pins of `control.record.slot[0].odd_line` over 60 ps
+  (sign-off of a08). In a09's tree the worst register clock pin read 39.3 ps
+  at SS on the global-route estimate; sign-off has not judged it yet.
+- Hold in a09: repair at global route stopped with RSZ-0064 and left -70.0 ps
+  on a scan hop between the record buffer's slots
+  (`control.record.slot[1].even_line[82]` to `slot[0].even_line[82]`), and
+  a09's tree needed 9,954 hold buffers after the tree against a08's 6,998.
+- The routed ECO's incremental global route of a09's patch (597 cells added,
+  1,084 resized) stopped with GRT-0116; it now leaves overflow to the detailed
+  router and the guard. The overflow's size was not reported.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um,
   `die_area_um2` 48,203) gave 51.41% routed utilization in a08 and stays.
 - Four mutants survive across the two draws: two that we argue equivalent,
@@ -139,3 +147,6 @@ ECO, `make eco`); a stage is rebuilt when the content of its
 inputs changes. `make views` writes the hand-off views (netlist, SDC, LEF,
 Liberty and SPEF for each corner, GDS) and `make signoff` runs the whole
 sign-off and the project's own checks. `build/` is not committed.
+`make clock-leaves` reports every register's clock arrival against its
+clock's mean on a tree database (4_1_cts.odb by default, `CLOCK_ODB=` for
+another), and `make eco-guard-test` runs the ECO's guard test on its own.
