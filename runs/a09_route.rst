@@ -46,10 +46,12 @@ ECO changes were not judged separately: a08 is the comparison.
      - 32 s slew, 361 s setup, 39 s hold
    * - ECO reroute (data nets again from their guides, 1,426 clock nets
        keeping their wires)
-     - not finished at this record
-     - -
-     - iteration 0: 31,003 violations; 1: 3,956; 2: 2,750
-     - -
+     - -16.7 (extracted; TNS -362; a08: -32.9)
+     - +0.95 at the fast corner (extracted; a08: -6.9)
+     - 0 violations after the reroute (iteration 0: 31,003; 1: 3,956; 2:
+       2,750), no antenna violation
+     - 1 h 18 min for the second attempt, extraction to database, at twelve
+       threads
 
 At the end of the global-route stage the worst path overall was a flow-only
 one, from ``scan_en`` to the scan-enable pins of the east output register (a
@@ -67,4 +69,31 @@ The first ECO attempt stopped after its repair: the incremental global route
 of the patch ended with GRT-0116 (congestion). Its repair figures were the same
 as the second attempt's, which ran with the change of commit 33db204 (overflow
 left to the detailed router and the guard); the size of the overflow was not
-reported by the incremental route. The reroute was still running when this record was written.
+reported by the incremental route. Keeping the clock wires held the reroute's loss to 32.5 ps on the worst
+setup path (+15.8 ps estimated, -16.7 ps routed), against 38 ps in a08, on a
+patch twice as large; hold came out met.
+
+The final report (flow constraints, extracted parasitics for each corner) gave
+setup -16.74 ps at the slow corner (TNS -361.9 ps), worst
+``control.record.append_line[1]`` to ``control.record.queue[416]``
+(``a09_worst_paths.txt``), and hold +0.95 ps at the fast corner. Output paths
+met (``out_tvalid`` +90.9 ps in the path-delay group).
+
+The whole sign-off run (``a09_signoff.txt``), against a08's pending list,
+ended SIGNOFF FAIL with 26 checks passed. Setup at SS: -16.7 ps, 78 of 19,598
+endpoints (0.36 ns in all); hold met at every corner in both modes (worst +0.9
+ps, FF); output setup met. Clocks: clock-pin slew at TT met; port skew 68.7 ps
+against 50 at SS (59.5 at TT, 52.7 at FF), the east output register early,
+192 of 622 port registers over. Electrical: 7 pins over the 0.32 ns slew
+limit at SS (4 at TT and FF), all inputs of clock split buffers, worst
+``clock_split_60/A`` at 508 ps. drc, lvs, routing, ir, power, gatesim, equiv,
+rtl, record, coverage and mutants passed.
+
+The project's own checks passed on the final database (``make check-own``):
+four-state simulation of the RTL and of the routed netlist (657 cycles, no
+unknown control output), scan flush (16 chains, 9,033 flops), utilization
+51.55%, SLVT 7,441 of 68,458 cells (10.87%), and the clock-tree figures
+(placement parasitics).
+
+Pictures: ``a09_routed.png`` (routed layout) and ``a09_congestion.png``
+(global-route congestion).

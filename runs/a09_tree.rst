@@ -86,3 +86,10 @@ tree is the flow of the commit that adds this record
 (``flow/scripts/clock_split.tcl``: ``move_to_loads``, and ``long_nets``
 skipping nets whose loads are all tree buffers). Its database was built at four threads and copied into the main
 build, where ``cts_hold.tcl`` and every later stage ran at twelve.
+
+After routing (``a09_route.rst``, sign-off of a09) the chosen tree met the
+clock-pin slew limit at TT (a08: 70.7 ps against 60) and cut the port skew at
+SS from 119 to 68.7 ps, but seven clock pins broke the 0.32 ns slew limit at
+SS (508 ps worst), all inputs of split buffers on long clock nets, among them
+``clock_split_58``, whose driver the move had put across a macro column: the
+move does not yet weigh the split that follows it.

@@ -102,11 +102,12 @@ sign-off run is named.
      - a08_clean.rst
    * - a09
      - c103920 to 33db204 (placement of c72f095)
-     - detailed route, then the routed ECO; its reroute was running at this record, no GDS or sign-off
-     - -172.3 (routed, before the ECO); -126.7 at the end of the global-route stage
-     - -69,989 (global route)
-     - -84.8 (routed, before the ECO)
+     - GDS, views, whole sign-off run and own checks, built stage by stage
+       (a09_signoff.txt); SIGNOFF FAIL against a08's pending list (26 passed); pending list brought up to a09
+     - -16.7 (routed after the ECO; sign-off -16.7)
+     - -362
+     - +0.95 (routed after the ECO; sign-off +0.9)
      - 0
-     - 0 router violations before the ECO
-     - 51% after global route
+     - 0 router violations
+     - 51.55% routed
      - a09_tree.rst, a09_route.rst
