@@ -87,7 +87,9 @@ against 50 at SS (59.5 at TT, 52.7 at FF), the east output register early,
 192 of 622 port registers over. Electrical: 7 pins over the 0.32 ns slew
 limit at SS (4 at TT and FF), all inputs of clock split buffers, worst
 ``clock_split_60/A`` at 508 ps. drc, lvs, routing, ir, power, gatesim, equiv,
-rtl, record, coverage and mutants passed.
+rtl, record, coverage and mutants passed. A second run with ``--record``
+wrote a09's row of ``signoff.csv``, and a third, against the pending list
+brought up to a09's three misses, ended SIGNOFF OPEN with 26 checks passed.
 
 The project's own checks passed on the final database (``make check-own``):
 four-state simulation of the RTL and of the routed netlist (657 cycles, no

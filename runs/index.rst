@@ -103,7 +103,7 @@ sign-off run is named.
    * - a09
      - c103920 to 33db204 (placement of c72f095)
      - GDS, views, whole sign-off run and own checks, built stage by stage
-       (a09_signoff.txt); SIGNOFF FAIL against a08's pending list (26 passed); pending list brought up to a09
+       (a09_signoff.txt); SIGNOFF OPEN against its own pending list (26 passed)
      - -16.7 (routed after the ECO; sign-off -16.7)
      - -362
      - +0.95 (routed after the ECO; sign-off +0.9)

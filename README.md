@@ -22,7 +22,7 @@ in both modes at every corner and the project's own checks
 (`runs/a09_tree.rst`, `runs/a09_route.rst`, `runs/a09_signoff.txt`). It was
 built stage by stage in a working build folder, not by `make signoff` from a
 clean checkout; its tree stage ran at four threads and the rest at twelve.
-Its whole sign-off run, against a08's pending list, ended SIGNOFF FAIL with 26 checks passed, among them drc, lvs, routing, crossings, equiv, rtl, gatesim, ir, power, record, coverage and mutants; slack, clocks and electrical failed, each partly because a08's pending rows no longer matched (output setup and clock slew at TT now pass). `signoff/pending` now lists a09's three misses; a second whole run against it was still running when this was written. Figures name the run that made them; the run table is
+Its whole sign-off run, against a08's pending list, ended SIGNOFF FAIL with 26 checks passed, among them drc, lvs, routing, crossings, equiv, rtl, gatesim, ir, power, record, coverage and mutants; slack, clocks and electrical failed, each partly because a08's pending rows no longer matched (output setup and clock slew at TT now pass). A third whole run, against `signoff/pending` brought up to a09's three misses, ended **SIGNOFF OPEN**: 26 checks passed, lock and record among them, and slack, clocks and electrical are open with every miss listed. Figures name the run that made them; the run table is
 `runs/index.rst`.
 
 Against a08 (the last `make signoff` from a clean checkout, commit db5401b,
@@ -75,7 +75,8 @@ of the routed netlist (16 chains, 9,033 flops), utilization (51.55%), the SLVT
 share (10.87%) and the clock-tree figures. The clock-tree script reads placement parasitics, not the extracted
 ones. Revision A is flat, so flat timing across a hierarchy does not apply to
 it. A dry run of `.ci/run` in a fresh clone of 5d3b4b1 with an empty HOME
-passed all six steps in 17 min 21 s.
+passed all six steps in 17 min 21 s; after 33db204 changed the ECO, `make
+eco-guard-test` alone was run again and passed.
 
 ### Open items
 
