@@ -116,7 +116,7 @@ $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 # density-fill step (6_1_fill), which is empty on this platform.
 $(STAMPS)/eco: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO" \
-	  flow/scripts/eco.tcl flow/nantucket/route.tcl
+	  flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
 $(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco
 	rm -f $(ECO_ODB) $(RESULTS)/6_1_fill.sdc
 	ECO_STEP=extract $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \

@@ -90,3 +90,10 @@ export ECO_SETUP_SLACK_MARGIN = 30
 export ECO_HOLD_SLACK_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+# Clock edits before the repair (flow/scripts/eco_clock.tcl). The slew bound is Liberty's
+# max_transition of the ASAP7 cells, 320 ps, less ECO_SLEW_MARGIN. Port registers of a leaf
+# that come more than the tolerance (ps, slow corner) before their clock's mean latency get delay
+# buffers; the ports of clocks, resets and scan have no port budget and are left out.
+export ECO_CLOCK_SLEW_LIMIT = 320
+export ECO_PORT_SKEW_TOLERANCE = 20
+export ECO_PORT_SKEW_SKIP = clk ring_clk rst_n ring_rst_n scan_* test_mode

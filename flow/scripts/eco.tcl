@@ -79,9 +79,26 @@ read_extracted $spef
 report_tns -max
 report_tns -min
 
-# A database without violations passes unchanged. The hold margin is a target for repair,
-# not a reason on its own to reroute a clean block.
-if { [report_corners $report before] >= 0 } {
+# Clock edits, decided on the extracted wires (flow/scripts/eco_clock.tcl). The nets that they
+# change keep the estimate of their new global route: their sections leave the parasitics
+# that the repair reads.
+remove_fillers
+set cells_before [cell_states $block]
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_nets [eco_clock::run $report]
+set repair_spef $spef
+if { [llength $clock_nets] } {
+  set listing $::env(OBJECTS_DIR)/6_eco_clock_nets.txt
+  set file [open $listing w]
+  puts $file [join $clock_nets "\n"]
+  close $file
+  set repair_spef $::env(OBJECTS_DIR)/6_eco_kept.spef
+  puts [exec python3 [file join [file dirname [info script]] spef_without.py] $spef $repair_spef $listing]
+}
+
+# A database without violations or clock edits passes unchanged. The hold margin is a target
+# for repair, not a reason on its own to reroute a clean block.
+if { [report_corners $report before] >= 0 && [llength $clock_nets] == 0 } {
   utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -91,11 +108,9 @@ if { [report_corners $report before] >= 0 } {
 # Repair
 # The global-route estimate goes in first so that nets that repair changes are estimated
 # from their new routes, and the extracted values then replace it on every other net.
-remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_extracted $spef
-set cells_before [cell_states $block]
+read_extracted $repair_spef
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
@@ -107,14 +122,32 @@ repair_timing_helper -hold
 set changed [changed_cells $cells_before [cell_states $block]]
 utl::info FLW 961 "[llength $changed] cells added, removed, resized or reconnected"
 
-# Placement of new and resized cells only
+# Placement of new and resized cells only. A cell on a clock net that keeps its routed wire
+# stays where it is, new cells aside.
 set locked {}
 set moving [dict create]
 foreach name $changed {
   dict set moving $name 1
 }
+set edited [dict create]
+foreach name $clock_nets {
+  dict set edited $name 1
+}
+proc on_kept_clock { inst edited } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "CLOCK" && \
+         ![dict exists $edited [$net getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]] } {
+  set name [$inst getName]
+  set fixed [expr { ![dict exists $moving $name] || \
+    ([dict exists $cells_before $name] && [on_kept_clock $inst $edited]) }]
+  if { [$inst getPlacementStatus] eq "PLACED" && $fixed } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -165,22 +198,23 @@ close $file
 # run in the same session started from the first run's markers and stalled near 3,150
 # violations. Its iterations covered the whole block in either case, so every data net is
 # routed again from its guides, as in the full route. Only new and resized cells have moved.
-# Repair changes no clock net, so the clock tree keeps its routed wires: rerouted in run a08,
-# its branches came out differently, and with them the skew on the worst setup paths. Should
-# the router stop on the kept wires, they go too and the route runs again.
+# Repair changes no clock net, so the clock tree keeps its routed wires, but for the nets that
+# the clock edits changed: rerouted in run a08, its branches came out differently, and with
+# them the skew on the worst setup paths. Should the router stop on the kept wires, they go too
+# and the route runs again.
 # The patch's global route may leave a little overflow where the new and resized cells went
 # (run a09: 597 cells added and 1,084 resized stopped it with GRT-0116). The detailed router then
 # clears it or leaves violations, which the guard below counts, so overflow alone does not stop.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-proc destroy_wires { block keep_clocks } {
+proc destroy_wires { block keep_clocks edited } {
   set count 0
   foreach net [$block getNets] {
     set wire [$net getWire]
     if { [$net isSpecial] || $wire eq "NULL" } {
       continue
     }
-    if { $keep_clocks && [$net getSigType] eq "CLOCK" } {
+    if { $keep_clocks && [$net getSigType] eq "CLOCK" && ![dict exists $edited [$net getName]] } {
       continue
     }
     odb::dbWire_destroy $wire
@@ -190,12 +224,13 @@ proc destroy_wires { block keep_clocks } {
 }
 set kept 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" } {
+  if { ![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && \
+       ![dict exists $edited [$net getName]] } {
     incr kept
   }
 }
-set destroyed [destroy_wires $block 1]
-set line "reroute: $destroyed data nets unrouted, $kept clock nets keep their wires"
+set destroyed [destroy_wires $block 1 $edited]
+set line "reroute: $destroyed nets unrouted ([dict size $edited] clock nets that the clock edits changed among them), $kept clock nets keep their wires"
 puts $line
 set file [open $report a]
 puts $file $line
@@ -218,7 +253,7 @@ if { [catch { log_cmd detailed_route {*}$route_args } message] } {
   set file [open $report a]
   puts $file $line
   close $file
-  destroy_wires $block 0
+  destroy_wires $block 0 $edited
   log_cmd detailed_route {*}$route_args
 }
 if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && \

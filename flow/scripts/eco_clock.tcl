@@ -1,0 +1,314 @@
+# Clock edits of the routed ECO, made on the extracted wires before the data repair
+#
+# Two faults of the routed tree are corrected here, each by buffers that are built in the
+# database and placed with the repair's new cells:
+# - Port registers. Sign-off holds every register on a port path within 5% of the period of
+#   its clock's mean latency, at every corner (latency midway between early and late, as
+#   /opt/signoff/sdc.tcl measures it for the port budgets). A leaf whose port registers come
+#   early by more than `ECO_PORT_SKEW_TOLERANCE` ps at the slow corner gets a chain of delay
+#   buffers ahead of its driver. Run a09 left the east output register 69 ps early.
+# - Clock slew. A clock net whose sinks see more than `ECO_CLOCK_SLEW_LIMIT` ps less
+#   `ECO_SLEW_MARGIN` percent gets a repeater, the tree's buffer, that takes over those
+#   sinks. Where a macro lies between the driver and the sinks, the router goes round the
+#   macro row, so the repeater stands just above the row, halfway across; otherwise it stands
+#   halfway. Run a09 had three tree nets that crossed a macro pair and went round it, with
+#   up to 508 ps at their far sinks.
+# Every net that an edit touches is listed in eco_clock::changed_nets: its extracted
+# parasitics no longer hold, and its routed wire goes.
+
+namespace eval eco_clock {
+  variable delay_cell BUFx2_ASAP7_75t_L
+  # slow-corner delay of one delay buffer driving the next, ps
+  variable step 20.0
+  variable serial 0
+  variable changed_nets {}
+  variable inserted 0
+  variable repeaters 0
+}
+
+proc eco_clock::note { report line } {
+  puts $line
+  set file [open $report a]
+  puts $file $line
+  close $file
+}
+
+proc eco_clock::is_sequential { inst } {
+  return [regexp {DFF|SDF|ICG|DHL|DLL} [[$inst getMaster] getName]]
+}
+
+# Registers that a port reaches through logic alone, or that reach a port so
+proc eco_clock::port_registers { block skip } {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set skipped 0
+    foreach pattern $skip {
+      if { [string match $pattern $name] } {
+        set skipped 1
+      }
+    }
+    set net [$bterm getNet]
+    if { $skipped || $net eq "NULL" } {
+      continue
+    }
+    set input [expr { [$bterm getIoType] eq "INPUT" }]
+    set front [list $net]
+    set seen [dict create]
+    while { [llength $front] } {
+      set next {}
+      foreach net $front {
+        if { [dict exists $seen [$net getName]] } {
+          continue
+        }
+        dict set seen [$net getName] 1
+        if { $input } {
+          foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] } {
+              continue
+            }
+            set inst [$iterm getInst]
+            if { [[$inst getMaster] isBlock] } {
+              continue
+            }
+            if { [is_sequential $inst] } {
+              if { [[$iterm getMTerm] getName] ne "CLK" } {
+                dict set found [$inst getName] 1
+              }
+              continue
+            }
+            foreach out [$inst getITerms] {
+              if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+                lappend next [$out getNet]
+              }
+            }
+          }
+        } else {
+          set driver [$net getFirstOutput]
+          if { $driver eq "NULL" } {
+            continue
+          }
+          set inst [$driver getInst]
+          if { [[$inst getMaster] isBlock] } {
+            continue
+          }
+          if { [is_sequential $inst] } {
+            dict set found [$inst getName] 1
+            continue
+          }
+          foreach in [$inst getITerms] {
+            if { [$in isInputSignal] && [$in getNet] ne "NULL" && ![[$in getNet] isSpecial] } {
+              lappend next [$in getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $found
+}
+
+# A chain of delay buffers ahead of a cell's input
+proc eco_clock::insert_delay { block inst count } {
+  variable delay_cell
+  variable serial
+  variable changed_nets
+  variable inserted
+  set master [[ord::get_db] findMaster $delay_cell]
+  set input [$inst findITerm A]
+  lassign [$inst getLocation] x y
+  lappend changed_nets [[$input getNet] getName]
+  for { set k 0 } { $k < $count } { incr k } {
+    set buffer [odb::dbInst_create $block $master eco_clock_delay_$serial]
+    set net [odb::dbNet_create $block eco_clock_delay_net_$serial]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    lappend changed_nets [$net getName]
+    incr serial
+    incr inserted
+  }
+}
+
+# A copy of a net's driver, placed at x y, that takes over the given sinks
+proc eco_clock::insert_repeater { block net sinks x y } {
+  variable serial
+  variable changed_nets
+  variable repeaters
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set buffer [odb::dbInst_create $block $master eco_clock_repeater_$serial]
+  set out [odb::dbNet_create $block eco_clock_repeater_net_$serial]
+  $out setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $out
+  }
+  lappend changed_nets [$net getName] [$out getName]
+  incr serial
+  incr repeaters
+}
+
+proc eco_clock::sta_pin { iterm } {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc eco_clock::centre { iterms } {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set n [llength $iterms]
+  return [list [expr { round($sx / $n) }] [expr { round($sy / $n) }]]
+}
+
+# Port registers: delay chains ahead of early leaves. Returns the edits: {leaf count}.
+proc eco_clock::balance_ports { block report skip tolerance corner } {
+  variable step
+  set ports [port_registers $block $skip]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set edits {}
+  dict for {clock pins} $latencies {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if { [dict exists $corners $corner] } {
+        set sum [expr { $sum + [dict get $corners $corner] }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      note $report "clock $clock: no latency at corner $corner"
+      continue
+    }
+    set mean [expr { $sum / $count }]
+    # port registers by leaf, in ps against the mean
+    set leaves [dict create]
+    set worst 0.0
+    set port_count 0
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst eq "NULL" || ![dict exists $ports [$inst getName]] || ![dict exists $corners $corner] } {
+        continue
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      if { $clock_net eq "NULL" || [$clock_net getFirstOutput] eq "NULL" } {
+        continue
+      }
+      set error [expr { ([dict get $corners $corner] - $mean) * 1e12 }]
+      if { abs($error) > abs($worst) } {
+        set worst $error
+      }
+      incr port_count
+      dict lappend leaves [[[$clock_net getFirstOutput] getInst] getName] $error
+    }
+    note $report [format "clock %s: %d port registers, mean latency %.1f ps at %s, worst %+.1f ps" \
+      $clock $port_count [expr { $mean * 1e12 }] $corner $worst]
+    dict for {leaf errors} $leaves {
+      set error [expr { [tcl::mathop::+ {*}$errors] / [llength $errors] }]
+      if { $error < -$tolerance } {
+        set count [expr { max(1, round(-$error / $step)) }]
+        note $report [format "  leaf %s: %d port registers %+.1f ps, %d delay buffers" \
+          $leaf [llength $errors] $error $count]
+        lappend edits [list $leaf $count]
+      }
+    }
+  }
+  return $edits
+}
+
+# Clock nets with sinks over the slew bound: a repeater for those sinks. Returns the edits:
+# {net sinks x y}.
+proc eco_clock::repair_slew { block report bound } {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set row [expr { [[$block getBBox] yMax] / 2 }]
+  set edits {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL" } {
+      continue
+    }
+    set far {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if { $pin eq "" } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew ne "" && $slew > $bound } {
+        lappend far $iterm
+        set worst [expr { max($worst, $slew) }]
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    set dx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set dy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lassign [centre $far] cx cy
+    set x [expr { ($dx + $cx) / 2 }]
+    set y [expr { ($dy + $cy) / 2 }]
+    set top 0
+    foreach macro $macros {
+      if { [$macro xMax] > min($dx, $cx) && [$macro xMin] < max($dx, $cx) && \
+           [$macro yMax] > min($dy, $cy) && [$macro yMin] < max($dy, $cy) } {
+        set top [expr { max($top, [$macro yMax]) }]
+      }
+    }
+    if { $top > 0 } {
+      set y [expr { $top + [$block getDbUnitsPerMicron] }]
+    }
+    note $report [format "  net %s: %d sinks up to %.0f ps, repeater at %.1f %.1f" [$net getName] \
+      [llength $far] $worst [expr { $x / double([$block getDbUnitsPerMicron]) }] \
+      [expr { $y / double([$block getDbUnitsPerMicron]) }]]
+    lappend edits [list $net $far $x $y]
+  }
+  return $edits
+}
+
+proc eco_clock::run { report } {
+  variable changed_nets
+  variable inserted
+  variable repeaters
+  set changed_nets {}
+  set block [ord::get_db_block]
+  set bound [expr { $::env(ECO_CLOCK_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
+  # Both are decided on the extracted wires before either edits
+  set slew_edits [repair_slew $block $report $bound]
+  set port_edits [balance_ports $block $report $::env(ECO_PORT_SKEW_SKIP) \
+    $::env(ECO_PORT_SKEW_TOLERANCE) [lindex $::env(CORNERS) 0]]
+  foreach edit $slew_edits {
+    insert_repeater $block {*}$edit
+  }
+  foreach edit $port_edits {
+    lassign $edit leaf count
+    insert_delay $block [$block findInst $leaf] $count
+  }
+  set nets [llength $slew_edits]
+  set leaves [llength $port_edits]
+  set changed_nets [lsort -unique $changed_nets]
+  note $report "clock edits: $repeaters repeaters on $nets nets, $inserted delay buffers ahead of $leaves leaves, [llength $changed_nets] clock nets changed"
+  return $changed_nets
+}
