@@ -78,12 +78,15 @@ file delete $report
 read_extracted $spef
 report_tns -max
 report_tns -min
+set before [report_corners $report before]
 
 # Clock edits, decided on the extracted wires (flow/scripts/eco_clock.tcl). The nets that they
-# change keep the estimate of their new global route: their sections leave the parasitics
-# that the repair reads.
+# change keep the repair's estimate: their sections leave the parasitics that the repair reads. The incremental global route starts from the routed database's guides
+# before the edits, since it cannot load them once nets without guides exist (EST-0005 in run
+# a10's first try), and routes the edited and repaired nets at its end.
 remove_fillers
 set cells_before [cell_states $block]
+global_route -start_incremental
 source [file join [file dirname [info script]] eco_clock.tcl]
 set clock_nets [eco_clock::run $report]
 set repair_spef $spef
@@ -98,7 +101,7 @@ if { [llength $clock_nets] } {
 
 # A database without violations or clock edits passes unchanged. The hold margin is a target
 # for repair, not a reason on its own to reroute a clean block.
-if { [report_corners $report before] >= 0 && [llength $clock_nets] == 0 } {
+if { $before >= 0 && [llength $clock_nets] == 0 } {
   utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -106,10 +109,20 @@ if { [report_corners $report before] >= 0 && [llength $clock_nets] == 0 } {
 }
 
 # Repair
-# The global-route estimate goes in first so that nets that repair changes are estimated
-# from their new routes, and the extracted values then replace it on every other net.
-global_route -start_incremental
-estimate_parasitics -global_routing
+# The estimate goes in first so that nets that repair changes are estimated from their new
+# routes, and the extracted values then replace it on every other net. The estimate is the
+# global route's, which the incremental route takes from the routed database's guides. After
+# clock edits it is the placement's: nets without guides stop the global-route estimate
+# (EST-0005, run a10's first try), and a global route made after the edits, incremental or
+# afresh, gave a data net a route that missed one of its pins, which stopped repair_design
+# (RSZ-0074, second and third tries). The
+# placement estimate in turn stopped repair on the gcd example of the ECO's guard test, which
+# has no clock edits (RSZ-0074), so it serves only after clock edits.
+if { [llength $clock_nets] } {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 read_extracted $repair_spef
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
@@ -122,8 +135,10 @@ repair_timing_helper -hold
 set changed [changed_cells $cells_before [cell_states $block]]
 utl::info FLW 961 "[llength $changed] cells added, removed, resized or reconnected"
 
-# Placement of new and resized cells only. A cell on a clock net that keeps its routed wire
-# stays where it is, new cells aside.
+# Placement of new and resized cells only. A cell that was only reconnected stays where it is
+# if it lies on a clock net that keeps its routed wire, as the leaf buffers behind new delay
+# buffers do (resized registers must be free to move: locked, they overlapped, DPL-0005 in run
+# a10's third try).
 set locked {}
 set moving [dict create]
 foreach name $changed {
@@ -146,7 +161,9 @@ proc on_kept_clock { inst edited } {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set fixed [expr { ![dict exists $moving $name] || \
-    ([dict exists $cells_before $name] && [on_kept_clock $inst $edited]) }]
+    ([dict exists $cells_before $name] && \
+     [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] && \
+     [on_kept_clock $inst $edited]) }]
   if { [$inst getPlacementStatus] eq "PLACED" && $fixed } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -16,6 +16,11 @@
 # Every net that an edit touches is listed in eco_clock::changed_nets: its extracted
 # parasitics no longer hold, and its routed wire goes.
 
+# The latency measure of the port budgets; the routed database's written SDC does not source it
+if { [info commands ::clock_arrival::latencies] eq "" } {
+  source /opt/signoff/sdc.tcl
+}
+
 namespace eval eco_clock {
   variable delay_cell BUFx2_ASAP7_75t_L
   # slow-corner delay of one delay buffer driving the next, ps
