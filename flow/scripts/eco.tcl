@@ -1,12 +1,18 @@
 # Last setup and hold repair on the routed database, then a new detailed route
 
+# A round reads the routed database, or the result of the round before it (ECO_INPUT), and
+# writes ECO_OUTPUT; its reports carry ECO_TAG. The defaults are one round from 5_route to
+# 6_1_fill.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set input [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route" }]
+set output [expr { [env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill" }]
+set tag [expr { [env_var_exists_and_non_empty ECO_TAG] ? $::env(ECO_TAG) : "" }]
+load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
-set report $::env(REPORTS_DIR)/6_eco.rpt
+set report $::env(REPORTS_DIR)/6_eco$tag.rpt
 set spef $::env(OBJECTS_DIR)/6_eco.spef
 
 proc read_extracted { spef } {
@@ -91,11 +97,11 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 set clock_nets [eco_clock::run $report]
 set repair_spef $spef
 if { [llength $clock_nets] } {
-  set listing $::env(OBJECTS_DIR)/6_eco_clock_nets.txt
+  set listing $::env(OBJECTS_DIR)/6_eco${tag}_clock_nets.txt
   set file [open $listing w]
   puts $file [join $clock_nets "\n"]
   close $file
-  set repair_spef $::env(OBJECTS_DIR)/6_eco_kept.spef
+  set repair_spef $::env(OBJECTS_DIR)/6_eco${tag}_kept.spef
   puts [exec python3 [file join [file dirname [info script]] spef_without.py] $spef $repair_spef $listing]
 }
 
@@ -103,8 +109,8 @@ if { [llength $clock_nets] } {
 # for repair, not a reason on its own to reroute a clean block.
 if { $before >= 0 && [llength $clock_nets] == 0 } {
   utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc
   exit
 }
 
@@ -223,7 +229,7 @@ close $file
 # (run a09: 597 cells added and 1,084 resized stopped it with GRT-0116). The detailed router then
 # clears it or leaves violations, which the guard below counts, so overflow alone does not stop.
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$tag.rpt
 proc destroy_wires { block keep_clocks edited } {
   set count 0
   foreach net [$block getNets] {
@@ -263,7 +269,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt] $route_args -verbose 1]
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco${tag}_drc.rpt] $route_args -verbose 1]
 if { [catch { log_cmd detailed_route {*}$route_args } message] } {
   set line "reroute with the clock wires kept stopped ($message); clock wires unrouted too"
   puts $line
@@ -302,20 +308,20 @@ set file [open $report a]
 puts $file $line
 close $file
 if { $violations > $route_violations } {
-  utl::error FLW 963 "The reroute left $violations violations, see 6_eco_drc.rpt"
+  utl::error FLW 963 "The reroute left $violations violations, see 6_eco${tag}_drc.rpt"
 }
 if { ![design_is_routed] } {
   utl::error FLW 964 "The reroute left unrouted nets"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco${tag}_antennas.log
 
 # Finishing
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/$output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
 
 # Timing after, from the new wires
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
