@@ -117,14 +117,15 @@ if { $before >= 0 && [llength $clock_nets] == 0 } {
 # Repair
 # The estimate goes in first so that nets that repair changes are estimated from their new
 # routes, and the extracted values then replace it on every other net. The estimate is the
-# global route's, which the incremental route takes from the routed database's guides. After
-# clock edits it is the placement's: nets without guides stop the global-route estimate
-# (EST-0005, run a10's first try), and a global route made after the edits, incremental or
-# afresh, gave a data net a route that missed one of its pins, which stopped repair_design
-# (RSZ-0074, second and third tries). The
+# global route's, which the incremental route takes from the guides of the flow's global route,
+# on the routed database. Otherwise it is the placement's: after clock edits, nets without
+# guides stop the global-route estimate (EST-0005, run a10's first try), and a global route
+# made after the edits, incremental or afresh, gave a data net a route that missed one of its
+# pins, which stopped repair_design (RSZ-0074, second and third tries); the guides that an
+# ECO round writes did the same to the next round (RSZ-0074, a10's second round). The
 # placement estimate in turn stopped repair on the gcd example of the ECO's guard test, which
-# has no clock edits (RSZ-0074), so it serves only after clock edits.
-if { [llength $clock_nets] } {
+# has neither (RSZ-0074), so it serves only where the global route's cannot.
+if { [llength $clock_nets] || $input ne "5_route" } {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
