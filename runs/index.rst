@@ -111,3 +111,13 @@ sign-off run is named.
      - 0 router violations
      - 51.55% routed
      - a09_tree.rst, a09_route.rst
+   * - a10
+     - 6979c2e, f173386 (ECO); a09 up to the detailed route
+     - routed ECO in two rounds with clock edits, GDS, whole sign-off
+     - -26.1 (sign-off, func SS; flow report -95.7 on flow-only scan_en paths)
+     - -14,464 (flow report)
+     - +1.2 (sign-off)
+     - a09's global route
+     - 0 router violations
+     - 51.48% routed
+     - a10_eco.rst, a10_signoff.txt

@@ -2,16 +2,16 @@ name,figure,value
 nantucket,bench_bytes_per_cycle,32
 nantucket,bench_latency_cycles,12
 nantucket,bench_latency_spread_cycles,0
-nantucket,cell_area_um2,8877.63
+nantucket,cell_area_um2,8849.61
 nantucket,core_area_um2,46214.1
 nantucket,die_area_um2,48202.8
 nantucket,excepted_endpoints,1758
 nantucket,exceptions,18
-nantucket,hold_slack_ns,0.000946
+nantucket,hold_slack_ns,0.001242
 nantucket,max_delays_ns,11
 nantucket,period_ns,1
-nantucket,power_mw,113.785
-nantucket,setup_slack_ns,-0.016745
+nantucket,power_mw,113.79
+nantucket,setup_slack_ns,-0.026135
 nantucket,synth_cells,50533
 nantucket,timed_endpoints,39982
-nantucket,wire_length_um,682121
+nantucket,wire_length_um,678214
