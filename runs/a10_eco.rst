@@ -113,7 +113,8 @@ Sign-off of the second round
 
 ``signoff run signoff/nantucket.toml -D build=/var/cache/a10-build/nantucket``
 on the final database of the second round (``runs/a10_signoff.txt``): 26
-checks passed. Port skew 44.9 ps against 50 and clock-pin slew 36.5 ps at TT
+checks passed against a09's pending list, and 27, SIGNOFF OPEN, against a10's
+own two rows. Port skew 44.9 ps against 50 and clock-pin slew 36.5 ps at TT
 against 60 were met, and no clock pin was over the slew limit; hold was met
 (+1.2 ps worst). Setup at SS missed by 26.1 ps on 40 endpoints (0.36 ns in
 all), worst ``flow.stall_q`` to ``control.record.queue[186]``

@@ -32,8 +32,9 @@ with 26 checks passed, among them drc, lvs, routing, crossings, equiv, rtl,
 gatesim, ir, power, record, coverage and mutants: clocks failed only because
 nothing fails under a09's port-skew row any more, and slack and electrical
 were open under rows whose figures no longer matched. A third whole run,
-against `signoff/pending` brought up to a10's two misses, is recorded in
-`runs/a10_signoff.txt`. Figures name the run that made them; the run table
+against `signoff/pending` brought up to a10's two misses, ended **SIGNOFF
+OPEN**: 27 checks passed, clocks, lock and record among them, and slack and
+electrical are open with every miss listed (`runs/a10_signoff.txt`). Figures name the run that made them; the run table
 is `runs/index.rst`.
 
 Against a09 (SIGNOFF OPEN with 26 checks passed), a10 met port skew (44.9
