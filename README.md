@@ -96,8 +96,9 @@ flush through every chain of the routed netlist (16 chains, 9,033 flops),
 utilization (51.48%), the SLVT share (10.87%) and the clock-tree figures. The
 clock-tree script reads placement parasitics, not the extracted ones.
 Revision A is flat, so flat timing across a hierarchy does not apply to it. A
-dry run of `.ci/run` in a fresh clone of f173386 with an empty HOME passed all
-six steps in 23 min 49 s, beside a10's detailed route.
+dry run of `.ci/run` in a fresh clone of 95274db with an empty HOME passed all
+six steps in 17 min 17 s (and at f173386 in 23 min 49 s, beside a10's
+detailed route).
 
 ### Open items
 
