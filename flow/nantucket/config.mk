@@ -90,6 +90,8 @@ export ECO_SETUP_SLACK_MARGIN = 30
 export ECO_HOLD_SLACK_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+# Nets whose global route misses a pin, which the repair leaves as they are (at most)
+export ECO_SKIP_NET_LIMIT = 50
 # Clock edits before the repair (flow/scripts/eco_clock.tcl). The slew bound is Liberty's
 # max_transition of the ASAP7 cells, 320 ps, less ECO_SLEW_MARGIN. Port registers of a leaf
 # that come more than the tolerance (ps, slow corner) before their clock's mean latency get delay

@@ -86,57 +86,117 @@ report_tns -max
 report_tns -min
 set before [report_corners $report before]
 
-# Clock edits, decided on the extracted wires (flow/scripts/eco_clock.tcl). The nets that they
-# change keep the repair's estimate: their sections leave the parasitics that the repair reads. The incremental global route starts from the routed database's guides
-# before the edits, since it cannot load them once nets without guides exist (EST-0005 in run
-# a10's first try), and routes the edited and repaired nets at its end.
+# Slew and capacitance repair on the global route
+# The incremental global route starts from the guides on the database, which it loads when
+# first asked for an estimate; it refuses to once nets without guides exist (EST-0005 in run
+# a10's first try), so the estimate is taken before any edit. The extracted values then replace
+# it on every net, and a net that the repair changes is estimated again from its new global
+# route. A placement estimate, used for this repair in run a10, knows nothing of detours: in
+# the routed database nets that cross the macro row ran four to six times their pins' box (a
+# two-pin net of the scan_en tree, 38 um apart, had 240 um of guides), so that run added none
+# of the repeaters that a09's repair, from the global route, had put on them, and 27 data pins
+# ended over the slew limit at sign-off.
+# A net whose global route misses one of its pins (EST-0026) stops repair_design with RSZ-0074
+# (run a10; sixteen nets of its first round's result), so such nets are set dont_touch for the
+# repair and listed in the report. A few nets whose route reaches every pin but falls apart
+# stop it too without that warning: each is set dont_touch in turn and repair_design runs
+# again, up to ECO_SKIP_NET_LIMIT nets in all. (Setup repair on the global route's estimate
+# crashed (signal 11) after such restarts on a10's first-round result; it runs on the
+# placement's there, below.)
 remove_fillers
 set cells_before [cell_states $block]
 global_route -start_incremental
-source [file join [file dirname [info script]] eco_clock.tcl]
-set clock_nets [eco_clock::run $report]
-set repair_spef $spef
-if { [llength $clock_nets] } {
-  set listing $::env(OBJECTS_DIR)/6_eco${tag}_clock_nets.txt
-  set file [open $listing w]
-  puts $file [join $clock_nets "\n"]
+utl::teeStringBegin
+estimate_parasitics -global_routing
+set estimate_log [utl::teeStringEnd]
+read_extracted $spef
+proc skip_net { report net_name why } {
+  set_dont_touch [get_nets $net_name]
+  lappend ::eco_skipped $net_name
+  set file [open $report a]
+  puts $file "repair skips net $net_name, whose global route misses a pin ($why)"
   close $file
-  set repair_spef $::env(OBJECTS_DIR)/6_eco${tag}_kept.spef
-  puts [exec python3 [file join [file dirname [info script]] spef_without.py] $spef $repair_spef $listing]
+  if { [llength $::eco_skipped] > $::env(ECO_SKIP_NET_LIMIT) } {
+    utl::error FLW 965 "More than $::env(ECO_SKIP_NET_LIMIT) nets without a complete global route"
+  }
+}
+set ::eco_skipped {}
+foreach {match net_name} [regexp -all -line -inline \
+    {EST-0026\] Missing route to pin \S+ in net (\S+)\.$} $estimate_log] {
+  if { [lsearch -exact $::eco_skipped $net_name] < 0 } {
+    skip_net $report $net_name EST-0026
+  }
+}
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch { repair_design_helper } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { ![regexp {RSZ-0074\] [^\n]* and net '([^']+)'} $log -> net_name] || \
+       [lsearch -exact $::eco_skipped $net_name] >= 0 } {
+    error $message
+  }
+  skip_net $report $net_name RSZ-0074
+}
+# The timing repair leaves dont_touch nets alone only in part: a pin swap on one stopped it
+# with ODB-0372 (a trial on a10's first-round result).
+foreach net_name $::eco_skipped {
+  unset_dont_touch [get_nets $net_name]
+}
+set design_changed [changed_cells $cells_before [cell_states $block]]
+set design_nets [dict create]
+foreach name $design_changed {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set design_nets [$net getName] 1
+    }
+  }
 }
 
-# A database without violations or clock edits passes unchanged. The hold margin is a target
-# for repair, not a reason on its own to reroute a clean block.
-if { $before >= 0 && [llength $clock_nets] == 0 } {
+# Clock edits, decided on the extracted wires (flow/scripts/eco_clock.tcl). Done after the
+# slew repair, since the global-route estimate in a session that has edited clock nets stops
+# repair with EST-0104 (a trial of this script on a09's routed database).
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_nets [eco_clock::run $report]
+
+# A database without violations, slew repair or clock edits passes unchanged. The hold margin
+# is a target for repair, not a reason on its own to reroute a clean block.
+if { $before >= 0 && [llength $clock_nets] == 0 && [llength $design_changed] == 0 } {
   utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
   file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
   file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc
   exit
 }
 
-# Repair
-# The estimate goes in first so that nets that repair changes are estimated from their new
-# routes, and the extracted values then replace it on every other net. The estimate is the
-# global route's, which the incremental route takes from the guides of the flow's global route,
-# on the routed database. Otherwise it is the placement's: after clock edits, nets without
-# guides stop the global-route estimate (EST-0005, run a10's first try), and a global route
-# made after the edits, incremental or afresh, gave a data net a route that missed one of its
-# pins, which stopped repair_design (RSZ-0074, second and third tries); the guides that an
-# ECO round writes did the same to the next round (RSZ-0074, a10's second round). The
-# placement estimate in turn stopped repair on the gcd example of the ECO's guard test, which
-# has neither (RSZ-0074), so it serves only where the global route's cannot.
+# Setup and hold repair
+# On the routed database without clock edits, the global route's estimate serves on. After
+# clock edits, and on the result of an earlier round, it does not: the edits stop repair with
+# EST-0104, and the guides that a round writes leave nets short of a pin (RSZ-0074 in a10's
+# second round). There the estimate is the placement's, and the extracted values replace it
+# on every net that neither the clock edits nor the slew repair changed. The placement
+# estimate in turn stopped repair on the gcd example of the ECO's guard test (RSZ-0074), so it
+# serves only where the global route's cannot.
 if { [llength $clock_nets] || $input ne "5_route" } {
+  set listing $::env(OBJECTS_DIR)/6_eco${tag}_changed_nets.txt
+  set file [open $listing w]
+  puts $file [join [concat $clock_nets [dict keys $design_nets]] "\n"]
+  close $file
+  set repair_spef $::env(OBJECTS_DIR)/6_eco${tag}_kept.spef
+  puts [exec python3 [file join [file dirname [info script]] spef_without.py] $spef $repair_spef $listing]
   estimate_parasitics -placement
-} else {
-  estimate_parasitics -global_routing
+  read_extracted $repair_spef
 }
-read_extracted $repair_spef
-set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
-set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
-set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
-# Slew and capacitance first: hold buffers on long nets had left their inputs at up to 0.73 ns
-repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 set changed [changed_cells $cells_before [cell_states $block]]

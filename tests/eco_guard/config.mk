@@ -27,6 +27,8 @@ export ECO_SETUP_SLACK_MARGIN = 30
 export ECO_HOLD_SLACK_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+# Nets whose global route misses a pin, which the repair leaves as they are (at most)
+export ECO_SKIP_NET_LIMIT = 50
 export ECO_CLOCK_SLEW_LIMIT = 320
 export ECO_PORT_SKEW_TOLERANCE = 20
 export ECO_PORT_SKEW_SKIP = clk reset

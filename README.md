@@ -70,15 +70,20 @@ change needs a reason from a report, a review or a failing test.
 
 The flow ends with a routed ECO (`flow/scripts/eco.tcl`, `make eco`) in two
 rounds, the second on the first's result and its extraction. Each round, on
-the extracted routed wires, first edits the clock tree
-(`flow/scripts/eco_clock.tcl`, since a10): a clock net whose sinks see more
-than the slew bound gets a repeater for those sinks, above the macro row where
-a macro lies between them and the driver, and a leaf whose port registers come
-more than 20 ps before their clock's mean latency gets delay buffers ahead of
-its driver. It then repairs slew, setup (with 30 ps to spare) and hold, places
-only the changed cells, routes every data net and every edited clock net again
-while the other clock nets keep their routed wires, and refills. A round
-without violations or clock edits passes its database unchanged. A guard stops
+the extracted routed wires, first repairs slew and capacitance with the nets
+that it changes estimated from their global routes, so that it sees the
+detours of nets that cross the macro row (a change made after a10, see the
+open items), then edits the clock tree (`flow/scripts/eco_clock.tcl`, since a10):
+a clock net whose sinks see more than the slew bound gets a repeater for
+those sinks, above the macro row where a macro lies between them and the
+driver, and a leaf whose port registers come more than 20 ps before their
+clock's mean latency gets delay buffers ahead of its driver. It then repairs
+setup (with 30 ps to spare) and hold, places only the changed cells, routes
+every data net and every edited clock net again while the other clock nets
+keep their routed wires, and refills. A net whose global route misses one of
+its pins is left out of the slew repair and named in the round's report. A
+round without violations, slew repair or clock edits passes its database
+unchanged. A guard stops
 a round when its new route leaves more violations than the full route did;
 `make eco-guard-test`, in CI, sees that guard pass a full reroute of ORFS's gcd
 example and stop one cut short after the router's first iteration (69
@@ -111,12 +116,20 @@ detailed route).
   not been tried.
 - Slew limit on data nets: 27 pins over 0.32 ns at SS (3 at TT, 2 at FF), the
   worst `place11663/A` at 512 ps on the `scan_en` buffer tree (sign-off of
-  a10). The ECO estimates the nets that it changes from placement after clock
-  edits and in its second round, since the global-route estimate stopped
-  there (EST-0005, RSZ-0074, `runs/a10_eco.rst`), and the placement estimate
-  missed these long nets; the flow-only `scan_en` paths to the east output
-  register's scan-enable pins end at -95.7 ps in the flow's own report for
-  the same reason.
+  a10). a10's ECO repaired slew on a placement estimate of the nets that it
+  changed, which knows nothing of detours: nets that cross the macro row ran
+  four to six times their pins' box in the global route (a two-pin net of the
+  `scan_en` tree, 38 um apart, had 240 um of guides), and a09's ECO, which
+  had estimated from the global route, had put repeaters on them. The ECO now
+  repairs slew on the global route's estimate before its clock edits in every
+  round. On a09's routed database its first round found 153 nets over the
+  bound and added 280 buffers, and on the new global route of the changed
+  nets, with the extraction on the others, no pin was over the bound; on
+  a10's first-round result, 25 nets whose global route missed a pin were left
+  out of the repair. These are trials that stopped before the detailed
+  route; no routed or signed-off result of this ECO is in this commit. The
+  flow-only `scan_en` paths to the east output register's scan-enable pins
+  (-95.7 ps in a10's own report) have the same cause.
 - The tree stage's move of tree buffers onto their loads can put a buffer
   across a macro pair from some of its loads (`runs/a09_tree.rst`); the ECO's
   repeaters correct the slew that follows, after the route, and shift those
