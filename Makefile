@@ -211,8 +211,11 @@ clean:
 	rm -rf $(BUILD)
 
 # Own checks
-# Each target runs one of our own scripts and fails when its check fails. By default they
-# read the routed revision A, and OWN_ODB or OWN_NETLIST point them at another stage.
+# Each target runs one of our own scripts and fails when its check fails, or when its input
+# is missing. By default they read the routed revision A, and OWN_ODB or OWN_NETLIST point them
+# at another stage or build. They build nothing: check-own builds the final database first.
+# (With the database as a prerequisite, pointing OWN_ODB at another build's final database
+# made make rebuild that build's routed ECO, whose target the path is.)
 OWN_ODB ?= $(RESULTS)/6_final.odb
 OWN_NETLIST ?= $(RESULTS)/6_final.v
 OWN_WORK := $(BUILD)/own_checks
@@ -227,17 +230,17 @@ own-checks: own-four-state own-four-state-netlist own-scan-flush own-utilization
 own-four-state: $(RTL)
 	$(PYTHON) scripts/four_state.py --work $(OWN_WORK)/four_state
 
-own-four-state-netlist: $(OWN_NETLIST)
+own-four-state-netlist:
 	$(PYTHON) scripts/four_state.py $(OWN_NETLIST) --work $(OWN_WORK)/four_state_netlist
 
-own-scan-flush: $(OWN_NETLIST)
+own-scan-flush:
 	$(PYTHON) scripts/scan_flush.py $(OWN_NETLIST) --work $(OWN_WORK)/scan_flush
 
-own-utilization: $(OWN_ODB)
+own-utilization:
 	$(PYTHON) scripts/utilization.py $(OWN_ODB) --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
 
-own-vt-share: $(OWN_ODB)
+own-vt-share:
 	$(PYTHON) scripts/vt_share.py $(OWN_ODB)
 
-own-clock-tree: $(OWN_ODB)
+own-clock-tree:
 	$(PYTHON) scripts/clock_tree.py $(OWN_ODB)

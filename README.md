@@ -143,10 +143,6 @@ detailed route).
   router and the guard; its size is not reported.
 - a09 and a10 were built stage by stage; `make signoff` from a clean
   checkout of the present flow has not been run to its end.
-- Pointing `make own-checks` at another build's final database with
-  `OWN_ODB` makes make rebuild that build's routed ECO first, since the path
-  is the final stage's own target; on a10 it was stopped, and the scripts
-  were run directly.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um,
   `die_area_um2` 48,203) gave 51.41% routed utilization in a08, 51.55% in
   a09 and 51.48% in a10, and stays.
@@ -194,6 +190,9 @@ ECO, `make eco`); a stage is rebuilt when the content of its
 inputs changes. `make views` writes the hand-off views (netlist, SDC, LEF,
 Liberty and SPEF for each corner, GDS) and `make signoff` runs the whole
 sign-off and the project's own checks. `build/` is not committed.
+`make own-checks` runs the project's own checks on the final database and
+netlist, or on those that `OWN_ODB` and `OWN_NETLIST` name, and builds nothing
+(`make check-own` builds the final database first); a missing input fails.
 `make clock-leaves` reports every register's clock arrival against its
 clock's mean on a tree database (4_1_cts.odb by default, `CLOCK_ODB=` for
 another), and `make eco-guard-test` runs the ECO's guard test on its own.
