@@ -101,9 +101,12 @@ flush through every chain of the routed netlist (16 chains, 9,033 flops),
 utilization (51.48%), the SLVT share (10.87%) and the clock-tree figures. The
 clock-tree script reads placement parasitics, not the extracted ones.
 Revision A is flat, so flat timing across a hierarchy does not apply to it. A
-dry run of `.ci/run` in a fresh clone of 95274db with an empty HOME passed all
-six steps in 17 min 17 s (and at f173386 in 23 min 49 s, beside a10's
-detailed route).
+dry run of `.ci/run` in a fresh clone of a000f4c with an empty HOME, on a
+newly installed machine, passed all six steps in 39 min 5 s, held to three
+cores beside a11's placement and tree (at 95274db, with the machine to itself,
+in 17 min 17 s). On that machine, at 0e8922d, its pip install of pytest was
+refused by the system Python, so `.ci/run` now installs the distribution's
+`python3-pytest`.
 
 ### Open items
 
