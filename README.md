@@ -27,6 +27,14 @@ signoff` from a clean checkout of 759164f was started and stopped in its
 global-route stage, to give the machine to a10's second round; it proved
 nothing. The last `make signoff` from a clean checkout is a08's (db5401b).
 
+Run a11 takes the present flow, with the ECO's slew repair on the global
+route's estimate (e4c3832), from a clean checkout of 0e8922d through the
+steps of `make signoff` (`runs/a11_clean.rst`). At this commit it had routed
+with no violation and no overflow, and its first ECO round had repaired 153
+slew nets, made its clock edits and met setup (+16.2 ps) and hold (+5.2 ps) on
+its estimate; that round's detailed route was running. No GDS or sign-off
+result of a11 is in this commit; the figures below are a10's.
+
 a10's whole sign-off run, against a09's pending list, ended SIGNOFF FAIL
 with 26 checks passed, among them drc, lvs, routing, crossings, equiv, rtl,
 gatesim, ir, power, record, coverage and mutants: clocks failed only because
@@ -116,7 +124,16 @@ refused by the system Python, so `.ci/run` now installs the distribution's
   route of every data net lost the rest; each such route moves the worst
   paths by some tens of ps. The paths were -106.9 ps at the end of a09's
   global-route stage; a placement that keeps the queue's logic together has
-  not been tried.
+  not been tried. Two causes stand in the reports. The launching register of
+  a10's worst path, `flow.stall_q`, hangs on a leaf that the ECO's port-skew
+  edit delayed by three buffers (64.7 ps at SS, `runs/a10_worst_paths.txt`):
+  the edit delays every register on a leaf whose port registers are early,
+  not only those. And the paths are deep: in a timing report on a11's placed
+  database (ideal clocks, placement estimate) the worst queue path,
+  `control.record.append_line[1]` to `control.record.queue[15]`, passes 17
+  cells, 13 of them logic (the slot select, the byte placement by the count
+  and the merge), and missed by 0.24 ps before the tree. The record buffer's
+  cells spread over half the core (x 139 to 292 um, y 2 to 143 um).
 - Slew limit on data nets: 27 pins over 0.32 ns at SS (3 at TT, 2 at FF), the
   worst `place11663/A` at 512 ps on the `scan_en` buffer tree (sign-off of
   a10). a10's ECO repaired slew on a placement estimate of the nets that it
@@ -145,7 +162,10 @@ refused by the system Python, so `.ci/run` now installs the distribution's
 - The routed ECO's incremental global route leaves overflow to the detailed
   router and the guard; its size is not reported.
 - a09 and a10 were built stage by stage; `make signoff` from a clean
-  checkout of the present flow has not been run to its end.
+  checkout of the present flow has not been run to its end. a11 runs its
+  steps from a clean checkout of 0e8922d (`runs/a11_clean.rst`): its detailed
+  route took 2 h 3 min and its global-route stage 1 h 24 min at 12 threads,
+  so that the whole run takes about nine hours.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um,
   `die_area_um2` 48,203) gave 51.41% routed utilization in a08, 51.55% in
   a09 and 51.48% in a10, and stays.
