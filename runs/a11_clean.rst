@@ -77,14 +77,55 @@ the slow corner and hold at the fast corner, on the flow's constraints.
        s); hold: 15 buffers; in all 563 cells added, 801 resized, 6,146 nets
        changed. No net was left out of the slew repair.
    * - routed ECO, first round: detailed route of every data net and of the
-       74 edited clock nets
-     - running at the time of this record
-     -
-     -
-     -
+       74 edited clock nets, antenna check, fill
+     - 20:40 (2 h 17 min, 31.7 GB)
+     - -25.3 (extracted; TNS -323.7)
+     - -10.3 at the fast corner (extracted; +0.8 at the slow corner)
+     - 0 violations (30,753 after the first pass), 681,762 um of wire,
+       741,833 vias, no antenna violation; the guard passed
+
+The second ECO round started at 20:40 and was stopped at once, by its id,
+since it could not end within the time left for this run: its own detailed
+route would have taken another two hours or more. The first round's database
+(``6_0_eco_1.odb``) then took the place of ``6_1_fill.odb`` in a copy of the
+build folder, in the working checkout, where the final report and the GDS
+were run by the flow's own targets (``do-6_final.sdc do-6_report elapsed``,
+``do-gds``) and sign-off was run on the slack, electrical and clocks groups
+only (``signoff run signoff/nantucket.toml --only slack,electrical,clocks``).
+These figures therefore describe the flow less its second ECO round.
 
 The slew repair's figures, 153 nets and 280 buffers, are those of the trial on
 a09's routed database (README, open items), and the tree stage's repair
 inserted 9,954 hold buffers, as in a09: the flow up to the detailed route has
 not changed since a09, and these figures suggest that this run repeated a09's
 route; the databases were not compared.
+
+Final report and sign-off of the first round
+--------------------------------------------
+
+The flow's final report (flow constraints, extracted parasitics for each
+corner) gave setup -25.29 ps at the slow corner (TNS -323.7 ps).
+
+Sign-off (``a11_signoff.txt``) read the slack and electrical groups as
+follows; the clocks group had not reported when this record was written.
+
+* electrical: no pin over the slew limit at any corner (a10: 27 data pins at
+  SS, 512 ps worst). The group failed only because nothing fails under a10's
+  pending slew row. The ECO's slew repair on the global route's estimate is
+  thus seen to work at sign-off, on one routed database.
+* slack: setup at SS -25.3 ps, 37 of 19,598 endpoints (0.32 ns in all),
+  ``flow.stall_q`` to ``control.record.queue[75]``; its launch clock again
+  passes the three delay buffers that the port-skew edit put ahead of that
+  register's leaf (``eco_clock_delay_6`` to ``_8``, ``a11_worst_paths.txt``).
+  Hold at FF -10.3 ps in both modes, 6 endpoints (0.05 ns in all), the worst a
+  scan hop between the record buffer's slots, ``slot[1].even_line[89]`` to
+  ``slot[0].even_line[89]``: the first round's new detailed route left it,
+  and the second round, not run here, is there to repair such misses.
+
+The project's own checks (``make -k own-checks`` on the same database) all
+passed: four-state simulation of the RTL and of the routed netlist (657
+cycles, no unknown control output), scan flush (16 chains, none failed),
+utilization 51.54%, SLVT 10.46% of 68,424 cells, and the clock-tree figures.
+
+Pictures: ``a11_routed.png`` (the first round's routed layout) and
+``a11_congestion.png`` (congestion of the global-route stage).

@@ -121,3 +121,15 @@ sign-off run is named.
      - 0 router violations
      - 51.48% routed
      - a10_eco.rst, a10_signoff.txt
+   * - a11
+     - 0e8922d, from a clean checkout
+     - routed, first ECO round (the second stopped at its start), final
+       report, GDS; sign-off of slack, electrical and clocks only
+       (a11_signoff.txt)
+     - -25.3 (sign-off, func SS; flow report -25.29)
+     - -323.7 (flow report)
+     - -10.3 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 51.54% routed
+     - a11_clean.rst

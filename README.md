@@ -27,13 +27,17 @@ signoff` from a clean checkout of 759164f was started and stopped in its
 global-route stage, to give the machine to a10's second round; it proved
 nothing. The last `make signoff` from a clean checkout is a08's (db5401b).
 
-Run a11 takes the present flow, with the ECO's slew repair on the global
-route's estimate (e4c3832), from a clean checkout of 0e8922d through the
-steps of `make signoff` (`runs/a11_clean.rst`). At this commit it had routed
-with no violation and no overflow, and its first ECO round had repaired 153
-slew nets, made its clock edits and met setup (+16.2 ps) and hold (+5.2 ps) on
-its estimate; that round's detailed route was running. No GDS or sign-off
-result of a11 is in this commit; the figures below are a10's.
+Run a11 took the present flow, with the ECO's slew repair on the global
+route's estimate (e4c3832), from a clean checkout of 0e8922d through
+synthesis, placement, the trees, global and detailed route (no overflow, no
+violation) and the first ECO round (`runs/a11_clean.rst`). Its second ECO
+round was stopped at its start, since it could not end in the time left, so
+the final report, GDS and sign-off ran on the first round's database: not the
+flow's full result, and only the slack, electrical and clocks groups of
+sign-off (`runs/a11_signoff.txt`). There no pin is over the slew limit (a10:
+27), setup at SS is -25.3 ps on 37 endpoints, again the record buffer's
+queue, and hold at FF misses by 10.3 ps on 6 scan hops, which the second round
+is there to repair. The table below gives a10's whole sign-off run.
 
 a10's whole sign-off run, against a09's pending list, ended SIGNOFF FAIL
 with 26 checks passed, among them drc, lvs, routing, crossings, equiv, rtl,
@@ -146,8 +150,10 @@ refused by the system Python, so `.ci/run` now installs the distribution's
   bound and added 280 buffers, and on the new global route of the changed
   nets, with the extraction on the others, no pin was over the bound; on
   a10's first-round result, 25 nets whose global route missed a pin were left
-  out of the repair. These are trials that stopped before the detailed
-  route; no routed or signed-off result of this ECO is in this commit. The
+  out of the repair. In a11, whose first ECO round repaired 153 nets with 280
+  buffers on its own route and routed them, sign-off found no pin over the
+  limit at any corner; a whole run of the flow with both rounds, and a
+  round-2 input with nets left out, have not been signed off yet. The
   flow-only `scan_en` paths to the east output register's scan-enable pins
   (-95.7 ps in a10's own report) have the same cause.
 - The tree stage's move of tree buffers onto their loads can put a buffer
@@ -165,7 +171,8 @@ refused by the system Python, so `.ci/run` now installs the distribution's
   checkout of the present flow has not been run to its end. a11 runs its
   steps from a clean checkout of 0e8922d (`runs/a11_clean.rst`): its detailed
   route took 2 h 3 min and its global-route stage 1 h 24 min at 12 threads,
-  so that the whole run takes about nine hours.
+  and the first ECO round 2 h 17 min, so that the whole run takes about ten
+  hours on this machine.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um,
   `die_area_um2` 48,203) gave 51.41% routed utilization in a08, 51.55% in
   a09 and 51.48% in a10, and stays.
