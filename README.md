@@ -15,7 +15,7 @@ outline, follows it.
 ## Status
 
 The block is **not signed off**, and revision B has not been started. The
-latest run, a10, took a09's routed database (placement, tree, global and
+latest whole sign-off run is a10's. a10 took a09's routed database (placement, tree, global and
 detailed route of a09) through the present routed ECO: clock edits that
 correct port-register skew and clock slew on the routed wires, and a second
 ECO round (commits 6979c2e and f173386), then the final report, GDS, a whole
