@@ -106,8 +106,9 @@ Final report and sign-off of the first round
 The flow's final report (flow constraints, extracted parasitics for each
 corner) gave setup -25.29 ps at the slow corner (TNS -323.7 ps).
 
-Sign-off (``a11_signoff.txt``) read the slack and electrical groups as
-follows; the clocks group had not reported when this record was written.
+Sign-off (``a11_signoff.txt``) ended SIGNOFF FAIL on the three groups that it
+ran: clocks passed (16 of 16 items, port skew and clock slew among them),
+slack and electrical failed as follows.
 
 * electrical: no pin over the slew limit at any corner (a10: 27 data pins at
   SS, 512 ps worst). The group failed only because nothing fails under a10's

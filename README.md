@@ -34,8 +34,8 @@ violation) and the first ECO round (`runs/a11_clean.rst`). Its second ECO
 round was stopped at its start, since it could not end in the time left, so
 the final report, GDS and sign-off ran on the first round's database: not the
 flow's full result, and only the slack, electrical and clocks groups of
-sign-off (`runs/a11_signoff.txt`). There no pin is over the slew limit (a10:
-27), setup at SS is -25.3 ps on 37 endpoints, again the record buffer's
+sign-off (`runs/a11_signoff.txt`). There clocks passed, no pin is over the
+slew limit (a10: 27), setup at SS is -25.3 ps on 37 endpoints, again the record buffer's
 queue, and hold at FF misses by 10.3 ps on 6 scan hops, which the second round
 is there to repair. The table below gives a10's whole sign-off run.
 
