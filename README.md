@@ -117,8 +117,10 @@ dry run of `.ci/run` in a fresh clone of a000f4c with an empty HOME, on a
 newly installed machine, passed all six steps in 39 min 5 s, held to three
 cores beside a11's placement and tree (at 95274db, with the machine to itself,
 in 17 min 17 s). On that machine, at 0e8922d, its pip install of pytest was
-refused by the system Python, so `.ci/run` now installs the distribution's
-`python3-pytest`.
+refused by the system Python, so `.ci/run` installs the distribution's
+`python3-pytest`; where `python3` on the PATH is another Python without
+pytest, `.ci/run` adds pytest to it with pip, and runs the tests on the system
+Python only if that fails.
 
 ### Open items
 
