@@ -99,3 +99,6 @@ export ECO_SKIP_NET_LIMIT = 50
 export ECO_CLOCK_SLEW_LIMIT = 320
 export ECO_PORT_SKEW_TOLERANCE = 20
 export ECO_PORT_SKEW_SKIP = clk ring_clk rst_n ring_rst_n scan_* test_mode
+# Leaves whose registers miss setup as captures get delay ahead of their driver, enough to
+# clear the worst by this margin (ps), if their launches keep as much
+export ECO_USEFUL_SKEW_MARGIN = 15

@@ -1,7 +1,7 @@
 # Clock edits of the routed ECO, made on the extracted wires before the data repair
 #
-# Two faults of the routed tree are corrected here, each by buffers that are built in the
-# database and placed with the repair's new cells:
+# Two faults of the routed tree are corrected here, and one kind of setup miss is moved, each
+# by buffers that are built in the database and placed with the repair's new cells:
 # - Port registers. Sign-off holds every register on a port path within 5% of the period of
 #   its clock's mean latency, at every corner (latency midway between early and late, as
 #   /opt/signoff/sdc.tcl measures it for the port budgets). A leaf whose port registers come
@@ -13,6 +13,13 @@
 #   macro row, so the repeater stands just above the row, halfway across; otherwise it stands
 #   halfway. Run a09 had three tree nets that crossed a macro pair and went round it, with
 #   up to 508 ps at their far sinks.
+# - Registers that miss setup as captures. Where the registers of one leaf capture setup
+#   misses, and every path that they launch has slack to spare, a chain of delay buffers
+#   ahead of the leaf's driver takes the misses out (useful skew). Run a11's first round left
+#   36 of the record queue's registers up to 25.3 ps short on paths from flow.stall_q, a port
+#   register that its leaf's delay had put 65 ps late, while the queue's own paths had 220 ps
+#   to spare. Edits by leaf, not by clock gate, shift the clock's mean latency, which the port
+#   budgets refer to, the least.
 # Every net that an edit touches is listed in eco_clock::changed_nets: its extracted
 # parasitics no longer hold, and its routed wire goes.
 
@@ -29,6 +36,16 @@ namespace eval eco_clock {
   variable changed_nets {}
   variable inserted 0
   variable repeaters 0
+}
+
+# A serial number that names no instance or net yet: an earlier round's edits keep theirs
+proc eco_clock::free_serial { block prefix } {
+  variable serial
+  while { [$block findInst ${prefix}_$serial] ne "NULL" || \
+          [$block findNet ${prefix}_net_$serial] ne "NULL" } {
+    incr serial
+  }
+  return $serial
 }
 
 proc eco_clock::note { report line } {
@@ -115,16 +132,17 @@ proc eco_clock::port_registers { block skip } {
 }
 
 # A chain of delay buffers ahead of a cell's input
-proc eco_clock::insert_delay { block inst count } {
+proc eco_clock::insert_delay { block inst count { pin A } } {
   variable delay_cell
   variable serial
   variable changed_nets
   variable inserted
   set master [[ord::get_db] findMaster $delay_cell]
-  set input [$inst findITerm A]
+  set input [$inst findITerm $pin]
   lassign [$inst getLocation] x y
   lappend changed_nets [[$input getNet] getName]
   for { set k 0 } { $k < $count } { incr k } {
+    free_serial $block eco_clock_delay
     set buffer [odb::dbInst_create $block $master eco_clock_delay_$serial]
     set net [odb::dbNet_create $block eco_clock_delay_net_$serial]
     $net setSigType CLOCK
@@ -147,6 +165,7 @@ proc eco_clock::insert_repeater { block net sinks x y } {
   variable changed_nets
   variable repeaters
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  free_serial $block eco_clock_repeater
   set buffer [odb::dbInst_create $block $master eco_clock_repeater_$serial]
   set out [odb::dbNet_create $block eco_clock_repeater_net_$serial]
   $out setSigType CLOCK
@@ -293,6 +312,100 @@ proc eco_clock::repair_slew { block report bound } {
   return $edits
 }
 
+# The worst slack of the given kind at any of an instance's pins that exist
+proc eco_clock::pin_slack { inst pins kind } {
+  set worst ""
+  foreach name $pins {
+    set pin [get_pins -quiet "[$inst getName]/$name"]
+    if { $pin eq "" } {
+      continue
+    }
+    set slack [get_property $pin $kind]
+    if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Leaves whose registers miss setup as captures while their launches have slack: a delay
+# chain ahead of the leaf's driver, of enough buffers to clear the worst capture by the margin.
+# A leaf with port registers is left to the port balance. Slacks are in the session's unit, ps
+# here. Returns the edits: {driver pin count}.
+proc eco_clock::useful_skew { block report margin ports } {
+  variable step
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { ![is_sequential $inst] || [string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+      continue
+    }
+    set capture [pin_slack $inst {D} slack_max]
+    if { $capture ne "" } {
+      dict lappend leaves [[$clock_pin getNet] getName] $inst
+    }
+  }
+  set edits {}
+  dict for {net_name registers} $leaves {
+    set capture ""
+    set launch ""
+    set hold ""
+    set misses 0
+    set port_count 0
+    foreach register $registers {
+      set c [pin_slack $register {D} slack_max]
+      set l [pin_slack $register {QN Q} slack_max]
+      set h [pin_slack $register {D SI} slack_min]
+      if { $c ne "" && $c < 0 } {
+        incr misses
+      }
+      if { [dict exists $ports [$register getName]] } {
+        incr port_count
+      }
+      foreach {name value} [list capture $c launch $l hold $h] {
+        if { $value ne "" && ([set $name] eq "" || $value < [set $name]) } {
+          set $name $value
+        }
+      }
+    }
+    if { $misses == 0 } {
+      continue
+    }
+    set driver [[$block findNet $net_name] getFirstOutput]
+    set count [expr { int(ceil((-$capture + $margin) / $step)) }]
+    set line [format "  leaf %s: %d registers, %d capture setup misses, worst capture %+.1f ps, worst launch %+.1f ps, worst hold %+.1f ps" \
+      $net_name [llength $registers] $misses $capture $launch $hold]
+    if { $driver eq "NULL" } {
+      note $report "$line: no driver, left as is"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set pin CLK
+    } elseif { [regexp {^(BUF|HB)} $master] } {
+      set pin A
+    } else {
+      note $report "$line: driven by $master, left as is"
+      continue
+    }
+    if { $port_count } {
+      note $report "$line: $port_count port registers, left to the port balance"
+      continue
+    }
+    if { $launch eq "" || $launch - $count * $step < $margin } {
+      note $report "$line: launches too short for $count delay buffers, left as is"
+      continue
+    }
+    note $report "$line: $count delay buffers ahead of [$inst getName]"
+    lappend edits [list [$inst getName] $pin $count]
+  }
+  return $edits
+}
+
 proc eco_clock::run { report } {
   variable changed_nets
   variable inserted
@@ -304,6 +417,8 @@ proc eco_clock::run { report } {
   set slew_edits [repair_slew $block $report $bound]
   set port_edits [balance_ports $block $report $::env(ECO_PORT_SKEW_SKIP) \
     $::env(ECO_PORT_SKEW_TOLERANCE) [lindex $::env(CORNERS) 0]]
+  set skew_edits [useful_skew $block $report $::env(ECO_USEFUL_SKEW_MARGIN) \
+    [port_registers $block $::env(ECO_PORT_SKEW_SKIP)]]
   foreach edit $slew_edits {
     insert_repeater $block {*}$edit
   }
@@ -311,9 +426,14 @@ proc eco_clock::run { report } {
     lassign $edit leaf count
     insert_delay $block [$block findInst $leaf] $count
   }
+  set port_buffers $inserted
+  foreach edit $skew_edits {
+    lassign $edit driver pin count
+    insert_delay $block [$block findInst $driver] $count $pin
+  }
   set nets [llength $slew_edits]
   set leaves [llength $port_edits]
   set changed_nets [lsort -unique $changed_nets]
-  note $report "clock edits: $repeaters repeaters on $nets nets, $inserted delay buffers ahead of $leaves leaves, [llength $changed_nets] clock nets changed"
+  note $report "clock edits: $repeaters repeaters on $nets nets, $port_buffers delay buffers ahead of $leaves leaves, [expr { $inserted - $port_buffers }] ahead of [llength $skew_edits] leaves for setup, [llength $changed_nets] clock nets changed"
   return $changed_nets
 }
