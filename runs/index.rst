@@ -133,3 +133,15 @@ sign-off run is named.
      - 0 router violations
      - 51.54% routed
      - a11_clean.rst
+   * - a12
+     - 3e9535b, 99c1ef8 (second ECO round); a11 up to its first ECO round
+     - second ECO round with useful skew, final report, GDS, two whole
+       sign-off runs and own checks (a12_signoff.txt); SIGNOFF OPEN against
+       its own pending list (28 passed)
+     - -15.2 (sign-off, func SS; flow report -15.16)
+     - -75.1 (sign-off, 10 endpoints)
+     - -2.8 (sign-off, FF, one scan hop)
+     - a11's global route
+     - 0 router violations
+     - 51.57% routed
+     - a12_eco.rst, a12_worst_paths.txt
