@@ -115,7 +115,8 @@ now runs the tests on the PATH's Python if it has pytest or pip can add it,
 and on the system Python with `python3-pytest` otherwise (c51b881). A dry run
 of `.ci/run` in a fresh clone of c51b881 with an empty HOME passed all six
 steps in 31 min 3 s on eight cores; there pip added pytest to the PATH's
-Python. An earlier dry run of a000f4c on a newly installed machine passed in
+Python. A second, in a fresh clone of cf4fd59 (a12's records), passed all six
+in 29 min 55 s on eight cores with the machine otherwise idle. An earlier dry run of a000f4c on a newly installed machine passed in
 39 min 5 s on three cores, and one of 95274db in 17 min 17 s with the machine
 to itself.
 
