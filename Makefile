@@ -112,7 +112,7 @@ $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Routed ECO: clock edits, then slew, setup and hold repaired on the extracted wires, and a new
-# detailed route; twice, the second round on the first's result and its extraction, since each
+# detailed route; three times, each round on the one before's result and extraction, since each
 # new route moves the worst setup paths by some tens of ps. A round without violations or clock
 # edits passes its database unchanged. The extraction of the routed database runs in a session
 # of its own. The result takes the place of the flow's density-fill step (6_1_fill), which is
@@ -121,14 +121,18 @@ $(STAMPS)/eco: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO" \
 	  flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
 $(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco
-	rm -f $(ECO_ODB) $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_0_eco_1.odb $(RESULTS)/6_0_eco_1.sdc
+	rm -f $(ECO_ODB) $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_0_eco_1.odb $(RESULTS)/6_0_eco_1.sdc \
+	  $(RESULTS)/6_0_eco_2.odb $(RESULTS)/6_0_eco_2.sdc
 	ECO_STEP=extract $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract run
 	ECO_OUTPUT=6_0_eco_1 $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(RESULTS)/6_0_eco_1.odb
-	ECO_INPUT=6_0_eco_1 ECO_TAG=_2 $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_2 run
+	ECO_INPUT=6_0_eco_1 ECO_OUTPUT=6_0_eco_2 ECO_TAG=_2 $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
+	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_2 run
+	test -s $(RESULTS)/6_0_eco_2.odb
+	ECO_INPUT=6_0_eco_2 ECO_TAG=_3 $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_3 run
 	test -s $(ECO_ODB)
 	test -s $(RESULTS)/6_1_fill.sdc
 

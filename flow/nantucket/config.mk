@@ -87,7 +87,9 @@ export POST_FINAL_REPORT_TCL = $(SCRIPT_DIR)/final_timing.tcl
 # every signal net moved the worst setup paths by up to 38 ps in run a08 (repaired to +5.1 ps,
 # routed at -32.9 ps), so setup is repaired with 30 ps to spare.
 export ECO_SETUP_SLACK_MARGIN = 30
-export ECO_HOLD_SLACK_MARGIN = 5
+# The new route moved the worst hold path of run a12's second round, a scan hop into a leaf
+# that its clock edits had delayed, from +5.0 to -2.8 ps at the fast corner.
+export ECO_HOLD_SLACK_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 # Nets whose global route misses a pin, which the repair leaves as they are (at most)
@@ -99,6 +101,8 @@ export ECO_SKIP_NET_LIMIT = 50
 export ECO_CLOCK_SLEW_LIMIT = 320
 export ECO_PORT_SKEW_TOLERANCE = 20
 export ECO_PORT_SKEW_SKIP = clk ring_clk rst_n ring_rst_n scan_* test_mode
-# Leaves whose registers miss setup as captures get delay ahead of their driver, enough to
-# clear the worst by this margin (ps), if their launches keep as much
-export ECO_USEFUL_SKEW_MARGIN = 15
+# Leaves whose registers capture with less setup slack than this margin (ps) get delay ahead
+# of their driver, enough to bring the worst to it, as far as their launches keep as much and
+# their data inputs keep ECO_HOLD_SLACK_MARGIN of hold. It equals the repair's setup margin,
+# since the new route moves the paths that the edits leave alone as much as the repaired ones.
+export ECO_USEFUL_SKEW_MARGIN = 30

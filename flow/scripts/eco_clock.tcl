@@ -13,13 +13,18 @@
 #   macro row, so the repeater stands just above the row, halfway across; otherwise it stands
 #   halfway. Run a09 had three tree nets that crossed a macro pair and went round it, with
 #   up to 508 ps at their far sinks.
-# - Registers that miss setup as captures. Where the registers of one leaf capture setup
-#   misses, and every path that they launch has slack to spare, a chain of delay buffers
-#   ahead of the leaf's driver takes the misses out (useful skew). Run a11's first round left
-#   36 of the record queue's registers up to 25.3 ps short on paths from flow.stall_q, a port
-#   register that its leaf's delay had put 65 ps late, while the queue's own paths had 220 ps
-#   to spare. Edits by leaf, not by clock gate, shift the clock's mean latency, which the port
-#   budgets refer to, the least.
+# - Registers short of setup as captures. Where the registers of one leaf capture paths with
+#   less than `ECO_USEFUL_SKEW_MARGIN` of setup slack, and every path that they launch has
+#   slack to spare, a chain of delay buffers ahead of the leaf's driver brings the worst
+#   capture to the margin (useful skew). The chain is cut short where the leaf's data inputs
+#   would keep less than `ECO_HOLD_SLACK_MARGIN` of hold slack at the fast corner; scan inputs
+#   are left to the hold repair, since their shift paths have a period to spare. Run a11's
+#   first round left 36 of the record queue's registers up to 25.3 ps short on paths from
+#   flow.stall_q, a port register that its leaf's delay had put 65 ps late, while the queue's
+#   own paths had 220 ps to spare. Edits by leaf, not by clock gate, shift the clock's mean
+#   latency, which the port budgets refer to, the least. Run a12's second round delayed only
+#   the 13 leaves with misses; after its new detailed route, which took 30 ps off the worst
+#   repaired path, seven leaves that it had left alone ended with misses of up to 15.2 ps.
 # Every net that an edit touches is listed in eco_clock::changed_nets: its extracted
 # parasitics no longer hold, and its routed wire goes.
 
@@ -30,8 +35,10 @@ if { [info commands ::clock_arrival::latencies] eq "" } {
 
 namespace eval eco_clock {
   variable delay_cell BUFx2_ASAP7_75t_L
-  # slow-corner delay of one delay buffer driving the next, ps
+  # delay of one delay buffer driving the next, ps: slow corner (21.8 in run a12's routed
+  # chains), and fast corner, rounded up from 11.0 since it bounds hold
   variable step 20.0
+  variable fast_step 12.0
   variable serial 0
   variable changed_nets {}
   variable inserted 0
@@ -328,12 +335,14 @@ proc eco_clock::pin_slack { inst pins kind } {
   return $worst
 }
 
-# Leaves whose registers miss setup as captures while their launches have slack: a delay
-# chain ahead of the leaf's driver, of enough buffers to clear the worst capture by the margin.
-# A leaf with port registers is left to the port balance. Slacks are in the session's unit, ps
-# here. Returns the edits: {driver pin count}.
-proc eco_clock::useful_skew { block report margin ports } {
+# Leaves whose registers capture with less than the margin of setup slack while their launches
+# have slack: a delay chain ahead of the leaf's driver, of enough buffers to bring the worst
+# capture to the margin, and no more than the launches and the data inputs' hold allow. A leaf
+# with port registers is left to the port balance. Slacks are in the session's unit, ps here.
+# Returns the edits: {driver pin count}.
+proc eco_clock::useful_skew { block report margin hold_margin ports } {
   variable step
+  variable fast_step
   set leaves [dict create]
   foreach inst [$block getInsts] {
     if { ![is_sequential $inst] || [string match ICG* [[$inst getMaster] getName]] } {
@@ -353,31 +362,36 @@ proc eco_clock::useful_skew { block report margin ports } {
     set capture ""
     set launch ""
     set hold ""
-    set misses 0
+    set scan_hold ""
+    set short 0
     set port_count 0
     foreach register $registers {
       set c [pin_slack $register {D} slack_max]
       set l [pin_slack $register {QN Q} slack_max]
-      set h [pin_slack $register {D SI} slack_min]
-      if { $c ne "" && $c < 0 } {
-        incr misses
+      set h [pin_slack $register {D} slack_min]
+      set s [pin_slack $register {SI} slack_min]
+      if { $c ne "" && $c < $margin } {
+        incr short
       }
       if { [dict exists $ports [$register getName]] } {
         incr port_count
       }
-      foreach {name value} [list capture $c launch $l hold $h] {
+      foreach {name value} [list capture $c launch $l hold $h scan_hold $s] {
         if { $value ne "" && ([set $name] eq "" || $value < [set $name]) } {
           set $name $value
         }
       }
     }
-    if { $misses == 0 } {
+    if { $short == 0 } {
       continue
     }
     set driver [[$block findNet $net_name] getFirstOutput]
-    set count [expr { int(ceil((-$capture + $margin) / $step)) }]
-    set line [format "  leaf %s: %d registers, %d capture setup misses, worst capture %+.1f ps, worst launch %+.1f ps, worst hold %+.1f ps" \
-      $net_name [llength $registers] $misses $capture $launch $hold]
+    set wanted [expr { int(ceil(($margin - $capture) / $step)) }]
+    set line [format "  leaf %s: %d registers, %d capture setup slacks under %g ps, worst capture %+.1f ps, worst launch %s, worst data hold %s, worst scan hold %s" \
+      $net_name [llength $registers] $short $margin $capture \
+      [expr { $launch eq "" ? "none" : [format "%+.1f ps" $launch] }] \
+      [expr { $hold eq "" ? "none" : [format "%+.1f ps" $hold] }] \
+      [expr { $scan_hold eq "" ? "none" : [format "%+.1f ps" $scan_hold] }]]
     if { $driver eq "NULL" } {
       note $report "$line: no driver, left as is"
       continue
@@ -396,11 +410,28 @@ proc eco_clock::useful_skew { block report margin ports } {
       note $report "$line: $port_count port registers, left to the port balance"
       continue
     }
-    if { $launch eq "" || $launch - $count * $step < $margin } {
-      note $report "$line: launches too short for $count delay buffers, left as is"
+    set count $wanted
+    set limits {}
+    if { $launch ne "" } {
+      set by_launch [expr { int(floor(($launch - $margin) / $step)) }]
+      if { $by_launch < $count } {
+        set count $by_launch
+        lappend limits launches
+      }
+    }
+    if { $hold ne "" } {
+      set by_hold [expr { int(floor(($hold - $hold_margin) / $fast_step)) }]
+      if { $by_hold < $count } {
+        set count $by_hold
+        lappend limits "data hold"
+      }
+    }
+    if { $count <= 0 } {
+      note $report "$line: [join $limits { and }] too short for a delay buffer, left as is"
       continue
     }
-    note $report "$line: $count delay buffers ahead of [$inst getName]"
+    set cut [expr { [llength $limits] ? " (of $wanted, cut short by [join $limits { and }])" : "" }]
+    note $report "$line: $count delay buffers$cut ahead of [$inst getName]"
     lappend edits [list [$inst getName] $pin $count]
   }
   return $edits
@@ -418,7 +449,7 @@ proc eco_clock::run { report } {
   set port_edits [balance_ports $block $report $::env(ECO_PORT_SKEW_SKIP) \
     $::env(ECO_PORT_SKEW_TOLERANCE) [lindex $::env(CORNERS) 0]]
   set skew_edits [useful_skew $block $report $::env(ECO_USEFUL_SKEW_MARGIN) \
-    [port_registers $block $::env(ECO_PORT_SKEW_SKIP)]]
+    $::env(ECO_HOLD_SLACK_MARGIN) [port_registers $block $::env(ECO_PORT_SKEW_SKIP)]]
   foreach edit $slew_edits {
     insert_repeater $block {*}$edit
   }

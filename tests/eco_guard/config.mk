@@ -24,7 +24,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export PRE_GLOBAL_ROUTE_TCL = flow/nantucket/route.tcl
 
 export ECO_SETUP_SLACK_MARGIN = 30
-export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 # Nets whose global route misses a pin, which the repair leaves as they are (at most)
@@ -32,4 +32,4 @@ export ECO_SKIP_NET_LIMIT = 50
 export ECO_CLOCK_SLEW_LIMIT = 320
 export ECO_PORT_SKEW_TOLERANCE = 20
 export ECO_PORT_SKEW_SKIP = clk reset
-export ECO_USEFUL_SKEW_MARGIN = 15
+export ECO_USEFUL_SKEW_MARGIN = 30
