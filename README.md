@@ -91,7 +91,7 @@ round without violations, slew repair or clock edits passes its database
 unchanged. A guard stops
 a round when its new route leaves more violations than the full route did;
 `make eco-guard-test`, in CI, sees that guard pass a full reroute of ORFS's gcd
-example and stop one cut short after the router's first iteration (69
+example and stop one cut short after the router's first iteration (51
 violations, FLW-0963; `runs/eco_guard.txt`). The tree stage moves tree buffers
 onto their loads and splits only leaf nets (a09): on one placement that put
 94.4% of the register clock pins within 30 ps of their clock's mean, against
