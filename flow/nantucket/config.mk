@@ -97,10 +97,14 @@ export ECO_SKIP_NET_LIMIT = 50
 # Clock edits before the repair (flow/scripts/eco_clock.tcl). The slew bound is Liberty's
 # max_transition of the ASAP7 cells, 320 ps, less ECO_SLEW_MARGIN. Port registers of a leaf
 # that come more than the tolerance (ps, slow corner) before their clock's mean latency get delay
-# buffers; the ports of clocks, resets and scan have no port budget and are left out.
+# buffers. The ports of clocks and resets, and scan_en and test_mode, which the functional mode
+# holds by case analysis, have no port budget and are left out; scan_in and scan_out have
+# budgets in the functional mode (constraints/func.sdc). With them, the ECO finds the same 622
+# port registers of clk as sign-off's port-skew check on run a12's final database, and the same
+# worst, control.record.header_pending at -44.1 ps; without them it found 599.
 export ECO_CLOCK_SLEW_LIMIT = 320
 export ECO_PORT_SKEW_TOLERANCE = 20
-export ECO_PORT_SKEW_SKIP = clk ring_clk rst_n ring_rst_n scan_* test_mode
+export ECO_PORT_SKEW_SKIP = clk ring_clk rst_n ring_rst_n scan_en test_mode
 # Leaves whose registers capture with less setup slack than this margin (ps) get delay ahead
 # of their driver, enough to bring the worst to it, as far as their launches keep as much and
 # their data inputs keep ECO_HOLD_SLACK_MARGIN of hold. It equals the repair's setup margin,
