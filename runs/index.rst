@@ -145,3 +145,15 @@ sign-off run is named.
      - 0 router violations
      - 51.57% routed
      - a12_eco.rst, a12_worst_paths.txt
+   * - a13
+     - 6ec3c40 (third ECO round); a12 up to its second ECO round
+     - third ECO round with useful skew to the setup margin, final report,
+       GDS, own checks and two whole sign-off runs (a13_signoff.txt);
+       slack met, pending list emptied
+     - +10.5 (sign-off, func SS; flow report +10.50)
+     - 0
+     - +1.1 (sign-off, FF, one scan hop)
+     - a11's global route
+     - 0 router violations
+     - 51.61% routed
+     - a13_eco.rst, a13_worst_paths.txt

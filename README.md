@@ -10,45 +10,40 @@ block is ASAP7 at 1.0 GHz, flat, with 14 SRAM macros in one row along the south
 edge. Revision A is described here; revision B, the same logic in a shorter
 outline, follows it.
 
-![Routed revision A, run a12](runs/a12_routed.png)
+![Routed revision A, run a13](runs/a13_routed.png)
 
 ## Status
 
-The block is **not signed off**, and revision B has not been started. The
-latest whole sign-off run is a12's: **SIGNOFF OPEN**, 28 checks passed (drc,
-lvs, routing, clocks, electrical, crossings, equiv, rtl, gatesim, ir, power,
-record, coverage and mutants among them), and slack open with its two misses
-listed in `signoff/pending` (`runs/a12_signoff.txt`):
+Revision A is **signed off**: the whole sign-off run of a13's database
+(`signoff run signoff/nantucket.toml -D build=... -j 12 --record`) ends in
+**SIGNOFF PASS**, with 28 checks passed, none open and `signoff/pending`
+removed (`runs/a13_signoff.txt`, figures in `runs/signoff.csv`). Revision B
+has not been started.
 
-- setup at SS: -15.2 ps on 10 of 19,598 endpoints, worst `pack.beat_valid`
-  to `control.record.queue[26]`, the record buffer's queue;
-- hold at FF: -2.8 ps on one scan hop, `control.record.count[4]` to
-  `control.record.queue[18]/SI`, in both modes.
+a13 is a third round of the routed ECO (commit 6ec3c40) on a12's database,
+and a12 the second round (99c1ef8) on the first-round database of a11, which
+took the flow from a clean checkout of 0e8922d through synthesis, placement,
+the trees, global and detailed route (no overflow, no violation) and the
+first ECO round (`runs/a11_clean.rst`, `runs/a12_eco.rst`,
+`runs/a13_eco.rst`). Each round ran with the ECO of its own commit and was
+started by hand with the `make eco` recipe's commands; then the final report,
+GDS, pictures, the project's own checks and two whole sign-off runs ran on the
+result. a13 is thus not a `make signoff` from a clean checkout of one commit:
+the last such run to its end is a08's (db5401b), and the present flow, with
+three ECO rounds, would take about thirteen hours on this machine.
 
-a12 is the routed ECO's second round (commit 99c1ef8) on the first-round
-database of run a11, which took the flow from a clean checkout of 0e8922d
-through synthesis, placement, the trees, global and detailed route (no
-overflow, no violation) and the first ECO round (`runs/a11_clean.rst`), but
-was stopped before its second round. The second round added one clock edit,
-useful skew on leaves whose registers miss setup as captures (3e9535b; below),
-which delayed 13 leaves of the record queue's tree by 20 buffers; the new
-detailed route left no violation. Then the final report, GDS, two whole
-sign-off runs (against a10's pending rows, then against the rows brought up to
-a12's misses) and the project's own checks ran on the result
-(`runs/a12_eco.rst`). a12 is thus not a `make signoff` from a clean checkout:
-its first ECO round ran without the new edit, and both rounds were started by
-hand with the `make eco` recipe's commands in a11's build folder. The last
-`make signoff` from a clean checkout run to its end is a08's (db5401b).
-
-Against a10's whole run (SIGNOFF OPEN, 27 passed, slack and electrical open),
-a12 cut the worst setup miss from -26.1 ps on 40 endpoints to -15.2 ps on 10,
-brought the slew limit on data pins from 27 pins over to none (the slew repair
-on the global route's estimate, e4c3832), kept port skew met (44.1 ps against
-50) and the clock pins' slew met (35.4 ps at TT against 60), and has one hold
-miss of 2.8 ps where a10 had none (+1.2 ps): the leaf that the useful skew
-delayed had +0.9 ps of hold before the edit, and the edit reports hold but does
-not weigh it. Figures name the run that made them; the run table is
-`runs/index.rst`.
+The third round brought every leaf of the record queue's gated tree whose
+worst capture had less than 30 ps of setup slack to that margin by delay
+buffers ahead of the leaf's driver (72 buffers on 48 leaves), as far as the
+leaf's launches and the hold of its data inputs at the fast corner allowed,
+then repaired setup to +30.1 ps and hold to +10.0 ps on its estimate; its new
+detailed route of every data net left no violation and took 19.6 ps of setup
+and 8.9 ps of hold back. Against a12 (SIGNOFF OPEN, setup -15.2 ps on 10
+endpoints, hold -2.8 ps on one scan hop), a13 has setup at +10.5 ps (worst
+`control.dict_trainer_wdata[72]` to the write data of dictionary bank 7's
+SRAM; the record queue is no longer the worst) and hold at +1.1 ps (a scan
+hop into the queue, at FF), with port skew at 46.1 ps against 50 (a12: 44.1
+ps). Figures name the run that made them; the run table is `runs/index.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 7412038 (`rtl/` and the file list
 in `design.json`, `HASH_POSITIONS` = 3). Later commits changed the bench, the
@@ -57,54 +52,56 @@ change needs a reason from a report, a review or a failing test.
 
 | target (the specification's) | measured | run, commit | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298; sign-off bench of a12 | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 | sign-off bench of a12 | met in RTL simulation |
-| about 50,000 placed cells | 50,533 cells at synthesis (sign-off figure) | a08, db5401b | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | -15.2 ps, 10 of 19,598 endpoints, the record buffer's queue; output setup met | sign-off of a12 | open |
-| hold at SS, TT and FF, 8 ps uncertainty | -2.8 ps at FF on one scan hop into the record queue; +4.9 ps at SS, +8.2 ps at TT | sign-off of a12 | open |
-| utilization 50% (revision A) | 51.57% routed (`scripts/utilization.py`) | a12 | met |
-| SLVT at most 28% of cells | 10.97% (7,518 of 68,537 cells) | a12, `scripts/vt_share.py` | met |
-| static IR drop 3% per rail | ir passed | sign-off of a12 | met |
-| port budgets and skew at port registers | port skew 44.1 ps against 50 | sign-off of a12 | met |
-| DRC and LVS | drc and lvs passed; 0 router violations | sign-off of a12 | met |
-| clock and signal slew | clock pins within 60 ps at TT (35.4 ps); no pin over 0.32 ns at any corner | sign-off of a12 | met |
-| mutants and coverage | mutants and coverage passed | sign-off of a12 | met |
+| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298; sign-off bench of a13 | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 | sign-off bench of a13 | met in RTL simulation |
+| about 50,000 placed cells | 50,533 cells at synthesis (sign-off figure) | a08, db5401b; sign-off of a13 | met |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +10.5 ps (func); output setup +19.5 ps | sign-off of a13 | met |
+| hold at SS, TT and FF, 8 ps uncertainty | +8.5 ps at SS, +9.2 ps at TT, +1.1 ps at FF | sign-off of a13 | met |
+| utilization 50% (revision A) | 51.61% routed (`scripts/utilization.py`) | a13 | met |
+| SLVT at most 28% of cells | 10.98% (7,552 of 68,784 cells) | a13, `scripts/vt_share.py` | met |
+| static IR drop 3% per rail | 1.18% | sign-off of a13 | met |
+| port budgets and skew at port registers | port skew 46.1 ps against 50 | sign-off of a13 | met |
+| DRC and LVS | drc and lvs passed; 0 router violations | sign-off of a13 | met |
+| clock and signal slew | clock pins within 60 ps at TT (35.5 ps); no pin over 0.32 ns at any corner | sign-off of a13 | met |
+| mutants and coverage | mutants and coverage passed | sign-off of a13 | met |
 
-The flow ends with a routed ECO (`flow/scripts/eco.tcl`, `make eco`) in two
-rounds, the second on the first's result and its extraction. Each round, on
+The flow ends with a routed ECO (`flow/scripts/eco.tcl`, `make eco`) in three
+rounds, each on the one before's result and its extraction. Each round, on
 the extracted routed wires, first repairs slew and capacitance with the nets
 that it changes estimated from their global routes, so that it sees the
-detours of nets that cross the macro row (a change made after a10, see the
-open items), then edits the clock tree (`flow/scripts/eco_clock.tcl`, since a10):
-a clock net whose sinks see more than the slew bound gets a repeater for
-those sinks, above the macro row where a macro lies between them and the
-driver, and a leaf whose port registers come more than 20 ps before their
-clock's mean latency gets delay buffers ahead of its driver. A leaf without
-port registers whose registers miss setup as captures, while every path that
-they launch has slack to spare, gets delay buffers ahead of its driver too,
-enough to clear the worst capture by 15 ps (useful skew, since 3e9535b). It then repairs
-setup (with 30 ps to spare) and hold, places only the changed cells, routes
-every data net and every edited clock net again while the other clock nets
-keep their routed wires, and refills. A net whose global route misses one of
-its pins is left out of the slew repair and named in the round's report. A
-round without violations, slew repair or clock edits passes its database
-unchanged. A guard stops
-a round when its new route leaves more violations than the full route did;
-`make eco-guard-test`, in CI, sees that guard pass a full reroute of ORFS's gcd
-example and stop one cut short after the router's first iteration (51
-violations, FLW-0963; `runs/eco_guard.txt`). The tree stage moves tree buffers
-onto their loads and splits only leaf nets (a09): on one placement that put
-94.4% of the register clock pins within 30 ps of their clock's mean, against
-59.5% with a08's flow (`make clock-leaves`, `runs/a09_tree.rst`); some of
-those moves put a tree buffer across a macro pair from its loads, which the
-ECO's repeaters now correct after the route (`runs/a10_eco.rst`).
+detours of nets that cross the macro row (a change made after a10), then
+edits the clock tree (`flow/scripts/eco_clock.tcl`, since a10): a clock net
+whose sinks see more than the slew bound gets a repeater for those sinks,
+above the macro row where a macro lies between them and the driver, and a
+leaf whose port registers come more than 20 ps before their clock's mean
+latency gets delay buffers ahead of its driver. A leaf without port registers
+whose worst capture has less than 30 ps of setup slack gets delay buffers
+ahead of its driver too (useful skew, since 3e9535b), enough to bring that
+capture to 30 ps, as far as every path that the leaf launches keeps 30 ps and
+its data inputs keep 10 ps of hold at the fast corner (since 6ec3c40; a12's
+round delayed only leaves with misses, by 15 ps, and did not weigh hold). It
+then repairs setup (with 30 ps to spare) and hold (10 ps), places only the
+changed cells, routes every data net and every edited clock net again while
+the other clock nets keep their routed wires, and refills. A net whose global
+route misses one of its pins is left out of the slew repair and named in the
+round's report. A round without violations, slew repair or clock edits passes
+its database unchanged. A guard stops a round when its new route leaves more
+violations than the full route did; `make eco-guard-test`, in CI, sees that
+guard pass a full reroute of ORFS's gcd example and stop one cut short after
+the router's first iteration (51 violations, FLW-0963;
+`runs/eco_guard.txt`). The tree stage moves tree buffers onto their loads and
+splits only leaf nets (a09): on one placement that put 94.4% of the register
+clock pins within 30 ps of their clock's mean, against 59.5% with a08's flow
+(`make clock-leaves`, `runs/a09_tree.rst`); some of those moves put a tree
+buffer across a macro pair from its loads, which the ECO's repeaters now
+correct after the route (`runs/a10_eco.rst`).
 
-The project's own checks all passed on a12's routed database, each script
-run on a12's final database and netlist (`make own-checks` with the build
+The project's own checks all passed on a13's routed database, each script
+run on a13's final database and netlist (`make own-checks` with the build
 folder named): the four-state simulation of the RTL and of the routed netlist
 (657 cycles, no unknown control output), the scan flush through every chain of
-the routed netlist (16 chains, 9,033 flops), utilization (51.57%), the SLVT
-share (10.97%) and the clock-tree figures. The clock-tree script reads
+the routed netlist (16 chains, 9,033 flops), utilization (51.61%), the SLVT
+share (10.98%) and the clock-tree figures. The clock-tree script reads
 placement parasitics, not the extracted ones. Revision A is flat, so flat
 timing across a hierarchy does not apply to it.
 
@@ -116,80 +113,61 @@ and on the system Python with `python3-pytest` otherwise (c51b881). A dry run
 of `.ci/run` in a fresh clone of c51b881 with an empty HOME passed all six
 steps in 31 min 3 s on eight cores; there pip added pytest to the PATH's
 Python. A second, in a fresh clone of cf4fd59 (a12's records), passed all six
-in 29 min 55 s on eight cores with the machine otherwise idle. An earlier dry run of a000f4c on a newly installed machine passed in
-39 min 5 s on three cores, and one of 95274db in 17 min 17 s with the machine
-to itself.
+in 29 min 55 s on eight cores with the machine otherwise idle. An earlier dry
+run of a000f4c on a newly installed machine passed in 39 min 5 s on three
+cores, and one of 95274db in 17 min 17 s with the machine to itself. The ECO
+guard test passed again on the settings of 6ec3c40 (8 min 22 s, two threads).
 
 ### Open items
 
-- Setup in the record buffer's queue: -15.2 ps at SS, 10 endpoints (sign-off
-  of a12), worst `pack.beat_valid` to `control.record.queue[26]`
-  (`runs/a12_worst_paths.txt`); a10 had -26.1 ps on 40 endpoints. The ECO's
-  second round repaired the paths to +15.2 ps on its estimate, short of its
-  30 ps target, and its new detailed route of every data net lost the rest;
-  each such route moves the worst paths by some tens of ps. Two causes stand
-  in the reports. The launching registers come late: a10's and a11's
-  `flow.stall_q`, a port register, by the ECO's port-skew edit (three
-  buffers, 65 ps at SS), and a12's `pack.beat_valid` on a leaf 41.6 ps after
-  its clock's mean latency, while the queue's own gated tree reaches its
-  registers about 43 ps before that mean; the useful skew
-  (3e9535b) now delays the queue's leaves that miss, and in a12 took the
-  worst from -25.3 to -15.2 ps and the endpoints from 37 to 10. The worst
-  capture of a12 sits on a leaf that the round did not delay: the round
-  decides on its estimate before repair, which named 13 leaves where a trial
-  on the same database before the slew repair named 20. And the paths are
-  deep: in a timing report on a11's placed database (ideal clocks, placement
-  estimate) the worst queue path, `control.record.append_line[1]` to
-  `control.record.queue[15]`, passes 17 cells, 13 of them logic (the slot
-  select, the byte placement by the count and the merge), and missed by 0.24
-  ps before the tree; a12's worst passes a fan-out of 83 on one buffer. The
-  record buffer's cells spread over half the core (x 139 to 292 um, y 2 to
-  143 um); a placement that keeps the queue's logic together has not been
-  tried.
-- Hold at FF: -2.8 ps on one scan hop, `control.record.count[4]` to
-  `control.record.queue[18]/SI`, in both modes (sign-off of a12). Its
-  capture leaf is one that the useful skew delayed by two buffers while its
-  worst hold stood at +0.9 ps; the edit reports each leaf's worst hold but
-  does not weigh it, and the round's hold repair reached +5.0 ps on its
-  estimate, which the new route lost.
-- The useful skew has run only as a second round on a first round made
-  without it. In a clean run it also acts in the first round, where a11 had
-  -172.3 ps before repair; what it does there has not been seen.
-- The ECO's port-skew edit finds 599 port registers of `clk` by walking the
-  netlist from the ports, and sign-off's port-skew check counts 622; a trial
-  on the timing graph's fan-in and fan-out of the ports found 717 of both
-  clocks against sign-off's 740, and crashed (signal 11) when all ports were
-  given at once. Sign-off's worst port register of a12,
-  `control.record.header_pending`, 44.1 ps from the mean against 50, is not
-  in the ECO's set, so the ECO does not balance it.
-- Slew limit on data nets: met in a11's first ECO round and in a12 (sign-off
-  found no pin over 0.32 ns at any corner), after a10 had 27 pins over on the
-  `scan_en` buffer tree. The ECO repairs slew on the global route's estimate
-  before its clock edits in every round, since a placement estimate knows
-  nothing of the detours of nets that cross the macro row. A net whose global
-  route misses a pin is left out of the repair: 30 nets in a12's round, of
-  which none was over the limit at sign-off; nothing stops that from
-  happening on another route.
+- The signed-off database is not yet reproduced by one `make signoff` from a
+  clean checkout: its three ECO rounds ran at three commits, and the present
+  flow's useful skew (30 ps, weighing hold) has run only in the third round.
+  In a clean run it acts in every round, the first of which had -172.3 ps
+  before repair in a11; what it does there has not been seen. The
+  clean run takes about thirteen hours on this machine (a11: detailed route 2
+  h 3 min and global-route stage 1 h 24 min at 12 threads; each ECO round
+  about 2 h 40 min), longer than one working session, so it has to be carried
+  over on a kept build folder, stage by stage.
+- The ECO's port balance counts the registers on `scan_in` and `scan_out`
+  paths since 093c399, which the functional mode's SDC gives budgets; before
+  it the ECO found 599 port registers of `clk` against sign-off's 622, and
+  missed sign-off's worst, `control.record.header_pending`, 46.1 ps early in
+  a13 against a limit of 50. A probe with the new setting on a12's final
+  database found sign-off's 622 and its worst; no ECO round has run with it.
+- Margins at sign-off are thin: setup +10.5 ps at SS, hold +1.1 ps at FF on a
+  scan hop into the record queue, port skew 3.9 ps under its limit. Each new
+  detailed route of every data net moved the repaired slack by 20 to 30 ps
+  (a12: +15.2 to -15.2 ps; a13: +30.1 to +10.5 ps) and the repaired hold by 8
+  to 9 ps. A reroute of the changed nets alone stopped on untouched scan pins
+  without an access point (DRT-1231) when it was tried (`flow/scripts/eco.tcl`).
+- The record queue's paths are deep: in a timing report on a11's placed
+  database (ideal clocks, placement estimate) the worst,
+  `control.record.append_line[1]` to `control.record.queue[15]`, passes 17
+  cells, 13 of them logic, and missed by 0.24 ps before the tree. Their
+  setup is met by useful skew on the queue's 512 registers (a12 and a13
+  delayed 50 of its 54 leaves), which the port budgets allow only
+  because the queue has no port register. A placement that keeps the queue's
+  logic together has not been tried.
+- Slew limit on data nets: met in a11's first ECO round, a12 and a13 (no pin
+  over 0.32 ns at any corner), after a10 had 27 pins over on the `scan_en`
+  buffer tree. A net whose global route misses a pin is left out of the
+  repair: 38 nets in a13's round, of which none was over the limit at
+  sign-off; nothing stops that from happening on another route.
 - The tree stage's move of tree buffers onto their loads can put a buffer
   across a macro pair from some of its loads (`runs/a09_tree.rst`); the ECO's
   repeaters correct the slew that follows, after the route, and shift those
   registers' clocks (in a global-route estimate on a09's final database, the
-  record buffer's slot 1 by about 150 ps earlier). The
-  move itself does not yet weigh macros.
+  record buffer's slot 1 by about 150 ps earlier). The move itself does not
+  yet weigh macros.
 - Hold repair at global route stopped with RSZ-0064 in a09 and left -70.0 ps
   on a scan hop between the record buffer's slots; the routed ECO met it.
   a09's tree needed 9,954 hold buffers after the tree against a08's 6,998.
 - The routed ECO's incremental global route leaves overflow to the detailed
   router and the guard; its size is not reported.
-- a09, a10 and a12 were built stage by stage; `make signoff` from a clean
-  checkout of the present flow has not been run to its end. a11 ran its
-  steps from a clean checkout of 0e8922d (`runs/a11_clean.rst`): its detailed
-  route took 2 h 3 min and its global-route stage 1 h 24 min at 12 threads,
-  and each ECO round about 2 h 40 min (a12's detailed route 2 h 19 min), so
-  that the whole run takes about ten and a half hours on this machine.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um,
   `die_area_um2` 48,203) gave 51.41% routed utilization in a08, 51.55% in
-  a09, 51.48% in a10 and 51.57% in a12, and stays.
+  a09, 51.48% in a10, 51.57% in a12 and 51.61% in a13, and stays.
 - Four mutants survive across the two draws: two that we argue equivalent,
   one that changes only what the specification leaves open, and one that no
   port shows (`runs/mutants.rst`).
