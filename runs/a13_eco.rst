@@ -96,6 +96,9 @@ without it (``a13_signoff.txt``). Figures of the first run, which the second rep
 - clock pins' slew 35.5 ps at TT against 60; no data pin over 0.32 ns;
   drc, lvs and the router without violations; IR drop 1.18%.
 
+The routed layout is ``a13_routed.png``. a13 shares a11's placement, tree and
+global route, whose congestion picture is ``a11_congestion.png``.
+
 Own checks (``make own-checks``, all passed): utilization 51.61%, SLVT
 10.98% (7,552 of 68,784 cells), 16 scan chains flushed (9,033 flops), no
 unknown control output in 657 cycles of the four-state simulation of the RTL

@@ -32,9 +32,10 @@ result. a13 is thus not a `make signoff` from a clean checkout of one commit:
 the last such run to its end is a08's (db5401b), and the present flow, with
 three ECO rounds, would take about thirteen hours on this machine.
 
-The third round brought every leaf of the record queue's gated tree whose
-worst capture had less than 30 ps of setup slack to that margin by delay
-buffers ahead of the leaf's driver (72 buffers on 48 leaves), as far as the
+The third round brought every register clock leaf whose worst capture had
+less than 30 ps of setup slack to that margin by delay buffers ahead of the
+leaf's driver (72 buffers on 48 leaves, 45 of them in the record queue's
+gated tree), as far as the
 leaf's launches and the hold of its data inputs at the fast corner allowed,
 then repaired setup to +30.1 ps and hold to +10.0 ps on its estimate; its new
 detailed route of every data net left no violation and took 19.6 ps of setup
@@ -141,6 +142,9 @@ guard test passed again on the settings of 6ec3c40 (8 min 22 s, two threads).
   (a12: +15.2 to -15.2 ps; a13: +30.1 to +10.5 ps) and the repaired hold by 8
   to 9 ps. A reroute of the changed nets alone stopped on untouched scan pins
   without an access point (DRT-1231) when it was tried (`flow/scripts/eco.tcl`).
+- Sign-off's drc runs the deck on a draw of 100 of the die's 496 windows.
+  a13 passed on the default draw and on `--seed 2` (`runs/a13_signoff.txt`);
+  windows outside those draws have not been judged.
 - The record queue's paths are deep: in a timing report on a11's placed
   database (ideal clocks, placement estimate) the worst,
   `control.record.append_line[1]` to `control.record.queue[15]`, passes 17
