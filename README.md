@@ -117,7 +117,10 @@ Python. A second, in a fresh clone of cf4fd59 (a12's records), passed all six
 in 29 min 55 s on eight cores with the machine otherwise idle. An earlier dry
 run of a000f4c on a newly installed machine passed in 39 min 5 s on three
 cores, and one of 95274db in 17 min 17 s with the machine to itself. The ECO
-guard test passed again on the settings of 6ec3c40 (8 min 22 s, two threads).
+guard test passed again on the settings of 6ec3c40 (8 min 22 s, two threads),
+and a dry run of `.ci/run` in a fresh clone of 9602304 (a13's records) with an
+empty HOME passed all six steps in 37 min 31 s on eight cores, beside a drc
+run and the start of a `make signoff` on the other seven.
 
 ### Open items
 
