@@ -33,11 +33,11 @@ now:
   or where the leaf's data inputs would keep less than
   ``ECO_HOLD_SLACK_MARGIN`` of hold at the fast corner (12 ps a buffer,
   rounded up from the 11.0 to 11.3 ps that a probe read on a12's routed
-  chains);
-  scan inputs are left to the hold repair;
+  chains); scan inputs are left to the hold repair;
 
 and ``ECO_HOLD_SLACK_MARGIN`` went from 5 to 10 ps, since a12's worst hold went
-from +5.0 ps at its repair to -2.8 ps after its new route. The make recipe now runs three rounds.
+from +5.0 ps at its repair to -2.8 ps after its new route. The make recipe
+now runs three rounds.
 
 The round's report (``6_eco_3.rpt``)
 ------------------------------------
@@ -50,8 +50,8 @@ The round's report (``6_eco_3.rpt``)
    27 by EST-0026, 11 by RSZ-0074)
   clock clk: 599 port registers, mean latency 562.6 ps at slow, worst -18.9 ps
   clock ring_clk: 116 port registers, mean latency 240.7 ps at slow, worst -10.6 ps
-  (48 leaves: 45 of the record queue's tree and three of two other gated
-   trees; worst captures -15.2 to +29.4 ps, nine of them under 0; three
+  (48 leaves: 47 of the record queue's gated tree, two of them behind a
+   gate inside it, and one of another gated tree; worst captures -15.2 to +29.4 ps, nine of them under 0; three
    chains cut short by data hold, none by launches)
   clock edits: 0 repeaters on 0 nets, 0 delay buffers ahead of 0 leaves,
     72 ahead of 48 leaves for setup, 86 clock nets changed

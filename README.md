@@ -34,7 +34,7 @@ three ECO rounds, would take about thirteen hours on this machine.
 
 The third round brought every register clock leaf whose worst capture had
 less than 30 ps of setup slack to that margin by delay buffers ahead of the
-leaf's driver (72 buffers on 48 leaves, 45 of them in the record queue's
+leaf's driver (72 buffers on 48 leaves, 47 of them in the record queue's
 gated tree), as far as the
 leaf's launches and the hold of its data inputs at the fast corner allowed,
 then repaired setup to +30.1 ps and hold to +10.0 ps on its estimate; its new
@@ -153,7 +153,7 @@ run and the start of a `make signoff` on the other seven.
   `control.record.append_line[1]` to `control.record.queue[15]`, passes 17
   cells, 13 of them logic, and missed by 0.24 ps before the tree. Their
   setup is met by useful skew on the queue's 512 registers (a12 and a13
-  delayed 50 of its 54 leaves), which the port budgets allow only
+  delayed 52 of its 54 leaves), which the port budgets allow only
   because the queue has no port register. A placement that keeps the queue's
   logic together has not been tried.
 - Slew limit on data nets: met in a11's first ECO round, a12 and a13 (no pin
