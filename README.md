@@ -146,8 +146,9 @@ run and the start of a `make signoff` on the other seven.
   to 9 ps. A reroute of the changed nets alone stopped on untouched scan pins
   without an access point (DRT-1231) when it was tried (`flow/scripts/eco.tcl`).
 - Sign-off's drc runs the deck on a draw of 100 of the die's 496 windows.
-  a13 passed on the default draw and on `--seed 2` (`runs/a13_signoff.txt`);
-  windows outside those draws have not been judged.
+  a13 passed on the default draw and on `--seed 2`, `3` and `4`
+  (`runs/a13_signoff.txt`); the draws may overlap, and windows outside them
+  have not been judged.
 - The record queue's paths are deep: in a timing report on a11's placed
   database (ideal clocks, placement estimate) the worst,
   `control.record.append_line[1]` to `control.record.queue[15]`, passes 17
