@@ -111,30 +111,45 @@ $(STAMPS)/route: FORCE
 $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Routed ECO: clock edits, then slew, setup and hold repaired on the extracted wires, and a new
+# Routed ECO: clock edits, then slew, setup and hold repair on the extracted wires, and a new
 # detailed route; three times, each round on the one before's result and extraction, since each
 # new route moves the worst setup paths by some tens of ps. A round without violations or clock
 # edits passes its database unchanged. The extraction of the routed database runs in a session
-# of its own. The result takes the place of the flow's density-fill step (6_1_fill), which is
+# of its own, and so does each round's route (flow/scripts/eco_route.tcl), which starts again
+# from the round's saved patch, with more nets unrouted, while the router stops on a pin without
+# an access point. Each round's result is kept, so that a build stopped in a later round goes
+# on from it. The last takes the place of the flow's density-fill step (6_1_fill), which is
 # empty on this platform.
+ECO_OBJECTS := $(BUILD)/objects/asap7/nantucket/base
+ECO_1_ODB := $(RESULTS)/6_0_eco_1.odb
+ECO_2_ODB := $(RESULTS)/6_0_eco_2.odb
+# $(1) input, $(2) output, $(3) report tag
+define ECO_ROUND
+rm -f $(RESULTS)/$(2).odb $(RESULTS)/$(2).sdc $(RESULTS)/$(2)_patch.odb $(RESULTS)/$(2)_patch.sdc
+ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
+  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco$(3) run
+attempt=1; \
+until ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_ROUTE_ATTEMPT=$$attempt $(ORFS) \
+    RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco$(3)_route_$$attempt run; do \
+  test -e $(ECO_OBJECTS)/6_eco$(3)_retry; \
+  attempt=$$((attempt + 1)); \
+done
+test -s $(RESULTS)/$(2).odb
+test -s $(RESULTS)/$(2).sdc
+endef
+
 $(STAMPS)/eco: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO" \
-	  flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
-$(ECO_ODB): $(ROUTE_ODB) $(STAMPS)/eco
-	rm -f $(ECO_ODB) $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_0_eco_1.odb $(RESULTS)/6_0_eco_1.sdc \
-	  $(RESULTS)/6_0_eco_2.odb $(RESULTS)/6_0_eco_2.sdc
+	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl \
+	  flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
+$(ECO_1_ODB): $(ROUTE_ODB) $(STAMPS)/eco
 	ECO_STEP=extract $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract run
-	ECO_OUTPUT=6_0_eco_1 $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $(RESULTS)/6_0_eco_1.odb
-	ECO_INPUT=6_0_eco_1 ECO_OUTPUT=6_0_eco_2 ECO_TAG=_2 $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
-	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_2 run
-	test -s $(RESULTS)/6_0_eco_2.odb
-	ECO_INPUT=6_0_eco_2 ECO_TAG=_3 $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_3 run
-	test -s $(ECO_ODB)
-	test -s $(RESULTS)/6_1_fill.sdc
+	$(call ECO_ROUND,5_route,6_0_eco_1,)
+$(ECO_2_ODB): $(ECO_1_ODB)
+	$(call ECO_ROUND,6_0_eco_1,6_0_eco_2,_2)
+$(ECO_ODB): $(ECO_2_ODB)
+	$(call ECO_ROUND,6_0_eco_2,6_1_fill,_3)
 
 # Final database and report, with parasitics of every corner
 $(STAMPS)/final: FORCE

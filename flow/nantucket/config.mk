@@ -110,3 +110,8 @@ export ECO_PORT_SKEW_SKIP = clk ring_clk rst_n ring_rst_n scan_en test_mode
 # their data inputs keep ECO_HOLD_SLACK_MARGIN of hold. It equals the repair's setup margin,
 # since the new route moves the paths that the edits leave alone as much as the repaired ones.
 export ECO_USEFUL_SKEW_MARGIN = 30
+# New route of a round: the nets of changed cells and of the runs of abutting cells (gaps up to
+# this many um) that hold them, and of the nets that the router then names; the last of the
+# attempts routes every signal net (flow/scripts/eco_route.tcl)
+export ECO_REROUTE_GAP = 0
+export ECO_REROUTE_ATTEMPTS = 4

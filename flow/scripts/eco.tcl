@@ -1,8 +1,8 @@
-# Last setup and hold repair on the routed database, then a new detailed route
+# Last setup and hold repair on the routed database, up to the patch for a new detailed route
 
-# A round reads the routed database, or the result of the round before it (ECO_INPUT), and
-# writes ECO_OUTPUT; its reports carry ECO_TAG. The defaults are one round from 5_route to
-# 6_1_fill.
+# A round reads the routed database, or the result of the round before it (ECO_INPUT), with its
+# extraction, and writes the patch of ECO_OUTPUT, which eco_route.tcl routes in a session of
+# its own; its reports carry ECO_TAG. The defaults are one round from 5_route to 6_1_fill.
 source $::env(SCRIPTS_DIR)/load.tcl
 set input [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route" }]
 set output [expr { [env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill" }]
@@ -13,28 +13,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/6_eco$tag.rpt
-set spef $::env(OBJECTS_DIR)/6_eco.spef
-
-proc read_extracted { spef } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_corners { report when } {
-  set worst {}
-  set file [open $report a]
-  foreach corner $::env(CORNERS) {
-    set setup [sta::worst_slack -scene $corner -max]
-    set hold [sta::worst_slack -scene $corner -min]
-    set line [format "%-6s %-6s setup %8.2f ps  hold %8.2f ps" $when $corner $setup $hold]
-    puts $line
-    puts $file $line
-    lappend worst $setup $hold
-  }
-  close $file
-  return [tcl::mathfunc::min {*}$worst]
-}
+set spef $::env(OBJECTS_DIR)/$input.spef
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # Master, place and connections of every cell, to find what repair and placement changed
 proc cell_states { block } {
@@ -174,8 +154,9 @@ set clock_nets [eco_clock::run $report]
 # is a target for repair, not a reason on its own to reroute a clean block.
 if { $before >= 0 && [llength $clock_nets] == 0 && [llength $design_changed] == 0 } {
   utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
-  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  file copy -force $spef $::env(OBJECTS_DIR)/$output.spef
   file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
   exit
 }
 
@@ -276,118 +257,105 @@ dict for {master count} $added_masters {
 }
 close $file
 
-# Reroute
-# Unrouting only the changed nets did not work here. The detailed router stopped on untouched
-# scan pins without an access point (DRT-1231), a different pin on each restart, and a second
-# run in the same session started from the first run's markers and stalled near 3,150
-# violations. Its iterations covered the whole block in either case, so every data net is
-# routed again from its guides, as in the full route. Only new and resized cells have moved.
-# Repair changes no clock net, so the clock tree keeps its routed wires, but for the nets that
-# the clock edits changed: rerouted in run a08, its branches came out differently, and with
-# them the skew on the worst setup paths. Should the router stop on the kept wires, they go too
-# and the route runs again.
+# Nets to route again
+# The detailed router keeps the wires of nets that the round did not touch. It chooses each
+# cell's pin access together with the cells that abut it in its row, so a new or moved cell can
+# take a neighbour's access point away from a kept wire, which stops the router with DRT-1231
+# (seen in an earlier trial that unrouted only the changed nets, on untouched scan pins). The
+# nets of every cell in a run of abutting cells (gaps up to ECO_REROUTE_GAP um) that holds a
+# changed cell are therefore routed again too, and the route session (eco_route.tcl) adds any
+# net that the router still names. Repair changes no clock net, so a clock net keeps its wire
+# unless the clock edits changed it: rerouted in run a08, the tree's branches came out
+# differently, and with them the skew on the worst setup paths.
+proc abutting_runs { block changed before gap } {
+  set gap [expr { round($gap * [$block getDbUnitsPerMicron]) }]
+  set marked [dict create]
+  foreach name $changed {
+    dict set marked $name 1
+  }
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  foreach name $changed {
+    if { [$block findInst $name] ne "NULL" } {
+      continue
+    }
+    lassign [dict get $before $name] master orient location
+    lassign $location x y
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    dict lappend rows $y [list $x [expr { $x + $width }] $name]
+  }
+  set names {}
+  dict for {y cells} $rows {
+    set run {}
+    set hit 0
+    set right ""
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell left cell_right name
+      if { $right ne "" && $left > $right + $gap } {
+        if { $hit } {
+          lappend names {*}$run
+        }
+        set run {}
+        set hit 0
+        set right ""
+      }
+      lappend run $name
+      if { [dict exists $marked $name] } {
+        set hit 1
+      }
+      set right [expr { $right eq "" ? $cell_right : max($right, $cell_right) }]
+    }
+    if { $hit } {
+      lappend names {*}$run
+    }
+  }
+  return $names
+}
+
+set changed_nets [dict size $nets]
+set beside 0
+foreach name [abutting_runs $block $changed $cells_before $::env(ECO_REROUTE_GAP)] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]] } {
+      dict set nets [$net getName] 1
+      incr beside
+    }
+  }
+}
+foreach name $clock_nets {
+  dict set nets $name 1
+}
+
 # The patch's global route may leave a little overflow where the new and resized cells went
 # (run a09: 597 cells added and 1,084 resized stopped it with GRT-0116). The detailed router then
-# clears it or leaves violations, which the guard below counts, so overflow alone does not stop.
+# clears it or leaves violations, which the route session's guard counts, so overflow alone does
+# not stop.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$tag.rpt
-proc destroy_wires { block keep_clocks edited } {
-  set count 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if { [$net isSpecial] || $wire eq "NULL" } {
-      continue
-    }
-    if { $keep_clocks && [$net getSigType] eq "CLOCK" && ![dict exists $edited [$net getName]] } {
-      continue
-    }
-    odb::dbWire_destroy $wire
-    incr count
-  }
-  return $count
-}
+set destroyed [destroy_wires $block [dict keys $nets] 1 $edited]
 set kept 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && \
-       ![dict exists $edited [$net getName]] } {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     incr kept
   }
 }
-set destroyed [destroy_wires $block 1 $edited]
-set line "reroute: $destroyed nets unrouted ([dict size $edited] clock nets that the clock edits changed among them), $kept clock nets keep their wires"
-puts $line
-set file [open $report a]
-puts $file $line
+report_line $report "reroute: $destroyed nets unrouted, from $changed_nets nets of changed cells, $beside more of cells that abut one and [llength $clock_nets] clock nets that the clock edits changed (other clock nets and nets without a wire left out); $kept nets keep their wires"
+
+# The route runs in a session of its own on the saved patch, so that a restart with more nets
+# unrouted begins from the same database.
+set file [open $::env(OBJECTS_DIR)/6_eco${tag}_edited_clocks.txt w]
+puts $file [join $clock_nets "\n"]
 close $file
-set_thread_count $::env(NUM_CORES)
-# The same settings as the full route, and the same antenna repair after it
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco${tag}_drc.rpt] $route_args -verbose 1]
-if { [catch { log_cmd detailed_route {*}$route_args } message] } {
-  set line "reroute with the clock wires kept stopped ($message); clock wires unrouted too"
-  puts $line
-  set file [open $report a]
-  puts $file $line
-  close $file
-  destroy_wires $block 0 $edited
-  log_cmd detailed_route {*}$route_args
-}
-if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && \
-     [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-  set antenna_rounds 1
-  if { [repair_antennas] } {
-    detailed_route {*}$route_args
-  }
-  while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_rounds
-  }
-}
-
-# The full route may already have left a few violations that no iteration removes. We stop
-# when the reroute leaves more than that, so a patch that does not route never passes.
-set violations [detailed_route_num_drvs]
-set route_violations 0
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if { [file exists $route_report] } {
-  set route_file [open $route_report]
-  set route_violations [regexp -all -line {^violation type} [read $route_file]]
-  close $route_file
-}
-set line "routing violations: $violations after the reroute, $route_violations after the full route"
-puts $line
-set file [open $report a]
-puts $file $line
-close $file
-if { $violations > $route_violations } {
-  utl::error FLW 963 "The reroute left $violations violations, see 6_eco${tag}_drc.rpt"
-}
-if { ![design_is_routed] } {
-  utl::error FLW 964 "The reroute left unrouted nets"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco${tag}_antennas.log
-
-# Finishing
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/$output.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
-
-# Timing after, from the new wires
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $spef
-read_extracted $spef
-report_tns -max
-report_tns -min
-report_corners $report after
+write_db $::env(RESULTS_DIR)/${output}_patch.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${output}_patch.sdc

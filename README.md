@@ -14,11 +14,15 @@ outline, follows it.
 
 ## Status
 
-Revision A is **signed off**: the whole sign-off run of a13's database
-(`signoff run signoff/nantucket.toml -D build=... -j 12 --record`) ends in
-**SIGNOFF PASS**, with 28 checks passed, none open and `signoff/pending`
-removed (`runs/a13_signoff.txt`, figures in `runs/signoff.csv`). Revision B
-has not been started.
+Revision A's routed database of run a13 passes sign-off: the whole sign-off
+run of that database (`signoff run signoff/nantucket.toml -D build=... -j 12
+--record`) ends in **SIGNOFF PASS**, with 28 checks passed, none open and
+`signoff/pending` removed (`runs/a13_signoff.txt`, figures in
+`runs/signoff.csv`). The specification counts the design as signed off only
+when one `make signoff` from a clean checkout ends in SIGNOFF PASS and the
+project's own checks pass, and no such run of the present flow has ended yet,
+so revision A is not yet signed off in that sense. Revision B has not been
+started.
 
 a13 is a third round of the routed ECO (commit 6ec3c40) on a12's database,
 and a12 the second round (99c1ef8) on the first-round database of a11, which
