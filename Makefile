@@ -174,9 +174,10 @@ views: $(GDS)
 check-own: $(FINAL_ODB)
 	$(MAKE) -k own-checks
 
-# Every level from a clean checkout to GDS, then sign-off and our own checks
+# Every level from a clean checkout to GDS, then sign-off and our own checks. With KEEP_BUILD=1
+# it goes on from the stages already built, which their content stamps hold to the checkout.
 signoff:
-	rm -rf $(BUILD)
+	$(if $(KEEP_BUILD),,rm -rf $(BUILD))
 	$(MAKE) gds views NUM_CORES=$(NUM_CORES)
 	status=0; \
 	signoff run signoff/nantucket.toml || status=1; \
