@@ -345,12 +345,18 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$tag.rpt
 set destroyed [destroy_wires $block [dict keys $nets] 1 $edited]
 set kept 0
+set unrouted 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { [$net getWire] ne "NULL" } {
     incr kept
+  } else {
+    incr unrouted
   }
 }
-report_line $report "reroute: $destroyed nets unrouted, from $changed_nets nets of changed cells, $beside more of cells that abut one and [llength $clock_nets] clock nets that the clock edits changed (other clock nets and nets without a wire left out); $kept nets keep their wires"
+report_line $report "reroute: $unrouted nets to route, $destroyed of them unrouted here from $changed_nets nets of changed cells, $beside more of cells that abut one and [llength $clock_nets] clock nets that the clock edits changed (other clock nets keep their wires), the rest left without a wire by repair or the global route; $kept nets keep their wires"
 
 # The route runs in a session of its own on the saved patch, so that a restart with more nets
 # unrouted begins from the same database.
