@@ -3,8 +3,9 @@
 # ECO_ROUTE_ATTEMPT counts this round's route sessions from 1. When the router names a pin
 # without an access point (DRT-1231), the session adds that pin's net to the round's list of
 # nets to unroute and stops, and the next session starts again from the saved patch with those
-# nets unrouted too. The session numbered ECO_REROUTE_ATTEMPTS routes every signal net again,
-# as the full route does.
+# nets unrouted too. The session numbered ECO_REROUTE_ATTEMPTS, and the one after a route that
+# left more violations than the full route, route every signal net again, as the full route
+# does.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 set output [expr { [env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill" }]
@@ -24,9 +25,11 @@ if { ![file exists $patch] } {
   }
   utl::error FLW 967 "Neither ${output}_patch.odb nor $output.odb exists"
 }
+set full_mark $::env(OBJECTS_DIR)/6_eco${tag}_route_all
 if { $attempt == 1 } {
-  file delete $extra_list
+  file delete $extra_list $full_mark
 }
+set full [expr { $attempt >= $::env(ECO_REROUTE_ATTEMPTS) || [file exists $full_mark] }]
 file delete $retry_mark
 load_design ${output}_patch.odb ${output}_patch.sdc
 set_propagated_clock [all_clocks]
@@ -46,7 +49,7 @@ if { [file exists $extra_list] } {
   set extra [split [string trim [read $file]] "\n"]
   close $file
 }
-if { $attempt >= $::env(ECO_REROUTE_ATTEMPTS) } {
+if { $full } {
   set destroyed [destroy_wires $block all 1 $edited]
   report_line $report "route session $attempt: every signal net unrouted ($destroyed nets), as in the full route"
 } else {
@@ -79,7 +82,7 @@ if { $failed } {
       lappend blocked [[[$block findITerm $name] getNet] getName]
     }
   }
-  if { [llength $blocked] == 0 || $attempt >= $::env(ECO_REROUTE_ATTEMPTS) } {
+  if { [llength $blocked] == 0 || $full } {
     error $message
   }
   set file [open $extra_list a]
@@ -113,6 +116,11 @@ if { [file exists $route_report] } {
   close $route_file
 }
 report_line $report "routing violations: $violations after the reroute, $route_violations after the full route"
+if { $violations > $route_violations && !$full } {
+  close [open $full_mark w]
+  close [open $retry_mark w]
+  utl::error FLW 969 "The route of the changed nets left $violations violations; the next session routes every signal net"
+}
 if { $violations > $route_violations } {
   utl::error FLW 963 "The reroute left $violations violations, see 6_eco${tag}_drc.rpt"
 }
