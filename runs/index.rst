@@ -157,3 +157,14 @@ sign-off run is named.
      - 0 router violations
      - 51.61% routed
      - a13_eco.rst, a13_worst_paths.txt
+   * - a14
+     - 33782ce (fourth ECO round, route of the changed nets); a13
+     - probe: a fourth round on a13's database, stopped 40% into the
+       router's first iteration; no routed result
+     - +10.50 before the round (flow report)
+     - not measured
+     - +1.11 before the round
+     - patch's incremental global route, not reported
+     - 948 at 40% of iteration 0
+     - 38 cells added, 46 resized
+     - a14_route_probe.rst

@@ -347,7 +347,7 @@ set destroyed [destroy_wires $block [dict keys $nets] 1 $edited]
 set kept 0
 set unrouted 0
 foreach net [$block getNets] {
-  if { [$net isSpecial] } {
+  if { [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2 } {
     continue
   }
   if { [$net getWire] ne "NULL" } {
@@ -356,7 +356,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-report_line $report "reroute: $unrouted nets to route, $destroyed of them unrouted here from $changed_nets nets of changed cells, $beside more of cells that abut one and [llength $clock_nets] clock nets that the clock edits changed (other clock nets keep their wires), the rest left without a wire by repair or the global route; $kept nets keep their wires"
+report_line $report "reroute: $unrouted nets of two or more pins to route, $destroyed of them unrouted here from $changed_nets nets of changed cells, $beside more of cells that abut one and [llength $clock_nets] clock nets that the clock edits changed (other clock nets keep their wires), the rest left without a wire by repair or the global route; $kept nets keep their wires"
 
 # The route runs in a session of its own on the saved patch, so that a restart with more nets
 # unrouted begins from the same database.

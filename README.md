@@ -86,15 +86,22 @@ capture to 30 ps, as far as every path that the leaf launches keeps 30 ps and
 its data inputs keep 10 ps of hold at the fast corner (since 6ec3c40; a12's
 round delayed only leaves with misses, by 15 ps, and did not weigh hold). It
 then repairs setup (with 30 ps to spare) and hold (10 ps), places only the
-changed cells, routes every data net and every edited clock net again while
-the other clock nets keep their routed wires, and refills. A net whose global
-route misses one of its pins is left out of the slew repair and named in the
-round's report. A round without violations, slew repair or clock edits passes
-its database unchanged. A guard stops a round when its new route leaves more
-violations than the full route did; `make eco-guard-test`, in CI, sees that
-guard pass a full reroute of ORFS's gcd example and stop one cut short after
-the router's first iteration (51 violations, FLW-0963;
-`runs/eco_guard.txt`). The tree stage moves tree buffers onto their loads and
+changed cells, and writes the patch. Since 33782ce the route, in a session of
+its own (`flow/scripts/eco_route.tcl`), unroutes only the nets of changed
+cells, the edited clock nets and the nets of the cells that abut a changed
+cell in its row, and the rest keep their wires (a13's round, at 6ec3c40,
+still routed every data net again). A session that stops on a pin without an
+access point (DRT-1231) names its net for the next session, which starts again
+from the patch. The fourth session, and the one after a route that left more
+violations than the full route, route every signal net, as the full route does.
+Each round's database and extraction are kept, so a stopped build goes on from
+the last finished round. A net whose global route misses one of its pins is
+left out of the slew repair and named in the round's report. A round without
+violations, slew repair or clock edits passes its database unchanged. A guard
+stops a round when a route of every signal net leaves more violations than the
+full route did; `make eco-guard-test`, in CI, sees a round's route of ORFS's
+gcd example pass, and a route of every signal net cut short after the
+router's first iteration stop (51 violations, FLW-0963; `runs/eco_guard.txt`). The tree stage moves tree buffers onto their loads and
 splits only leaf nets (a09): on one placement that put 94.4% of the register
 clock pins within 30 ps of their clock's mean, against 59.5% with a08's flow
 (`make clock-leaves`, `runs/a09_tree.rst`); some of those moves put a tree
@@ -128,27 +135,35 @@ run and the start of a `make signoff` on the other seven.
 
 ### Open items
 
-- The signed-off database is not yet reproduced by one `make signoff` from a
-  clean checkout: its three ECO rounds ran at three commits, and the present
-  flow's useful skew (30 ps, weighing hold) has run only in the third round.
-  In a clean run it acts in every round, the first of which had -172.3 ps
-  before repair in a11; what it does there has not been seen. The
-  clean run takes about thirteen hours on this machine (a11: detailed route 2
-  h 3 min and global-route stage 1 h 24 min at 12 threads; each ECO round
-  about 2 h 40 min), longer than one working session, so it has to be carried
-  over on a kept build folder, stage by stage.
+- No `make signoff` of the present flow has run to its end, and so revision A
+  is not signed off in the specification's sense. a13's database, which
+  passes sign-off, came from three ECO rounds run at three commits. With a
+  full reroute in every round, a clean run took about thirteen hours on this
+  machine (a11: global-route stage 1 h 24 min and detailed route 2 h 3 min at
+  12 threads; each ECO round about 2 h 40 min). A `make signoff` started at
+  9602304 (same stage inputs as now up to the detailed route) reached the
+  tree stage before its session ended; `make signoff KEEP_BUILD=1` carries it
+  on from its kept stages, and since 33782ce its ECO rounds route again only
+  what they change (`runs/a14_route_probe.rst`). Its outcome is not yet
+  known.
 - The ECO's port balance counts the registers on `scan_in` and `scan_out`
   paths since 093c399, which the functional mode's SDC gives budgets; before
   it the ECO found 599 port registers of `clk` against sign-off's 622, and
   missed sign-off's worst, `control.record.header_pending`, 46.1 ps early in
   a13 against a limit of 50. A probe with the new setting on a12's final
-  database found sign-off's 622 and its worst; no ECO round has run with it.
+  database found sign-off's 622 and its worst, and so did the fourth round
+  that run a14 began on a13 (it delayed three leaves); no round with it has
+  run to its end.
 - Margins at sign-off are thin: setup +10.5 ps at SS, hold +1.1 ps at FF on a
   scan hop into the record queue, port skew 3.9 ps under its limit. Each new
   detailed route of every data net moved the repaired slack by 20 to 30 ps
   (a12: +15.2 to -15.2 ps; a13: +30.1 to +10.5 ps) and the repaired hold by 8
-  to 9 ps. A reroute of the changed nets alone stopped on untouched scan pins
-  without an access point (DRT-1231) when it was tried (`flow/scripts/eco.tcl`).
+  to 9 ps. Whether the route of the changed nets alone, since 33782ce, holds
+  them better has not yet been measured: run a14 was stopped 40% into the
+  router's first iteration, where it had 948 violations against 7,408 for a
+  full reroute of a13 at the same share, at about the same processor time.
+- The route session's step to a route of every signal net after a route of the
+  changed nets that left violations is not exercised by the guard test.
 - Sign-off's drc runs the deck on a draw of 100 of the die's 496 windows.
   a13 passed on the default draw and on `--seed 2`, `3` and `4`
   (`runs/a13_signoff.txt`); the draws may overlap, and windows outside them
