@@ -101,7 +101,8 @@ violations, slew repair or clock edits passes its database unchanged. A guard
 stops a round when a route of every signal net leaves more violations than the
 full route did; `make eco-guard-test`, in CI, sees a round's route of ORFS's
 gcd example pass, and a route of every signal net cut short after the
-router's first iteration stop (51 violations, FLW-0963; `runs/eco_guard.txt`). The tree stage moves tree buffers onto their loads and
+router's first iteration stop (51 violations, FLW-0963;
+`runs/eco_guard.txt`). The tree stage moves tree buffers onto their loads and
 splits only leaf nets (a09): on one placement that put 94.4% of the register
 clock pins within 30 ps of their clock's mean, against 59.5% with a08's flow
 (`make clock-leaves`, `runs/a09_tree.rst`); some of those moves put a tree
@@ -131,7 +132,9 @@ cores, and one of 95274db in 17 min 17 s with the machine to itself. The ECO
 guard test passed again on the settings of 6ec3c40 (8 min 22 s, two threads),
 and a dry run of `.ci/run` in a fresh clone of 9602304 (a13's records) with an
 empty HOME passed all six steps in 37 min 31 s on eight cores, beside a drc
-run and the start of a `make signoff` on the other seven.
+run and the start of a `make signoff` on the other seven. With the round's
+route of the changed nets, the guard test passed at f352e4e in 7 min 28 s on
+two threads.
 
 ### Open items
 
