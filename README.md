@@ -134,7 +134,9 @@ and a dry run of `.ci/run` in a fresh clone of 9602304 (a13's records) with an
 empty HOME passed all six steps in 37 min 31 s on eight cores, beside a drc
 run and the start of a `make signoff` on the other seven. With the round's
 route of the changed nets, the guard test passed at f352e4e in 7 min 28 s on
-two threads.
+two threads, and a dry run of `.ci/run` in a fresh clone of d50001a with an
+empty HOME passed all six steps in 38 min 20 s on three cores, beside a
+detailed route on the other twelve.
 
 ### Open items
 
