@@ -168,3 +168,14 @@ sign-off run is named.
      - 948 at 40% of iteration 0
      - 38 cells added, 46 resized
      - a14_route_probe.rst
+   * - a15
+     - 9602304 up to the detailed route, 66c633f from the routed ECO
+     - make signoff from a clean checkout, carried over two sessions; in
+       the first ECO round's route when recorded
+     - -126.70 (global route), -172.31 before the first ECO round
+     - -69,989 (global route)
+     - -69.99 (global route), -84.83 before the first ECO round
+     - 0
+     - 0 router violations after the detailed route
+     - 1,115 cells added in the first ECO round
+     - a15_clean.rst

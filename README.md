@@ -145,12 +145,19 @@ detailed route on the other twelve.
   passes sign-off, came from three ECO rounds run at three commits. With a
   full reroute in every round, a clean run took about thirteen hours on this
   machine (a11: global-route stage 1 h 24 min and detailed route 2 h 3 min at
-  12 threads; each ECO round about 2 h 40 min). A `make signoff` started at
-  9602304 (same stage inputs as now up to the detailed route) reached the
-  tree stage before its session ended; `make signoff KEEP_BUILD=1` carries it
-  on from its kept stages, and since 33782ce its ECO rounds route again only
-  what they change (`runs/a14_route_probe.rst`). Its outcome is not yet
-  known.
+  12 threads; each ECO round about 2 h 40 min). Run a15 is a `make signoff`
+  from a clean checkout of 9602304, carried on by `make signoff KEEP_BUILD=1`
+  at 66c633f from its kept stages (`runs/a15_clean.rst`): it reproduced a11's
+  global route to the last figure, routed with no violation, and was in its
+  first ECO round's route when this was written. Its outcome is not yet
+  known. Each round's database is kept, so the run can go on from its last
+  finished round in a later session.
+- The route of the changed nets alone (since 33782ce) saved no time in a15's
+  first round: with 12,246 of about 70,000 nets to route, the router's first
+  iteration took 31 min 39 s and left 34,151 violations, against 27 min 57 s
+  and 29,293 for the full route of the same block. Most of the full route's
+  first-iteration violations lie on M2 (16,819 of 29,293) and M3 (6,923); a
+  global-route adjustment that moves demand off M2 has not been tried.
 - The ECO's port balance counts the registers on `scan_in` and `scan_out`
   paths since 093c399, which the functional mode's SDC gives budgets; before
   it the ECO found 599 port registers of `clk` against sign-off's 622, and
