@@ -95,3 +95,6 @@ Findings
   saving is expected in the later iterations (in a13: 45, 29, 13 and 9
   minutes for iterations 1 to 4), not in iteration 0. Whether the kept wires
   hold the slack better than a full reroute is not yet known.
+- On a change of the size of a clean run's first round (12,246 nets to route
+  in run a15) the first two iterations saved nothing against a full route
+  (``a15_clean.rst``).
