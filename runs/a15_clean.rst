@@ -79,11 +79,11 @@ iterations against the full route of the same block:
    * - 0
      - 31 min 39 s, 34,151 violations
      - 27 min 57 s, 29,293 violations
-   * - 1, at 80%
-     - 29 min 57 s, 10,766 violations
-     - 36 min 10 s for the whole iteration, 5,250 after it
+   * - 1
+     - 40 min 35 s, 3,686 violations
+     - 36 min 10 s, 5,250 violations
 
-With a sixth of the nets to route, the first iteration was no shorter than a
-full route and left more violations: on a change of this size, the route of
-the changed nets saves no time. The round's route had not ended when this
+With a sixth of the nets to route, the first two iterations took longer than
+in a full route: on a change of this size, the route of the changed nets
+saves no time. The round's route had not ended when this
 record was written.

@@ -154,8 +154,9 @@ detailed route on the other twelve.
   finished round in a later session.
 - The route of the changed nets alone (since 33782ce) saved no time in a15's
   first round: with 12,246 of about 70,000 nets to route, the router's first
-  iteration took 31 min 39 s and left 34,151 violations, against 27 min 57 s
-  and 29,293 for the full route of the same block. Most of the full route's
+  iteration took 31 min 39 s and left 34,151 violations, and the second 40 min
+  35 s (3,686), against 27 min 57 s (29,293) and 36 min 10 s (5,250) for the
+  full route of the same block. Most of the full route's
   first-iteration violations lie on M2 (16,819 of 29,293) and M3 (6,923); a
   global-route adjustment that moves demand off M2 has not been tried.
 - The ECO's port balance counts the registers on `scan_in` and `scan_out`
