@@ -14,8 +14,8 @@ KEEP_BUILD=1`` (0620383), and ``make signoff NUM_CORES=12 KEEP_BUILD=1`` went
 on from there. Its stamps matched up to the detailed route and the ECO's
 differed, so the ECO's three rounds run with the present flow.
 
-This record is written while the run goes on; the figures below are all that
-it has given so far.
+The run stopped in its first ECO round (below); the figures here are all that it
+has given so far.
 
 Up to the detailed route
 ------------------------
@@ -85,5 +85,24 @@ iterations against the full route of the same block:
 
 With a sixth of the nets to route, the first two iterations took longer than
 in a full route: on a change of this size, the route of the changed nets
-saves no time. The round's route had not ended when this
-record was written.
+saves no time. Then, 28 s into iteration 2 and 1 h 17 min after the session
+began, the router stopped on a scan pin of an untouched net::
+
+  [ERROR DRT-1231] Pin dictionary.bank_line\[564\]$_DFFE_PN_/SI does not have access point
+  route session 1 stopped on a pin without an access point, net net16915
+
+The second session started the route again from the patch with that net
+unrouted too. We stopped it, and the make, during its iteration 0 (80% done,
+25,191 violations). A restart of the same route could meet another such pin
+hours later, as the trial before 33782ce had met a different pin on each
+restart.
+
+Fix
+---
+
+The flow's rounds now route every signal net at once
+(``ECO_REROUTE_ATTEMPTS`` = 1 in ``flow/nantucket/config.mk``), as a13's
+did; the route session of its own and the kept databases of each round stay.
+The change alters the ECO's stamp, so the run's next continuation repeats its
+first round from the repair. It had not been continued when this record was
+written.

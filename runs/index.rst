@@ -170,8 +170,9 @@ sign-off run is named.
      - a14_route_probe.rst
    * - a15
      - 9602304 up to the detailed route, 66c633f from the routed ECO
-     - make signoff from a clean checkout, carried over two sessions; in
-       the first ECO round's route when recorded
+     - make signoff from a clean checkout, carried over two sessions;
+       stopped in the first ECO round's route after DRT-1231 on an untouched
+       scan pin
      - -126.70 (global route), -172.31 before the first ECO round
      - -69,989 (global route)
      - -69.99 (global route), -84.83 before the first ECO round

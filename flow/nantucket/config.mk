@@ -110,8 +110,11 @@ export ECO_PORT_SKEW_SKIP = clk ring_clk rst_n ring_rst_n scan_en test_mode
 # their data inputs keep ECO_HOLD_SLACK_MARGIN of hold. It equals the repair's setup margin,
 # since the new route moves the paths that the edits leave alone as much as the repaired ones.
 export ECO_USEFUL_SKEW_MARGIN = 30
-# New route of a round: the nets of changed cells and of the runs of abutting cells (gaps up to
-# this many um) that hold them, and of the nets that the router then names; the last of the
-# attempts routes every signal net (flow/scripts/eco_route.tcl)
+# New route of a round (flow/scripts/eco_route.tcl): the nets of changed cells and of the runs of
+# abutting cells (gaps up to this many um) that hold them, then the nets that the router names,
+# and every signal net in the last of the attempts. One attempt routes every signal net at once.
+# In run a15's first round the route of the changed nets was no faster than a full route, and
+# in its third iteration, after 1 h 17 min, it stopped on an untouched scan pin without an
+# access point (DRT-1231), so every round routes every signal net.
 export ECO_REROUTE_GAP = 0
-export ECO_REROUTE_ATTEMPTS = 4
+export ECO_REROUTE_ATTEMPTS = 1

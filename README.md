@@ -86,21 +86,22 @@ capture to 30 ps, as far as every path that the leaf launches keeps 30 ps and
 its data inputs keep 10 ps of hold at the fast corner (since 6ec3c40; a12's
 round delayed only leaves with misses, by 15 ps, and did not weigh hold). It
 then repairs setup (with 30 ps to spare) and hold (10 ps), places only the
-changed cells, and writes the patch. Since 33782ce the route, in a session of
-its own (`flow/scripts/eco_route.tcl`), unroutes only the nets of changed
+changed cells, and writes the patch. The route runs in a session of its own
+(`flow/scripts/eco_route.tcl`) and routes every signal net again, while the
+clock nets that the edits left alone keep their routed wires. With
+`ECO_REROUTE_ATTEMPTS` above 1 it can instead route only the nets of changed
 cells, the edited clock nets and the nets of the cells that abut a changed
-cell in its row, and the rest keep their wires (a13's round, at 6ec3c40,
-still routed every data net again). A session that stops on a pin without an
-access point (DRT-1231) names its net for the next session, which starts again
-from the patch. The fourth session, and the one after a route that left more
-violations than the full route, route every signal net, as the full route does.
-Each round's database and extraction are kept, so a stopped build goes on from
-the last finished round. A net whose global route misses one of its pins is
+cell, restarting with more nets unrouted when the router stops on a pin
+without an access point (DRT-1231), and routing every signal net in the last
+attempt or after a route that left violations. The guard test runs that
+mode on gcd. In run a15 it saved no time and stopped on DRT-1231 after 1 h
+17 min, so the flow does not use it. Each round's database and extraction
+are kept, so a stopped build goes on from the last finished round. A net whose global route misses one of its pins is
 left out of the slew repair and named in the round's report. A round without
 violations, slew repair or clock edits passes its database unchanged. A guard
 stops a round when a route of every signal net leaves more violations than the
-full route did; `make eco-guard-test`, in CI, sees a round's route of ORFS's
-gcd example pass, and a route of every signal net cut short after the
+full route did; `make eco-guard-test`, in CI, sees a round's route of the
+changed nets of ORFS's gcd example pass, and a route of every signal net cut short after the
 router's first iteration stop (51 violations, FLW-0963;
 `runs/eco_guard.txt`). The tree stage moves tree buffers onto their loads and
 splits only leaf nets (a09): on one placement that put 94.4% of the register
@@ -143,22 +144,25 @@ detailed route on the other twelve.
 - No `make signoff` of the present flow has run to its end, and so revision A
   is not signed off in the specification's sense. a13's database, which
   passes sign-off, came from three ECO rounds run at three commits. With a
-  full reroute in every round, a clean run took about thirteen hours on this
+  full reroute in every round, a clean run takes about thirteen hours on this
   machine (a11: global-route stage 1 h 24 min and detailed route 2 h 3 min at
-  12 threads; each ECO round about 2 h 40 min). Run a15 is a `make signoff`
-  from a clean checkout of 9602304, carried on by `make signoff KEEP_BUILD=1`
-  at 66c633f from its kept stages (`runs/a15_clean.rst`): it reproduced a11's
-  global route to the last figure, routed with no violation, and was in its
-  first ECO round's route when this was written. Its outcome is not yet
-  known. Each round's database is kept, so the run can go on from its last
-  finished round in a later session.
-- The route of the changed nets alone (since 33782ce) saved no time in a15's
-  first round: with 12,246 of about 70,000 nets to route, the router's first
-  iteration took 31 min 39 s and left 34,151 violations, and the second 40 min
-  35 s (3,686), against 27 min 57 s (29,293) and 36 min 10 s (5,250) for the
-  full route of the same block. Most of the full route's
-  first-iteration violations lie on M2 (16,819 of 29,293) and M3 (6,923); a
-  global-route adjustment that moves demand off M2 has not been tried.
+  12 threads; each ECO round about 2 h 40 min), longer than a working
+  session. Run a15 is a `make signoff` from a clean checkout of 9602304,
+  carried on by `make signoff KEEP_BUILD=1` from its kept stages
+  (`runs/a15_clean.rst`): it reproduced a11's global route to the last
+  figure and routed with no violation, and its first ECO round's route of the
+  changed nets stopped on DRT-1231. Its build folder holds every stage up to
+  the detailed route. The ECO now keeps each round's database, so a run can go
+  on from its last finished round in a later session.
+- The route of the changed nets alone (since 33782ce, now off) saved no time
+  in a15's first round: with 12,246 of about 70,000 nets to route, the
+  router's first iteration took 31 min 39 s and left 34,151 violations, and
+  the second 40 min 35 s (3,686), against 27 min 57 s (29,293) and 36 min 10
+  s (5,250) for the full route of the same block. Early in the third it
+  stopped on an untouched scan pin without an access point (DRT-1231). Most
+  of the full route's first-iteration violations lie on M2 (16,819 of 29,293)
+  and M3 (6,923); a global-route adjustment that moves demand off M2 has not
+  been tried.
 - The ECO's port balance counts the registers on `scan_in` and `scan_out`
   paths since 093c399, which the functional mode's SDC gives budgets; before
   it the ECO found 599 port registers of `clk` against sign-off's 622, and
@@ -171,12 +175,15 @@ detailed route on the other twelve.
   scan hop into the record queue, port skew 3.9 ps under its limit. Each new
   detailed route of every data net moved the repaired slack by 20 to 30 ps
   (a12: +15.2 to -15.2 ps; a13: +30.1 to +10.5 ps) and the repaired hold by 8
-  to 9 ps. Whether the route of the changed nets alone, since 33782ce, holds
-  them better has not yet been measured: run a14 was stopped 40% into the
-  router's first iteration, where it had 948 violations against 7,408 for a
-  full reroute of a13 at the same share, at about the same processor time.
+  to 9 ps. Whether a route of the changed nets alone would hold them better
+  was not measured: run a14 was stopped 40% into the router's first
+  iteration, and a15's first round stopped on DRT-1231.
 - The route session's step to a route of every signal net after a route of the
-  changed nets that left violations is not exercised by the guard test.
+  changed nets that left violations is not exercised by the guard test, nor
+  is its restart after DRT-1231, which ran once in a15. The guard test's
+  passing case is a route of the changed nets, a mode that the flow no longer
+  uses; the full reroute that the flow uses passes there only in the rounds
+  of a13 and earlier runs, not in the test.
 - Sign-off's drc runs the deck on a draw of 100 of the die's 496 windows.
   a13 passed on the default draw and on `--seed 2`, `3` and `4`
   (`runs/a13_signoff.txt`); the draws may overlap, and windows outside them
