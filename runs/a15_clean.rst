@@ -104,5 +104,7 @@ The flow's rounds now route every signal net at once
 (``ECO_REROUTE_ATTEMPTS`` = 1 in ``flow/nantucket/config.mk``), as a13's
 did; the route session of its own and the kept databases of each round stay.
 The change alters the ECO's stamp, so the run's next continuation repeats its
-first round from the repair. It had not been continued when this record was
-written.
+first round from the repair. That continuation, ``make signoff NUM_CORES=14
+KEEP_BUILD=1`` at 94e432f, began at 14:24 (14 threads from the ECO on, so
+that the round's full route could end within its session) and was in its
+first round when this record was written.

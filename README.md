@@ -151,9 +151,11 @@ detailed route on the other twelve.
   carried on by `make signoff KEEP_BUILD=1` from its kept stages
   (`runs/a15_clean.rst`): it reproduced a11's global route to the last
   figure and routed with no violation, and its first ECO round's route of the
-  changed nets stopped on DRT-1231. Its build folder holds every stage up to
-  the detailed route. The ECO now keeps each round's database, so a run can go
-  on from its last finished round in a later session.
+  changed nets stopped on DRT-1231. It was carried on again at 94e432f, with
+  every signal net routed in each round and 14 threads from the ECO on, and
+  was in its first ECO round when this was written. The ECO now keeps each
+  round's database, so the run can go on from its last finished round in a
+  later session.
 - The route of the changed nets alone (since 33782ce, now off) saved no time
   in a15's first round: with 12,246 of about 70,000 nets to route, the
   router's first iteration took 31 min 39 s and left 34,151 violations, and
