@@ -106,5 +106,10 @@ did; the route session of its own and the kept databases of each round stay.
 The change alters the ECO's stamp, so the run's next continuation repeats its
 first round from the repair. That continuation, ``make signoff NUM_CORES=14
 KEEP_BUILD=1`` at 94e432f, began at 14:24 (14 threads from the ECO on, so
-that the round's full route could end within its session) and was in its
-first round when this record was written.
+that the round's full route could end within its session). Its repair gave
+the same figures as at 12 threads (1,115 cells added, 360 resized, 6,117 nets
+changed), and its route of every signal net (56,259 nets unrouted, as in the
+full route) had 31,053 violations after iteration 0 (34 min 2 s) and 3,961
+after iteration 1 (45 min 26 s), slower than the full route at 12 threads.
+At that pace the round would end after its session, so the next continuation
+has to repeat the first round's route.

@@ -152,8 +152,9 @@ detailed route on the other twelve.
   (`runs/a15_clean.rst`): it reproduced a11's global route to the last
   figure and routed with no violation, and its first ECO round's route of the
   changed nets stopped on DRT-1231. It was carried on again at 94e432f, with
-  every signal net routed in each round and 14 threads from the ECO on, and
-  was in its first ECO round when this was written. The ECO now keeps each
+  every signal net routed in each round and 14 threads from the ECO on; its
+  first round's route (3,961 violations after two iterations in 1 h 19 min)
+  would end after its session. The ECO now keeps each
   round's database, so the run can go on from its last finished round in a
   later session.
 - The route of the changed nets alone (since 33782ce, now off) saved no time
