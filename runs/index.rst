@@ -180,3 +180,15 @@ sign-off run is named.
      - 0 router violations after the detailed route
      - 1,115 cells added in the first ECO round
      - a15_clean.rst
+   * - a16
+     - 817dd51, with the delay cells freed for the tree stage's hold repair
+       (not committed)
+     - probe: the tree stage's hold repair, then a global route without
+       repair; not adopted
+     - -404.07 (global route, before repair; -274.23 with BUFx2)
+     - -109,275 (-52,745 with BUFx2)
+     - -156.75 (global route, before repair; -121.61 with BUFx2)
+     - 0 after 12 extra iterations, as with BUFx2
+     - not routed
+     - 64,878 instances (69,758 with BUFx2)
+     - a16_hold_cells.rst
