@@ -192,3 +192,17 @@ sign-off run is named.
      - not routed
      - 64,878 instances (69,758 with BUFx2)
      - a16_hold_cells.rst
+   * - a17
+     - 817dd51 (flow of 94e432f)
+     - make signoff from a clean checkout, in one session; see the record
+     - -126.70 (global route), -172.31 before the ECO, -22.85 after its
+       first round
+     - -69,989 (global route)
+     - -69.99 (global route), -84.83 before the ECO, -10.72 after its first
+       round
+     - 0
+     - 0 router violations after the detailed route and after the first ECO
+       round
+     - 9,954 hold buffers after the tree; 1,115 cells added in the first ECO
+       round, 218 in the second
+     - a17_clean.rst
