@@ -194,15 +194,14 @@ sign-off run is named.
      - a16_hold_cells.rst
    * - a17
      - 817dd51 (flow of 94e432f)
-     - make signoff from a clean checkout, in one session; see the record
-     - -126.70 (global route), -172.31 before the ECO, -22.85 after its
-       first round
-     - -69,989 (global route)
-     - -69.99 (global route), -84.83 before the ECO, -10.72 after its first
-       round
+     - make signoff from a clean checkout, in one go (5 h 7 min): GDS,
+       views, whole sign-off run SIGNOFF PASS (28 passed) and own checks
+       passed (a17_signoff.txt)
+     - +19.5 (sign-off, func SS); -126.70 at global route, +11.28 after the
+       third ECO round (flow report)
+     - 0 (sign-off); -69,989 at global route
+     - +3.1 (sign-off, FF); -69.99 at global route
      - 0
-     - 0 router violations after the detailed route and after the first ECO
-       round
-     - 9,954 hold buffers after the tree; 1,115 cells added in the first ECO
-       round, 218 in the second
+     - 0 router violations after the detailed route and each ECO round
+     - 51.67% routed; 45,738 cells (sign-off), 69,223 instances
      - a17_clean.rst

@@ -10,45 +10,35 @@ block is ASAP7 at 1.0 GHz, flat, with 14 SRAM macros in one row along the south
 edge. Revision A is described here; revision B, the same logic in a shorter
 outline, follows it.
 
-![Routed revision A, run a13](runs/a13_routed.png)
+![Routed revision A, run a17](runs/a17_routed.png)
 
 ## Status
 
-Revision A's routed database of run a13 passes sign-off: the whole sign-off
-run of that database (`signoff run signoff/nantucket.toml -D build=... -j 12
---record`) ends in **SIGNOFF PASS**, with 28 checks passed, none open and
-`signoff/pending` removed (`runs/a13_signoff.txt`, figures in
-`runs/signoff.csv`). The specification counts the design as signed off only
-when one `make signoff` from a clean checkout ends in SIGNOFF PASS and the
-project's own checks pass, and no such run of the present flow has ended yet,
-so revision A is not yet signed off in that sense. Revision B has not been
+**Revision A is signed off.** Run a17, one `make signoff NUM_CORES=12` in a
+fresh clone of 817dd51 with an empty build folder, rebuilt every result from
+the RTL to GDS and views, with the routed ECO's three rounds, ran
+`signoff run signoff/nantucket.toml` whole, which ended in **SIGNOFF PASS**
+(28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults), and ran the project's own checks, which all passed. The make took
+5 h 7 min on this machine and ended without an error (`runs/a17_clean.rst`,
+`runs/a17_signoff.txt`, worst path `runs/a17_worst_paths.txt`). The clone had
+no lock beside it, so sign-off's lock check did not apply in that run;
+`signoff lock` in the working checkout, whose `signoff/` files are those of
+817dd51, passes. The make runs sign-off without `--record`, so
+`runs/signoff.csv` holds no row for a17 (its last row is a13's). Commits
+after 817dd51 change only `runs/` and this README. Revision B has not been
 started.
 
-a13 is a third round of the routed ECO (commit 6ec3c40) on a12's database,
-and a12 the second round (99c1ef8) on the first-round database of a11, which
-took the flow from a clean checkout of 0e8922d through synthesis, placement,
-the trees, global and detailed route (no overflow, no violation) and the
-first ECO round (`runs/a11_clean.rst`, `runs/a12_eco.rst`,
-`runs/a13_eco.rst`). Each round ran with the ECO of its own commit and was
-started by hand with the `make eco` recipe's commands; then the final report,
-GDS, pictures, the project's own checks and two whole sign-off runs ran on the
-result. a13 is thus not a `make signoff` from a clean checkout of one commit:
-the last such run to its end is a08's (db5401b), and the present flow, with
-three ECO rounds, would take about thirteen hours on this machine.
-
-The third round brought every register clock leaf whose worst capture had
-less than 30 ps of setup slack to that margin by delay buffers ahead of the
-leaf's driver (72 buffers on 48 leaves, 47 of them in the record queue's
-gated tree), as far as the
-leaf's launches and the hold of its data inputs at the fast corner allowed,
-then repaired setup to +30.1 ps and hold to +10.0 ps on its estimate; its new
-detailed route of every data net left no violation and took 19.6 ps of setup
-and 8.9 ps of hold back. Against a12 (SIGNOFF OPEN, setup -15.2 ps on 10
-endpoints, hold -2.8 ps on one scan hop), a13 has setup at +10.5 ps (worst
-`control.dict_trainer_wdata[72]` to the write data of dictionary bank 7's
-SRAM; the record queue is no longer the worst) and hold at +1.1 ps (a scan
-hop into the queue, at FF), with port skew at 46.1 ps against 50 (a12: 44.1
-ps). Figures name the run that made them; the run table is `runs/index.rst`.
+a17 repeated, to the last figure, the global route of a11 and a15 and the
+detailed route and first ECO repair of a15: the flow gives the same result at
+12 threads. Its ECO rounds took setup from -172.31 ps before the first to
++11.28 ps after the third on the flow's own report, and hold at the fast
+corner from -84.83 to +3.11 ps; each round routed every signal net again
+with no violation. Sign-off reads setup +19.5 ps (`flow.stall_q` to
+`control.record.queue[110]`, func, SS) and hold +3.1 ps (FF). Before a17,
+a13's database, from three ECO rounds started by hand at three commits, also
+passed a whole sign-off run (`runs/a13_signoff.txt`, `runs/signoff.csv`).
+Figures name the run that made them; the run table is `runs/index.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 7412038 (`rtl/` and the file list
 in `design.json`, `HASH_POSITIONS` = 3). Later commits changed the bench, the
@@ -57,18 +47,18 @@ change needs a reason from a report, a review or a failing test.
 
 | target (the specification's) | measured | run, commit | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298; sign-off bench of a13 | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 | sign-off bench of a13 | met in RTL simulation |
-| about 50,000 placed cells | 50,533 cells at synthesis (sign-off figure) | a08, db5401b; sign-off of a13 | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +10.5 ps (func); output setup +19.5 ps | sign-off of a13 | met |
-| hold at SS, TT and FF, 8 ps uncertainty | +8.5 ps at SS, +9.2 ps at TT, +1.1 ps at FF | sign-off of a13 | met |
-| utilization 50% (revision A) | 51.61% routed (`scripts/utilization.py`) | a13 | met |
-| SLVT at most 28% of cells | 10.98% (7,552 of 68,784 cells) | a13, `scripts/vt_share.py` | met |
-| static IR drop 3% per rail | 1.18% | sign-off of a13 | met |
-| port budgets and skew at port registers | port skew 46.1 ps against 50 | sign-off of a13 | met |
-| DRC and LVS | drc and lvs passed; 0 router violations | sign-off of a13 | met |
-| clock and signal slew | clock pins within 60 ps at TT (35.5 ps); no pin over 0.32 ns at any corner | sign-off of a13 | met |
-| mutants and coverage | mutants and coverage passed | sign-off of a13 | met |
+| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298; sign-off bench of a17 | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 | sign-off bench of a17 | met in RTL simulation |
+| about 50,000 placed cells | 50,533 cells at synthesis (sign-off figure) | sign-off of a17 | met |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +19.5 ps (func); output setup +41.4 ps | sign-off of a17 | met |
+| hold at SS, TT and FF, 8 ps uncertainty | +11.8 ps at SS, +13.9 ps at TT, +3.1 ps at FF | sign-off of a17 | met |
+| utilization 50% (revision A) | 51.67% routed (`scripts/utilization.py`) | a17 | met |
+| SLVT at most 28% of cells | 9.86% (6,828 of 69,223 cells) | a17, `scripts/vt_share.py` | met |
+| static IR drop 3% per rail | 1.17% | sign-off of a17 | met |
+| port budgets and skew at port registers | port skew 27.1 ps against 50 | sign-off of a17 | met |
+| DRC and LVS | drc and lvs passed; 0 router violations | sign-off of a17 | met |
+| clock and signal slew | clock pins within 60 ps at TT (35.6 ps); electrical passed | sign-off of a17 | met |
+| mutants and coverage | mutants and coverage passed | sign-off of a17 | met |
 
 The flow ends with a routed ECO (`flow/scripts/eco.tcl`, `make eco`) in three
 rounds, each on the one before's result and its extraction. Each round, on
@@ -110,12 +100,12 @@ clock pins within 30 ps of their clock's mean, against 59.5% with a08's flow
 buffer across a macro pair from its loads, which the ECO's repeaters now
 correct after the route (`runs/a10_eco.rst`).
 
-The project's own checks all passed on a13's routed database, each script
-run on a13's final database and netlist (`make own-checks` with the build
-folder named): the four-state simulation of the RTL and of the routed netlist
-(657 cycles, no unknown control output), the scan flush through every chain of
-the routed netlist (16 chains, 9,033 flops), utilization (51.61%), the SLVT
-share (10.98%) and the clock-tree figures. The clock-tree script reads
+The project's own checks all passed in a17's own step (`make check-own` in
+the make signoff), on that run's final database and netlist: the four-state
+simulation of the RTL and of the routed netlist (657 cycles, no unknown
+control output), the scan flush through every chain of the routed netlist (16
+chains, 9,033 flops), utilization (51.67%), the SLVT share (9.86%) and the
+clock-tree figures. The clock-tree script reads
 placement parasitics, not the extracted ones. Revision A is flat, so flat
 timing across a hierarchy does not apply to it.
 
@@ -141,22 +131,14 @@ detailed route on the other twelve.
 
 ### Open items
 
-- No `make signoff` of the present flow has run to its end, and so revision A
-  is not signed off in the specification's sense. a13's database, which
-  passes sign-off, came from three ECO rounds run at three commits. With a
-  full reroute in every round, a clean run takes about thirteen hours on this
-  machine (a11: global-route stage 1 h 24 min and detailed route 2 h 3 min at
-  12 threads; each ECO round about 2 h 40 min), longer than a working
-  session. Run a15 is a `make signoff` from a clean checkout of 9602304,
-  carried on by `make signoff KEEP_BUILD=1` from its kept stages
-  (`runs/a15_clean.rst`): it reproduced a11's global route to the last
-  figure and routed with no violation, and its first ECO round's route of the
-  changed nets stopped on DRT-1231. It was carried on again at 94e432f, with
-  every signal net routed in each round and 14 threads from the ECO on; its
-  first round's route (3,961 violations after two iterations in 1 h 19 min)
-  would end after its session. The ECO now keeps each
-  round's database, so the run can go on from its last finished round in a
-  later session.
+- A `make signoff` takes hours. a17's took 5 h 7 min at 12 threads on this
+  machine; on a15's machine the same flow ran about 2.6 times as slowly
+  (detailed route's first iteration 27 min 57 s against 10 min 41 s), and a
+  clean run there would have taken about thirteen hours (a15: global-route
+  stage 1 h 15 min, detailed route 1 h 58 min, each ECO round about 2 h 40
+  min), more than a working session. `make signoff KEEP_BUILD=1` goes on from
+  the stages already built, as run a15 did over two sessions without reaching
+  its end (`runs/a15_clean.rst`).
 - The route of the changed nets alone (since 33782ce, now off) saved no time
   in a15's first round: with 12,246 of about 70,000 nets to route, the
   router's first iteration took 31 min 39 s and left 34,151 violations, and
@@ -174,13 +156,23 @@ detailed route on the other twelve.
   database found sign-off's 622 and its worst, and so did the fourth round
   that run a14 began on a13 (it delayed three leaves); no round with it has
   run to its end.
-- Margins at sign-off are thin: setup +10.5 ps at SS, hold +1.1 ps at FF on a
-  scan hop into the record queue, port skew 3.9 ps under its limit. Each new
-  detailed route of every data net moved the repaired slack by 20 to 30 ps
-  (a12: +15.2 to -15.2 ps; a13: +30.1 to +10.5 ps) and the repaired hold by 8
-  to 9 ps. Whether a route of the changed nets alone would hold them better
-  was not measured: run a14 was stopped 40% into the router's first
-  iteration, and a15's first round stopped on DRT-1231.
+- Margins at sign-off are thin: in a17, setup +19.5 ps at SS and hold +3.1
+  ps at FF (`data_to_hash.d[119]` to `control.sample_data[119]`); port skew
+  is 27.1 ps against 50. Each new detailed route of every data net moves the
+  repaired slack: in a17's second round from +30.7 ps on the repair's
+  estimate to +13.3 ps after the route (hold +10.0 to +3.4 ps), in its third
+  from +33.6 to +11.3 ps (hold +6.8 ps, RSZ-0064, to +3.1 ps), on the flow's
+  report, and in a12 and a13 by 20 to 30 ps (+15.2 to -15.2 ps; +30.1 to
+  +10.5 ps).
+  Whether a route of the changed nets alone would hold them better was not
+  measured: run a14 was stopped 40% into the router's first iteration, and
+  a15's first round stopped on DRT-1231.
+- ASAP7's delay cells in the tree stage's hold repair (run a16,
+  `runs/a16_hold_cells.rst`) put in 5,074 HB4xp67 cells where the flow puts
+  9,954 BUFx2, but left the global route's demand as it was (20.68% against
+  20.74%, 12 extra iterations in both). What they do to timing after the
+  global-route stage's repair and to the detailed route was not measured;
+  the flow keeps BUFx2.
 - The route session's step to a route of every signal net after a route of the
   changed nets that left violations is not exercised by the guard test, nor
   is its restart after DRT-1231, which ran once in a15. The guard test's
@@ -189,8 +181,8 @@ detailed route on the other twelve.
   of a13 and earlier runs, not in the test.
 - Sign-off's drc runs the deck on a draw of 100 of the die's 496 windows.
   a13 passed on the default draw and on `--seed 2`, `3` and `4`
-  (`runs/a13_signoff.txt`); the draws may overlap, and windows outside them
-  have not been judged.
+  (`runs/a13_signoff.txt`), a17 on the default draw; the draws may overlap,
+  and windows outside them have not been judged.
 - The record queue's paths are deep: in a timing report on a11's placed
   database (ideal clocks, placement estimate) the worst,
   `control.record.append_line[1]` to `control.record.queue[15]`, passes 17
@@ -217,7 +209,8 @@ detailed route on the other twelve.
   router and the guard; its size is not reported.
 - The outline (die 308.34 x 156.33 um, core 304.02 x 152.01 um,
   `die_area_um2` 48,203) gave 51.41% routed utilization in a08, 51.55% in
-  a09, 51.48% in a10, 51.57% in a12 and 51.61% in a13, and stays.
+  a09, 51.48% in a10, 51.57% in a12, 51.61% in a13 and 51.67% in a17, and
+  stays.
 - Four mutants survive across the two draws: two that we argue equivalent,
   one that changes only what the specification leaves open, and one that no
   port shows (`runs/mutants.rst`).
