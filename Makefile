@@ -7,10 +7,25 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
-BUILD ?= build/nantucket
 DESIGN_JSON ?= design.json
 
-CONFIG := flow/nantucket/config.mk
+# Level: revision A (a), or revision B (b), which is revision A's synthesized netlist in a
+# shorter outline. Each has its own config.mk and build folder; B's config.mk takes A's and
+# changes a few settings.
+LEVEL ?= a
+A_CONFIG := flow/nantucket/config.mk
+B_CONFIG := flow/nantucket_b/config.mk
+A_BUILD ?= build/nantucket
+B_BUILD ?= build/nantucket_b
+ifeq ($(LEVEL),a)
+CONFIG := $(A_CONFIG)
+BUILD ?= $(A_BUILD)
+else ifeq ($(LEVEL),b)
+CONFIG := $(B_CONFIG)
+BUILD ?= $(B_BUILD)
+else
+$(error LEVEL is a or b, not $(LEVEL))
+endif
 RESULTS := $(BUILD)/results/asap7/nantucket/base
 RTL := $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
 
@@ -43,7 +58,8 @@ PLACED ?= $(GLOBAL_PLACE_ODB)
 # rewritten only when that content changes. An edit to a later stage's settings, or a checkout
 # that only touches dates, then rebuilds nothing before it.
 STAMPS := $(BUILD)/stamps
-STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(CONFIG)
+STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(A_CONFIG) \
+  $(if $(filter b,$(LEVEL)),--level-config $(B_CONFIG))
 BASE_SECTIONS := Nantucket-CMP revision A on ORFS,Design,Macros,Libraries and corners
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds views signoff \
@@ -61,11 +77,24 @@ final: $(FINAL_ODB)
 gds: $(GDS)
 
 # Synthesis
+# Revision B does not synthesize: it reads revision A's synthesized netlist, which A's
+# synthesis stage brings up to date first, and is rebuilt when that netlist's content changes.
+A_RESULTS := $(A_BUILD)/results/asap7/nantucket/base
+ifeq ($(LEVEL),a)
 $(STAMPS)/synth: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Synthesis,Clock gates and scan" \
 	  $(RTL) $(DESIGN_JSON) flow/scripts/synth.tcl constraints/flow.sdc constraints/func.sdc
 $(SYNTH_ODB): $(STAMPS)/synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+else
+$(STAMPS)/synth: FORCE
+	$(MAKE) LEVEL=a BUILD=$(A_BUILD) NUM_CORES=$(NUM_CORES) synth
+	$(STAMP) --sections "$(BASE_SECTIONS)" $(A_RESULTS)/1_2_yosys.v $(A_RESULTS)/1_2_yosys.sdc
+$(SYNTH_ODB): $(STAMPS)/synth
+	mkdir -p $(RESULTS)
+	cp $(A_RESULTS)/1_2_yosys.v $(A_RESULTS)/1_2_yosys.sdc $(RESULTS)/
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-1_synth
+endif
 
 # Floorplan: scan swap, outline, macros, pins, taps and supply grid
 $(STAMPS)/floorplan: FORCE

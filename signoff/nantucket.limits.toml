@@ -102,3 +102,9 @@ max = 16
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: die 308.34 x 156.33 um, core 304.02 x 152.01 um, 51.67% routed utilization
+[[goal]]
+figure = "die_area_um2"
+min = 48180
+max = 48225

@@ -102,3 +102,9 @@ max = 16
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline: A's width and south edge, north edge lowered until cells, taps and macros fill 55% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 44900
+max = 45400

@@ -47,6 +47,9 @@ export SCAN_EXCLUDE = core_reset.* ring_reset.*
 # Floorplan
 export DIE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py die)
 export CORE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py core)
+# The west and east stream pins are spread over revision A's core height in both revisions
+# (flow/nantucket/pins.tcl), so that revision B keeps them where revision A has them.
+export PIN_CORE_HEIGHT := $(shell python3 $(SCRIPT_DIR)/core_size.py core-height --level a)
 export PRE_FLOORPLAN_TCL = $(SCRIPT_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl

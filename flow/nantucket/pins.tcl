@@ -58,9 +58,13 @@ proc place_row { names layer edge first last } {
 }
 
 # West and east streams
-# Both stay below 85% of the core height, so the shorter revision B keeps them in place.
+# Both rows span the lower 85% of revision A's core height (PIN_CORE_HEIGHT), in either
+# revision, so that revision B, whose core is lower, keeps them where revision A has them.
 set stream_bottom [expr { $core_bottom + 2.0 }]
-set stream_top [expr { $core_bottom + 0.85 * $core_height - 2.0 }]
+set stream_top [expr { $core_bottom + 0.85 * $::env(PIN_CORE_HEIGHT) - 2.0 }]
+if { $stream_top > $core_bottom + $core_height } {
+  utl::error FLW 921 "Stream pins reach $stream_top um, above the core"
+}
 place_row [ports in_tvalid in_tlast in_tready in_tdata*] M4 west $stream_bottom $stream_top
 place_row [ports out_tvalid out_tlast out_tready out_tkeep* out_tuser* out_tdata*] M4 east \
   $stream_bottom $stream_top

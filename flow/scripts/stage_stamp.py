@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--stamp", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--sections", required=True, help="headings, separated by commas")
+    parser.add_argument("--level-config", help="a level's own config.mk, taken whole (revision B's)")
     parser.add_argument("files", nargs="*")
     args = parser.parse_args()
 
@@ -32,7 +33,8 @@ def main():
         if heading not in sections:
             parser.error(f"{args.config} has no section '{heading}'")
         digest.update("\n".join(sections[heading]).encode())
-    for name in args.files:
+    names = ([args.level_config] if args.level_config else []) + args.files
+    for name in names:
         digest.update(name.encode())
         digest.update(Path(name).read_bytes())
 

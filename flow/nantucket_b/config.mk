@@ -1,0 +1,14 @@
+# Nantucket-CMP revision B on ORFS
+# Revision A's logic in an outline whose north edge is lower, to leave the controller a strip
+# across the die. Revision B takes every setting of revision A and changes only those below.
+# Its flow starts from revision A's synthesized netlist (the Makefile's synthesis stage at
+# LEVEL=b), so the settings of synthesis have no effect here.
+
+include flow/nantucket/config.mk
+
+# Floorplan
+# Revision A's width and south edge, and the north edge lowered until standard cells, taps and
+# macros fill 55% of the core (flow/scripts/core_size.py). The macro row stays on the south
+# core edge, and the pins on the west, east and south edges keep revision A's places.
+export DIE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py die --level b)
+export CORE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py core --level b)
