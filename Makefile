@@ -63,7 +63,7 @@ STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(A_CONFIG) \
 BASE_SECTIONS := Nantucket-CMP revision A on ORFS,Design,Macros,Libraries and corners
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds views signoff \
-  check-own ci-flow check-floorplan early image pictures clock-leaves eco-guard-test clean FORCE
+  check-own ci-flow check-floorplan early image pictures clock-leaves clean FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -249,12 +249,6 @@ CLOCK_LEAVES_LOG ?= clock_leaves
 clock-leaves: $(CLOCK_ODB)
 	CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=$(abspath $(CLOCK_SDC)) $(ORFS) \
 	  RUN_SCRIPT=flow/scripts/clock_leaves.tcl RUN_LOG_NAME_STEM=$(CLOCK_LEAVES_LOG) run
-
-# The routed ECO's guard on a small block: a full reroute passes, one cut short stops
-eco-guard-test:
-	rm -rf build/eco_guard
-	mkdir -p build/eco_guard
-	tests/eco_guard/run.sh build/eco_guard
 
 clean:
 	rm -rf $(BUILD)

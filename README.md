@@ -90,10 +90,10 @@ are kept, so a stopped build goes on from the last finished round. A net whose g
 left out of the slew repair and named in the round's report. A round without
 violations, slew repair or clock edits passes its database unchanged. A guard
 stops a round when a route of every signal net leaves more violations than the
-full route did; `make eco-guard-test`, in CI, sees a round's route of the
-changed nets of ORFS's gcd example pass, and a route of every signal net cut short after the
-router's first iteration stop (51 violations, FLW-0963;
-`runs/eco_guard.txt`). The tree stage moves tree buffers onto their loads and
+full route did; it was seen to stop a route of every signal net cut short
+after the router's first iteration (51 violations, FLW-0963;
+`runs/eco_guard.txt`), in a test on a second design that is no longer in the
+tree, so no test in CI exercises the guard now. The tree stage moves tree buffers onto their loads and
 splits only leaf nets (a09): on one placement that put 94.4% of the register
 clock pins within 30 ps of their clock's mean, against 59.5% with a08's flow
 (`make clock-leaves`, `runs/a09_tree.rst`); some of those moves put a tree
@@ -247,7 +247,6 @@ The test command, which CI runs through `.ci/run`:
     make early
     make check-floorplan
     python3 -m pytest -q tests
-    make eco-guard-test
 
 `make gds` builds revision A from the RTL to GDS, saving a database after each
 stage under `build/nantucket` (the last before the final report is the routed
@@ -260,4 +259,4 @@ netlist, or on those that `OWN_ODB` and `OWN_NETLIST` name, and builds nothing
 (`make check-own` builds the final database first); a missing input fails.
 `make clock-leaves` reports every register's clock arrival against its
 clock's mean on a tree database (4_1_cts.odb by default, `CLOCK_ODB=` for
-another), and `make eco-guard-test` runs the ECO's guard test on its own.
+another).
