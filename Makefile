@@ -20,9 +20,11 @@ B_BUILD ?= build/nantucket_b
 ifeq ($(LEVEL),a)
 CONFIG := $(A_CONFIG)
 BUILD ?= $(A_BUILD)
+SIGNOFF_CONFIG := signoff/nantucket.toml
 else ifeq ($(LEVEL),b)
 CONFIG := $(B_CONFIG)
 BUILD ?= $(B_BUILD)
+SIGNOFF_CONFIG := signoff/nantucket_b.toml
 else
 $(error LEVEL is a or b, not $(LEVEL))
 endif
@@ -226,11 +228,11 @@ ci-flow: $(GLOBAL_PLACE_ODB)
 check-floorplan: $(PLACED)
 	CHECK_ODB=$(PLACED) CHECK_DEF=$(BUILD)/placed.def $(ORFS) \
 	  RUN_SCRIPT=flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def run
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --config $(CONFIG)
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --config $(A_CONFIG) --level $(LEVEL)
 
 # Sign-off's early checks of constraints and taps
 early: $(PLACED)
-	signoff run signoff/nantucket.toml --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
 # Picture of the placed layout
 image: $(PLACED)
@@ -262,9 +264,10 @@ clean:
 OWN_ODB ?= $(RESULTS)/6_final.odb
 OWN_NETLIST ?= $(RESULTS)/6_final.v
 OWN_WORK := $(BUILD)/own_checks
-UTILIZATION_TARGET ?= 50
+# Revision A's plan is 50% at routing, and revision B's outline is drawn for 55% (within one point)
+UTILIZATION_TARGET ?= $(if $(filter b,$(LEVEL)),55,50)
 # percent points either side of the target
-UTILIZATION_TOLERANCE ?= 2
+UTILIZATION_TOLERANCE ?= $(if $(filter b,$(LEVEL)),1,2)
 
 .PHONY: own-checks own-four-state own-four-state-netlist own-scan-flush own-utilization own-vt-share own-clock-tree
 

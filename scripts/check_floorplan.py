@@ -144,7 +144,19 @@ def macro_names(design):
     return [name for name, (master, _, _) in design.components.items() if design.masters[master][0] == "BLOCK"]
 
 
-def check_utilization(design, report):
+def check_outline(design, report, level):
+    die, core = core_size.outline(level)
+    off = [round(actual - planned, 3) for actual, planned in zip(list(design.die) + list(design.core()), die + core)
+           if abs(actual - planned) > TOLERANCE_UM]
+    report.check(
+        not off,
+        f"die {design.die[2] - design.die[0]:.2f} x {design.die[3] - design.die[1]:.2f} um and core as planned for revision "
+        f"{level.upper()} ({die[2]:.2f} x {die[3]:.2f} um; {len(off)} edges off)",
+    )
+
+
+def check_utilization(design, report, level):
+    target = core_size.UTILIZATION if level == "a" else core_size.B_UTILIZATION
     left, bottom, right, top = design.core()
     core_area = (right - left) * (top - bottom)
     used = 0.0
@@ -155,14 +167,15 @@ def check_utilization(design, report):
             used += width * height
     utilization = used / core_area
     report.check(
-        utilization <= core_size.UTILIZATION,
+        utilization <= target,
         f"utilization {100 * utilization:.1f}% of a {right - left:.2f} x {top - bottom:.2f} um core, "
-        f"target {100 * core_size.UTILIZATION:.0f}% at routing",
+        f"target {100 * target:.0f}% at routing",
     )
-    report.check(
-        abs((right - left) - 2 * (top - bottom)) < 0.6,
-        "core width twice its height",
-    )
+    if level == "a":
+        report.check(
+            abs((right - left) - 2 * (top - bottom)) < 0.6,
+            "core width twice its height",
+        )
 
 
 def check_macros(design, report):
@@ -236,7 +249,9 @@ def check_keepouts(design, report, halo_x, halo_y):
 def check_pins(design, report):
     die_left, die_bottom, die_right, die_top = design.die
     left, bottom, right, top = design.core()
-    stream_limit = bottom + STREAM_HEIGHT_FRACTION * (top - bottom)
+    # Both revisions place the streams on revision A's core height
+    _, a_core = core_size.outline("a")
+    stream_limit = bottom + STREAM_HEIGHT_FRACTION * (a_core[3] - a_core[1])
     wrong_side = []
     too_high = []
     wrong_layer = []
@@ -338,12 +353,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--masters", help="master sizes (default: the DEF's name with .masters)")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--level", choices=["a", "b"], default="a", help="revision, whose outline the design must have")
     args = parser.parse_args()
     settings = read_settings(args.config)
     masters = read_masters(args.masters or args.def_path + ".masters")
     design = Design(args.def_path, masters)
     report = Report()
-    check_utilization(design, report)
+    check_outline(design, report, args.level)
+    check_utilization(design, report, args.level)
     check_macros(design, report)
     check_keepouts(design, report, float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]))
     check_pins(design, report)

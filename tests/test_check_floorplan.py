@@ -12,7 +12,7 @@ CASES = ROOT / "tests" / "cases"
 GOOD = CASES / "floorplan_good.def"
 
 
-def run_check(def_path):
+def run_check(def_path, level="a"):
     return subprocess.run(
         [
             sys.executable,
@@ -20,6 +20,7 @@ def run_check(def_path):
             "--def", str(def_path),
             "--masters", str(GOOD) + ".masters",
             "--config", str(ROOT / "flow" / "nantucket" / "config.mk"),
+            "--level", level,
         ],
         capture_output=True,
         text=True,
@@ -97,3 +98,25 @@ def test_missing_macro_fails(tmp_path):
     result = run_check(bad)
     assert result.returncode == 1, result.stdout
     assert "FAIL 13 macros" in result.stdout
+
+
+def test_revision_a_outline_fails_as_revision_b():
+    result = run_check(GOOD, level="b")
+    assert result.returncode == 1, result.stdout
+    assert "FAIL die 308.34 x 156.33 um and core as planned for revision B (308.34 x 146.88 um" in result.stdout
+
+
+def test_revision_b_outline_passes_as_revision_b(tmp_path):
+    # The good case moved to revision B's outline: the die's and the rows' north edge lowered
+    text = GOOD.read_text().replace("DIEAREA ( 0 0 ) ( 308340 156330 ) ;", "DIEAREA ( 0 0 ) ( 308340 146880 ) ;", 1)
+    kept = []
+    for line in text.splitlines():
+        fields = line.split()
+        if line.startswith("ROW ") and int(fields[4]) + 270 > 144720:
+            fields[4] = "144450"
+            line = " ".join(fields)
+        kept.append(line)
+    shorter = tmp_path / "b.def"
+    shorter.write_text("\n".join(kept) + "\n")
+    result = run_check(shorter, level="b")
+    assert "PASS die 308.34 x 146.88 um and core as planned for revision B" in result.stdout, result.stdout

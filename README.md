@@ -246,6 +246,8 @@ The test command, which CI runs through `.ci/run`:
     make ci-flow
     make early
     make check-floorplan
+    make LEVEL=b early
+    make LEVEL=b check-floorplan
     python3 -m pytest -q tests
 
 `make gds` builds revision A from the RTL to GDS, saving a database after each
