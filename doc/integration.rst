@@ -163,12 +163,14 @@ What the ring master must do
 Revision B
 ==========
 
-Revision B has the same logic in an outline about 304 x 138 um, against about
-304 x 152 um for revision A, which leaves a full-width strip along the north
-edge for the larger CXL controller. The delivered LEF views give the final
+Revision B has the same logic in a die of 308.34 x 146.88 um (core 304.02 x
+142.56 um), against 308.34 x 156.33 um (core 304.02 x 152.01 um) for revision
+A, which leaves a full-width strip 9.45 um deep along the north edge for the
+larger CXL controller. The delivered LEF views give the final
 outlines. The west, east and south pins keep their exact positions
 and layers. The ring pins keep their x positions and layer and move down with
 the north edge. The supply pins remain M9 straps across the block. Each
 revision is delivered with its GDS, netlist, LEF abstract, Liberty timing
-model, SPEF, SDC and pin file, and a pin comparison shows no difference on the
-west, east and south edges.
+model, SPEF, SDC and pin file, and a pin comparison of the two revisions'
+pin files (``scripts/compare_pins.py``) fails on any difference on the west,
+east and south edges and on any ring pin off its x or off the north edge.

@@ -551,14 +551,32 @@ Revision B
 
 The CXL controller to the north grows in the next stepping. Revision B gives it
 a full-width strip along the north edge by lowering our north edge until the
-same cell and macro area fills 55% of the core, which gives about 304 x 138 um.
-The logic is frozen. Revision B starts from revision A's synthesized netlist
-and must prove equivalent to it, while placement, clock tree, buffering, sizing
-and scan order are redone.
+same cell and macro area fills 55% of the core. The logic is frozen. Revision B
+starts from revision A's synthesized netlist and must prove equivalent to it,
+while placement, clock tree, buffering, sizing and scan order are redone.
 
 West, east and south pins keep their exact positions and layers. Ring pins keep
 their x positions on the new north edge. A pin comparison against revision A on
 the three kept edges, and by x on the north edge, must find no difference.
+
+=======================  ===========================  ===========================
+                         revision A                   revision B
+=======================  ===========================  ===========================
+die (um)                 308.34 x 156.33              308.34 x 146.88
+core (um)                304.02 x 152.01, 563 rows    304.02 x 142.56, 528 rows
+die area (um2)           48,203                       45,289
+planned utilization      50%                          55% (within one point)
+controller strip         none                         9.45 um across the north
+macro row                on the south core edge       the same, in the same places
+band above the row       about 67 um                  about 57 um
+=======================  ===========================  ===========================
+
+The outline is derived under `Core size`_. Both revisions have the same macro
+row, channels, pins on the west, east and south edges, power grid pattern and
+layer use, since all of them are placed from the south and west core edges.
+The north ring pins keep their x and move down with the north edge. The clock
+enters at the same pin and the trees are built again on revision B's
+placement, with the same structure as revision A's (`Clocking`_).
 
 
 Sizes and margins
@@ -578,9 +596,17 @@ typical-only macro model.
 
 Cells and macros then take about 23,050 um2. Filling 50% of the core needs about
 46,100 um2, and with the width twice the height that is about 304 x 152 um.
-Revision B keeps the width, and 23,050 / 0.55 / 304 gives a height of about
-138 um. The west and east pins lie below 129 um, so they fit under B's north
-edge.
+
+Revision B's outline is derived from revision A's routed figures rather than
+from this estimate. In revision A's signed-off run (a17) standard cells take
+8,934 um2, taps 196 um2 and macros 14,747 um2, 23,878 um2 in all, 51.67% of
+the 304.02 x 152.01 um core. Revision B keeps the width and the south edge and
+lowers the north edge by whole 0.27 um rows until that area, with the taps
+scaled to the number of rows, fills 55% of the core. At 529 rows it fills
+54.99%, and at 528 rows (142.56 um) 55.07%, so the core is 304.02 x 142.56 um
+and the die, with the same 2.16 um margin, 308.34 x 146.88 um
+(``flow/scripts/core_size.py``). The west and east pins lie below 129 um, so they
+fit under revision B's north edge.
 
 Stage budget
 ------------
