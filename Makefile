@@ -65,7 +65,7 @@ STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(A_CONFIG) \
 BASE_SECTIONS := Nantucket-CMP revision A on ORFS,Design,Macros,Libraries and corners
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds views signoff \
-  check-own ci-flow check-floorplan early image pictures clock-leaves clean FORCE
+  check-own ci-flow check-floorplan early image pictures clock-leaves pins compare-pins clean FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -140,7 +140,8 @@ $(GLOBAL_ROUTE_ODB): $(CTS_ODB) $(STAMPS)/global-route
 $(STAMPS)/route: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Detailed route and finishing"
 $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_TURN) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Routed ECO: clock edits, then slew, setup and hold repair on the extracted wires, and a new
 # detailed route; three times, each round on the one before's result and extraction, since each
@@ -160,7 +161,7 @@ rm -f $(RESULTS)/$(2).odb $(RESULTS)/$(2).sdc $(RESULTS)/$(2)_patch.odb $(RESULT
 ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
   RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco$(3) run
 attempt=1; \
-until ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_ROUTE_ATTEMPT=$$attempt $(ORFS) \
+until ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_ROUTE_ATTEMPT=$$attempt $(ROUTE_TURN) $(ORFS) \
     RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco$(3)_route_$$attempt run; do \
   test -e $(ECO_OBJECTS)/6_eco$(3)_retry; \
   attempt=$$((attempt + 1)); \
@@ -192,7 +193,7 @@ $(FINAL_ODB): $(ECO_ODB) $(STAMPS)/final
 $(GDS): $(FINAL_ODB)
 	$(ORFS) do-gds
 
-# Hand-off views: netlist, SDC, LEF abstract, and SPEF and Liberty for each corner
+# Hand-off views: netlist, SDC, LEF abstract, pin file, and SPEF and Liberty for each corner
 views: $(GDS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
@@ -200,19 +201,55 @@ views: $(GDS)
 	    RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
 	done
 	cp $(GDS) $(VIEWS)/nantucket.gds
+	for view in nantucket.v nantucket.sdc nantucket.lef nantucket.pins nantucket_slow.lib nantucket_fast.lib \
+	  nantucket_slow.spef nantucket_fast.spef nantucket.gds; do test -s $(VIEWS)/$$view; done
+
+# Pin file of a database (the final one unless PINS_ODB names another); it builds nothing
+PINS_ODB ?= $(RESULTS)/6_final.odb
+PINS_FILE ?= $(BUILD)/nantucket.pins
+pins:
+	test -s $(PINS_ODB)
+	PINS_ODB=$(abspath $(PINS_ODB)) PINS_FILE=$(abspath $(PINS_FILE)) $(ORFS) \
+	  RUN_SCRIPT=flow/scripts/write_pins.tcl RUN_LOG_NAME_STEM=write_pins run
+
+# Revision B's pins against revision A's, from the pin files of both levels' views: the west,
+# east and south pins unchanged, the ring pins at their x, layer and shape on B's north edge
+compare-pins:
+	$(PYTHON) scripts/compare_pins.py $(A_BUILD)/views/nantucket.pins $(B_BUILD)/views/nantucket.pins
 
 # The project's own checks of what sign-off does not measure, on the final database
 check-own: $(FINAL_ODB)
 	$(MAKE) -k own-checks
 
-# Every level from a clean checkout to GDS, then sign-off and our own checks. With KEEP_BUILD=1
-# it goes on from the stages already built, which their content stamps hold to the checkout.
+# Both levels from a clean checkout to GDS and views, then both sign-off runs, both levels' own
+# checks and the pin comparison. Revision A's synthesis runs first; then the two levels run side
+# by side, each on its own half of the cores (taskset) with half the threads, and their detailed
+# routes (the route stage and each ECO round's route, about 31 GB each at 12 threads) take turns
+# through a lock file. With KEEP_BUILD=1 it goes on from the stages already built, which their
+# content stamps hold to the checkout. RECORD=1 renews runs/signoff.csv from both sign-off runs.
+HALF_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+A_CPUS ?= 0-$(shell echo $$(( $(HALF_CORES) - 1 )))
+B_CPUS ?= $(HALF_CORES)-$(shell echo $$(( 2 * $(HALF_CORES) - 1 )))
+ROUTE_LOCK ?=
+ROUTE_TURN = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK))
 signoff:
-	$(if $(KEEP_BUILD),,rm -rf $(BUILD))
-	$(MAKE) gds views NUM_CORES=$(NUM_CORES)
+	$(if $(KEEP_BUILD),,rm -rf $(A_BUILD) $(B_BUILD))
+	mkdir -p build
+	$(MAKE) LEVEL=a synth NUM_CORES=$(NUM_CORES)
 	status=0; \
-	signoff run signoff/nantucket.toml || status=1; \
-	$(MAKE) check-own || status=1; \
+	taskset -c $(A_CPUS) $(MAKE) LEVEL=a gds views NUM_CORES=$(HALF_CORES) ROUTE_LOCK=$(abspath build/route.lock) \
+	  > build/signoff_a.log 2>&1 & a_job=$$!; \
+	taskset -c $(B_CPUS) $(MAKE) LEVEL=b gds views NUM_CORES=$(HALF_CORES) ROUTE_LOCK=$(abspath build/route.lock) \
+	  > build/signoff_b.log 2>&1 & b_job=$$!; \
+	wait $$a_job || { status=1; echo "revision A's build failed, see build/signoff_a.log"; }; \
+	wait $$b_job || { status=1; echo "revision B's build failed, see build/signoff_b.log"; }; \
+	test $$status -eq 0
+	status=0; \
+	signoff run signoff/nantucket.toml -j $(NUM_CORES) $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/nantucket_b.toml -j $(NUM_CORES) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) LEVEL=a check-own || status=1; \
+	$(MAKE) LEVEL=b check-own || status=1; \
+	$(MAKE) compare-pins || status=1; \
 	exit $$status
 
 # Continuous integration: through global placement, then each mode's constraints and the layout

@@ -12,6 +12,8 @@ read_db $::env(VIEW_ODB)
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # Parasitics
+# The kit has one set of extraction rules, so both corners' SPEF carry the same RC values,
+# which are those that sign-off reads at every corner.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/nantucket_$corner.spef
@@ -35,7 +37,7 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name nantucket_$corner -cell_name nantucket $views/nantucket_$corner.lib
 file delete $bare_path
 
-# Netlist, constraints and abstract do not depend on the corner
+# Netlist, constraints, abstract and pins do not depend on the corner
 if { $corner == "slow" } {
   foreach driver $drivers {
     eval $driver
@@ -43,4 +45,46 @@ if { $corner == "slow" } {
   write_sdc -no_timestamp $views/nantucket.sdc
   write_verilog -remove_cells [find_physical_only_masters] $views/nantucket.v
   write_abstract_lef -bloat_occupied_layers $views/nantucket.lef
+  set ::env(PINS_ODB) $::env(VIEW_ODB)
+  set ::env(PINS_FILE) $views/nantucket.pins
+  source flow/scripts/write_pins.tcl
+
+  # Stand-alone constraints
+  # The functional SDC takes its port budgets from the sign-off command's Tcl procedures
+  # (at_mean_arrival), which chip integration does not have, so the written SDC must source
+  # nothing. A fresh STA session then reads it with the written netlist, Liberty and SPEF
+  # alone and must find this session's worst slacks.
+  set sdc_file [open $views/nantucket.sdc]
+  set written_sdc [read $sdc_file]
+  close $sdc_file
+  if { [regexp -line {^\s*source\M} $written_sdc] } {
+    utl::error FLW 993 "$views/nantucket.sdc sources another file"
+  }
+  set session_slacks [list [format %.2f [worst_slack -max]] [format %.2f [worst_slack -min]]]
+  set check_path $views/sdc_check.tcl
+  set check_file [open $check_path w]
+  foreach library $::env($libraries) {
+    puts $check_file [list read_liberty $library]
+  }
+  puts $check_file {puts "Reading the views"}
+  puts $check_file [list read_verilog $views/nantucket.v]
+  puts $check_file "link_design nantucket"
+  puts $check_file [list read_sdc $views/nantucket.sdc]
+  puts $check_file [list read_spef $views/nantucket_$corner.spef]
+  puts $check_file {puts "slacks [format %.2f [worst_slack -max]] [format %.2f [worst_slack -min]]"}
+  close $check_file
+  catch { exec sta -no_init -no_splash -threads 1 -exit $check_path 2>@1 } check_output
+  file delete $check_path
+  if { ![regexp {Reading the views.*} $check_output views_output] } {
+    utl::error FLW 994 "A fresh STA session did not run: $check_output"
+  }
+  puts $views_output
+  if { [regexp -line {^(Warning|Error)} $views_output] } {
+    utl::error FLW 994 "A fresh STA session warned on the written views"
+  }
+  if { ![regexp {slacks (\S+) (\S+)} $views_output -> max_slack min_slack] \
+    || [list $max_slack $min_slack] != $session_slacks } {
+    utl::error FLW 995 "A fresh STA session on the written views found worst slacks other than\
+      this session's (setup and hold $session_slacks)"
+  }
 }
