@@ -156,13 +156,22 @@ proc clock_split::split_all { } {
 # `move_distance` um away is moved onto the load nearest to that centre, where legalization
 # finds it a site. The long wire then carries one input pin instead of many, and moving the
 # children first lets their parents follow in the next pass.
+# That rule also moved branch points of the tree builder's H-trees, which lie between their
+# children, onto one of them: on run a17's placement it put the root of the largest gated
+# branch (4,672 registers) 90 um from its gate, which made that branch 73 ps later, and every
+# other branch was then padded to it. With CLOCK_MOVE_RULE = box_edge a tree buffer moves only
+# when it lies more than `move_distance` um outside the bounding box of its loads, and then only
+# to the nearest point of that box, so a branch point between its loads stays where it is.
+# nearest_load, the default, is the rule above.
 namespace eval clock_split {
   variable move_distance 20.0
   variable move_passes 4
   variable buffer_pattern BUFx12*
+  variable move_rule [expr { [info exists ::env(CLOCK_MOVE_RULE)] ? $::env(CLOCK_MOVE_RULE) : "nearest_load" }]
 }
 
 proc clock_split::move_to_loads { } {
+  variable move_rule
   variable move_distance
   variable move_passes
   variable buffer_pattern
@@ -198,6 +207,25 @@ proc clock_split::move_to_loads { } {
       set cx [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }]
       set cy [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]
       lassign [location $output] bx by
+      if { $move_rule eq "box_edge" } {
+        # the nearest point of the loads' bounding box
+        set x [expr { min(max($bx, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs]) }]
+        set y [expr { min(max($by, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys]) }]
+        if { abs($x - $bx) + abs($y - $by) <= $limit } {
+          continue
+        }
+        set master [$inst getMaster]
+        set place [list [expr { round($x - [$master getWidth] / 2.0) }] \
+          [expr { round($y - [$master getHeight] / 2.0) }]]
+        if { $place ne [$inst getLocation] } {
+          $inst setLocation {*}$place
+          incr moved
+        }
+        continue
+      }
+      if { $move_rule ne "nearest_load" } {
+        utl::error FLW 946 "CLOCK_MOVE_RULE is nearest_load or box_edge, not $move_rule"
+      }
       if { abs($cx - $bx) + abs($cy - $by) <= $limit } {
         continue
       }

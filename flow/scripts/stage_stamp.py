@@ -23,7 +23,8 @@ def main():
     parser.add_argument("--stamp", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--sections", required=True, help="headings, separated by commas")
-    parser.add_argument("--level-config", help="a level's own config.mk, taken whole (revision B's)")
+    parser.add_argument("--level-config", help="a level's own config.mk (revision B's): its first section and "
+                        "those of its sections that have the headings asked for")
     parser.add_argument("files", nargs="*")
     args = parser.parse_args()
 
@@ -33,8 +34,14 @@ def main():
         if heading not in sections:
             parser.error(f"{args.config} has no section '{heading}'")
         digest.update("\n".join(sections[heading]).encode())
-    names = ([args.level_config] if args.level_config else []) + args.files
-    for name in names:
+    if args.level_config:
+        level_sections = config_sections(args.level_config)
+        first = next(iter(level_sections))
+        for heading in [first] + [heading for heading in args.sections.split(",") if heading != first]:
+            if heading in level_sections:
+                digest.update(f"{args.level_config}: {heading}\n".encode())
+                digest.update("\n".join(level_sections[heading]).encode())
+    for name in args.files:
         digest.update(name.encode())
         digest.update(Path(name).read_bytes())
 
