@@ -457,8 +457,8 @@ Pins
 ======  =====  ====================  ===========================================================================
 edge    pins   layers                placement
 ======  =====  ====================  ===========================================================================
-west    259    M4 and M6             spread over the edge below 85% of revision A's core height (129 um)
-east    347    M4 and M6             spread over the edge below 129 um, in bit order
+west    259    M4                    spread over the edge below 85% of revision A's core height (129 um)
+east    347    M4                    spread over the edge below 129 um, in bit order
 north   98     M5                    grouped above the ring node
 south   38     M5                    ``clk`` and ``ring_clk`` at the south end of channel 4, the resets and test
                                      controls beside them, scan pins in the free x ranges (0 to 32, the
