@@ -205,3 +205,28 @@ sign-off run is named.
      - 0 router violations after the detailed route and each ECO round
      - 51.67% routed; 45,738 cells (sign-off), 69,223 instances
      - a17_clean.rst
+   * - b02
+     - 72b0f8c placement of b01, tree stage with ``CLOCK_MOVE_RULE=box_edge``
+       (d9be116)
+     - try: revision B's tree and global route with tree buffers kept between
+       their loads; not adopted
+     - -154.21 at global route (-158.14 before its repair, b01 -257.66)
+     - -17,053 at global route (b01 -11,774)
+     - -117.82 at global route (b01 -42.58)
+     - 0, demand 22.96%
+     - not routed
+     - 55% at global route (flow report)
+     - b02_tree_move.rst
+   * - b03
+     - 72b0f8c placement of b01, box_edge and ``CLOCK_GATE_GROUP_SINKS=600``
+       (9571838)
+     - try: the 4,672-register clock gate cloned into 8 copies; the balance
+       script did not converge and its global route stopped (GRT-0116) in the
+       tree stage; not adopted
+     - -356.96 after the tree, before repair (b01 -420.69)
+     - not reached
+     - -172.81 after the tree, before repair (b01 -364.99)
+     - not reached
+     - not routed
+     - not reached
+     - b03_gate_clones.rst
