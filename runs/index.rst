@@ -230,3 +230,16 @@ sign-off run is named.
      - not routed
      - not reached
      - b03_gate_clones.rst
+   * - b04
+     - 72b0f8c global placement of b01, ``SCAN_ORDER=branch``
+       (``flow/scripts/scan_stitch.tcl``)
+     - try: chains ordered by clock branch, through the global route; hold
+       misses at the global route removed, setup worse on one detoured net;
+       not adopted yet
+     - -288.81 at global route (-178.68 before its repair)
+     - -127,807 at global route
+     - +12.25 at global route (no RSZ-0064)
+     - 0, demand 23.32%
+     - not routed
+     - not measured
+     - b04_scan_branches.rst

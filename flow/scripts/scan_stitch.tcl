@@ -35,9 +35,37 @@ proc source_port { iterm } {
   return ""
 }
 
-# Scan flops by clock domain, and every scan enable checked
+# Clock branch of a clock pin: the first clock gate above it, through buffers and inverters,
+# or "" for a flop that no gate drives
+proc clock_branch { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 32 } { incr depth } {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      return [$inst getName]
+    } elseif { [regexp {^(BUF|INV|HB)} $master_name] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan flops by clock domain and clock branch, and every scan enable checked
 set domains [dict create clk {} ring_clk {}]
 set names {}
+set branches [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { [string match ICG* $master_name] } {
@@ -61,6 +89,7 @@ foreach inst [$block getInsts] {
     [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
     [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
   dict set names [$inst getName] 1
+  dict set branches [$inst getName] [clock_branch [$inst findITerm CLK]]
 }
 
 # A synchronizer's first stage is a flop named first beside one named q, as in sync_2ff
@@ -374,6 +403,85 @@ foreach own {1 0} {
   }
 }
 
+# Length of the link between two flops, um
+proc gap { flop other } {
+  return [expr { abs([lindex $flop 1] - [lindex $other 1]) + abs([lindex $flop 2] - [lindex $other 2]) }]
+}
+
+# A chain's flops grouped by clock branch, each branch in chain order. The branches follow in
+# chain order of their centres, and the end flop's branch comes last, so that the chain still
+# ends on its end flop. A branch is walked backwards where that shortens its links to the
+# flops on either side.
+proc branch_order { flops branches } {
+  set end_flop [lindex $flops end]
+  set end_branch [dict get $branches [[lindex $end_flop 0] getName]]
+  set groups [dict create]
+  foreach flop [lrange $flops 0 end-1] {
+    dict lappend groups [dict get $branches [[lindex $flop 0] getName]] $flop
+  }
+
+  # Branches by their centres
+  set centres {}
+  dict for { branch members } $groups {
+    if { $branch eq $end_branch } {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach flop $members {
+      set x [expr { $x + [lindex $flop 1] }]
+      set y [expr { $y + [lindex $flop 2] }]
+    }
+    lappend centres [list $branch [expr { $x / [llength $members] }] [expr { $y / [llength $members] }]]
+  }
+  set sequence {}
+  foreach centre [chain_order $centres] {
+    lappend sequence [lindex $centre 0]
+  }
+  if { [dict exists $groups $end_branch] } {
+    lappend sequence $end_branch
+  }
+
+  # Flops of each branch
+  set order {}
+  foreach branch $sequence {
+    set part [chain_order [dict get $groups $branch]]
+    set forward 0.0
+    set backward 0.0
+    if { $order != {} } {
+      set forward [gap [lindex $order end] [lindex $part 0]]
+      set backward [gap [lindex $order end] [lindex $part end]]
+    }
+    if { $branch eq $end_branch } {
+      set forward [expr { $forward + [gap [lindex $part end] $end_flop] }]
+      set backward [expr { $backward + [gap [lindex $part 0] $end_flop] }]
+    }
+    if { $backward < $forward } {
+      set part [lreverse $part]
+    }
+    lappend order {*}$part
+  }
+  lappend order $end_flop
+  return $order
+}
+
+# Branch order
+# A scan hop between two clock branches sees the whole skew between them. The tree's balance
+# puts some branches 100 ps or more apart, and in run b01 the global-route stage's hold repair
+# stopped on such hops (RSZ-0064). With SCAN_ORDER = branch each chain keeps its flops and its
+# end but crosses between branches as few times as it can. The default, location, keeps the
+# order by location alone.
+set scan_order [expr { [info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "location" }]
+if { $scan_order ni {location branch} } {
+  utl::error FLW 937 "SCAN_ORDER is location or branch, not $scan_order"
+}
+set location_chains $chains
+if { $scan_order eq "branch" } {
+  for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
+    lset chains $chain [branch_order [lindex $chains $chain] $branches]
+  }
+}
+
 # Buffer between a scan port and the chain, placed at the port
 proc port_buffer_at { name bterm } {
   set block [ord::get_db_block]
@@ -450,12 +558,39 @@ foreach flops $chains {
   incr chain
 }
 
-# Chain lengths and the stitched wire, for the record
-set wire 0.0
-foreach flops $chains {
-  for { set k 1 } { $k < [llength $flops] } { incr k } {
-    set wire [expr { $wire + abs([lindex $flops $k 1] - [lindex $flops $k-1 1]) \
-      + abs([lindex $flops $k 2] - [lindex $flops $k-1 2]) }]
+# Chain lengths, the stitched wire and the links between clock branches, for the record, each
+# against the order by location alone
+proc chain_figures { chains branches } {
+  set wire 0.0
+  set crossings {}
+  foreach flops $chains {
+    set count 0
+    for { set k 1 } { $k < [llength $flops] } { incr k } {
+      set wire [expr { $wire + [gap [lindex $flops $k] [lindex $flops $k-1]] }]
+      if { [dict get $branches [[lindex $flops $k 0] getName]] ne \
+        [dict get $branches [[lindex $flops $k-1 0] getName]] } {
+        incr count
+      }
+    }
+    lappend crossings $count
   }
+  return [list $wire $crossings]
+}
+
+lassign [chain_figures $chains $branches] wire crossings
+lassign [chain_figures $location_chains $branches] location_wire location_crossings
+for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
+  set chain_clocks {}
+  set chain_branches {}
+  foreach flop [lindex $chains $chain] {
+    lappend chain_clocks [source_port [[lindex $flop 0] findITerm CLK]]
+    lappend chain_branches [dict get $branches [[lindex $flop 0] getName]]
+  }
+  utl::info FLW 938 "Scan chain $chain: [llength [lindex $chains $chain]] flops of\
+    [join [lsort -unique $chain_clocks] " and "], [llength [lsort -unique $chain_branches]] clock branches,\
+    [lindex $crossings $chain] links between branches ([lindex $location_crossings $chain] by location)"
 }
 utl::info FLW 934 "Scan stitch: [dict size $names] flops in [llength $chains] chains, [format %.0f $wire] um between flops"
+utl::info FLW 939 "Scan order $scan_order: [tcl::mathop::+ {*}$crossings] links between clock branches\
+  ([tcl::mathop::+ {*}$location_crossings] by location), [format %.0f $wire] um between flops\
+  ([format %.0f $location_wire] um by location)"
