@@ -1,5 +1,5 @@
 Run b02: revision B's tree with tree buffers kept between their loads (a try at the global route)
-================================================================================================
+=================================================================================================
 
 The question
 ------------

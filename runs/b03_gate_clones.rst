@@ -1,5 +1,5 @@
 Run b03: the largest clock gate cloned by location (a try, stopped in the tree stage)
-====================================================================================
+=====================================================================================
 
 The question
 ------------

@@ -1,5 +1,5 @@
 Run b04: revision B's chains ordered by clock branch (a try at the global route)
-==============================================================================
+================================================================================
 
 The question
 ------------

@@ -205,6 +205,19 @@ sign-off run is named.
      - 0 router violations after the detailed route and each ECO round
      - 51.67% routed; 45,738 cells (sign-off), 69,223 instances
      - a17_clean.rst
+   * - b01
+     - 72b0f8c, from a17's synthesized netlist
+     - revision B's first full pass: outline, tree, global and detailed
+       route, three ECO rounds, GDS and views; sign-off SIGNOFF FAIL (27
+       passed; setup and clock slew failed); own checks and pin comparison
+       passed
+     - -4.98 (sign-off, func SS; 3 endpoints); -76.04 at global route
+     - -6.8 (sign-off); -11,774 at global route
+     - +3.3 (sign-off, FF); -42.58 at global route
+     - 0, demand 23.02%
+     - 0 router violations after the detailed route and each ECO round
+     - 54.97% routed; 45,738 cells (sign-off), 68,784 instances
+     - b01_first_pass.rst
    * - b02
      - 72b0f8c placement of b01, tree stage with ``CLOCK_MOVE_RULE=box_edge``
        (d9be116)
