@@ -7,8 +7,9 @@ the pages themselves, and sends each beat east 12 cycles later as literals and
 4-byte match tokens. Before a new dictionary (epoch) is used it is sent
 downstream as a record, so the decoder elsewhere can expand every page. The
 block is ASAP7 at 1.0 GHz, flat, with 14 SRAM macros in one row along the south
-edge. Revision A is described here; revision B, the same logic in a shorter
-outline, follows it.
+edge. It comes in two revisions with the same logic: revision A (die 308.34 x
+156.33 um) and revision B (die 308.34 x 146.88 um), whose lower north edge
+leaves the CXL controller a strip 9.45 um deep across the die.
 
 ![Routed revision A, run a17](runs/a17_routed.png)
 
@@ -20,24 +21,47 @@ the RTL to GDS and views, with the routed ECO's three rounds, ran
 `signoff run signoff/nantucket.toml` whole, which ended in **SIGNOFF PASS**
 (28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
 faults), and ran the project's own checks, which all passed. The make took
-5 h 7 min on this machine and ended without an error (`runs/a17_clean.rst`,
-`runs/a17_signoff.txt`, worst path `runs/a17_worst_paths.txt`). The clone had
-no lock beside it, so sign-off's lock check did not apply in that run;
-`signoff lock` in the working checkout, whose `signoff/` files are those of
-817dd51, passes. The make runs sign-off without `--record`, so
-`runs/signoff.csv` holds no row for a17 (its last row is a13's). Commits
-after 817dd51 change only `runs/` and this README. Revision B has not been
-started.
+5 h 7 min on this machine (`runs/a17_clean.rst`, `runs/a17_signoff.txt`,
+worst path `runs/a17_worst_paths.txt`). A second whole sign-off run of a17's
+final database, with the lock beside the checkout and `--record`, at 0b10f38
+(the shared entries of both levels' configurations then moved to
+`signoff/nantucket_common.toml`), passed too: **SIGNOFF PASS**, 28 passed, lock
+passed; its figures are the revision A rows of `runs/signoff.csv`. Since
+817dd51 the flow's scripts changed for revision B: the Makefile builds either
+level (`LEVEL=a` or `b`), the stream pins are placed on revision A's core
+height (`PIN_CORE_HEIGHT`, the same places for A), and the tree stage and the
+scan stitch gained settings that neither level sets (`CLOCK_MOVE_RULE`,
+`CLOCK_GATE_GROUP_SINKS`, `SCAN_ORDER`). None of these changes what revision
+A's build does, but revision A has not been rebuilt with them.
 
-a17 repeated, to the last figure, the global route of a11 and a15 and the
-detailed route and first ECO repair of a15: the flow gives the same result at
-12 threads. Its ECO rounds took setup from -172.31 ps before the first to
-+11.28 ps after the third on the flow's own report, and hold at the fast
-corner from -84.83 to +3.11 ps; each round routed every signal net again
-with no violation. Sign-off reads setup +19.5 ps (`flow.stall_q` to
-`control.record.queue[110]`, func, SS) and hold +3.1 ps (FF). Before a17,
-a13's database, from three ECO rounds started by hand at three commits, also
-passed a whole sign-off run (`runs/a13_signoff.txt`, `runs/signoff.csv`).
+**Revision B is not signed off yet.** Run b01 built it from revision A's
+synthesized netlist of a17 in the shorter outline (die 308.34 x 146.88 um,
+core 304.02 x 142.56 um, `die_area_um2` 45,289, derived in the plan's
+"Core size" from a17's routed areas), through the tree, the global and
+detailed route, the three ECO rounds, GDS and views, in 4 h 55 min at 12
+threads (`runs/b01_first_pass.rst`). Its global route was better than
+revision A's (setup -76.04 ps against -126.70 ps, hold -42.58 against
+-69.99 ps), but the routed ECO ended at -4.98 ps. `signoff run
+signoff/nantucket_b.toml` on it ended in **SIGNOFF FAIL**, 27 passed, with
+two misses: setup in func at SS, **-4.98 ps** on 3 of 19,598 endpoints
+(`control.record.append_line[1]` to `control.record.queue[7]`), and the
+clock slew at TT, **130.72 ps** against 60 on 4 clock pins
+(`compare.beat_data[87]`) (`runs/b01_signoff.txt`). Everything else passed,
+among it equiv (B's final netlist against A's synthesized netlist), the
+`[frozen]` table (ports, and the pins of the west, east and south edges
+against a17's final database), drc, lvs, IR drop (1.16%), port skew (40.9
+ps against 50) and the outline goal. The own checks passed on b01
+(utilization 54.97%, scan flush through 16 chains and 9,033 flops,
+four-state simulation, SLVT 10.41%), and so did the pin comparison of B's
+final pin file with A's (`scripts/compare_pins.py`). b01 was built at
+72b0f8c; the commits after it add the revision B make targets' sign-off
+and check plumbing, records and settings that b01 did not use. Three tries
+at the tree and the scan order, judged at the global route, were not adopted
+(`runs/b02_tree_move.rst`, `runs/b03_gate_clones.rst`,
+`runs/b04_scan_branches.rst`). `make signoff` now builds and signs off both
+levels (A and B side by side, their detailed routes taking turns), but has
+not been run end to end.
+
 Figures name the run that made them; the run table is `runs/index.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 7412038 (`rtl/` and the file list
@@ -45,20 +69,28 @@ in `design.json`, `HASH_POSITIONS` = 3). Later commits changed the bench, the
 documents, the flow and the sign-off configuration only. From here on an RTL
 change needs a reason from a report, a review or a failing test.
 
-| target (the specification's) | measured | run, commit | state |
+| target (the specification's) | revision A: measured | revision B: measured | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32.000 | bench `test=workload`, 9756298; sign-off bench of a17 | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 | sign-off bench of a17 | met in RTL simulation |
-| about 50,000 placed cells | 50,533 cells at synthesis (sign-off figure) | sign-off of a17 | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +19.5 ps (func); output setup +41.4 ps | sign-off of a17 | met |
-| hold at SS, TT and FF, 8 ps uncertainty | +11.8 ps at SS, +13.9 ps at TT, +3.1 ps at FF | sign-off of a17 | met |
-| utilization 50% (revision A) | 51.67% routed (`scripts/utilization.py`) | a17 | met |
-| SLVT at most 28% of cells | 9.86% (6,828 of 69,223 cells) | a17, `scripts/vt_share.py` | met |
-| static IR drop 3% per rail | 1.17% | sign-off of a17 | met |
-| port budgets and skew at port registers | port skew 27.1 ps against 50 | sign-off of a17 | met |
-| DRC and LVS | drc and lvs passed; 0 router violations | sign-off of a17 | met |
-| clock and signal slew | clock pins within 60 ps at TT (35.6 ps); electrical passed | sign-off of a17 | met |
-| mutants and coverage | mutants and coverage passed | sign-off of a17 | met |
+| 32 bytes per cycle, sustained, with an epoch swap | 32.000 (bench `test=workload`, 9756298; sign-off bench of a17) | 32 (sign-off bench of b01) | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 (sign-off of a17) | 12, spread 0 (sign-off of b01) | met in RTL simulation |
+| about 50,000 placed cells | 50,533 at synthesis; 45,738 cells and 69,223 instances placed and routed (a17) | the same netlist; 45,738 cells, 68,784 instances (b01) | met |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +19.5 ps (func); output setup +41.4 ps (sign-off of a17) | **-4.98 ps** (func, 3 endpoints); output setup +45.8 ps (sign-off of b01) | A met; B missed |
+| hold at SS, TT and FF, 8 ps uncertainty | +11.8 / +13.9 / +3.1 ps (sign-off of a17) | +15.7 / +13.1 / +3.3 ps (sign-off of b01) | met |
+| utilization 50% (A), 55% (B) | 51.67% routed (a17) | 54.97% routed (b01) | met |
+| SLVT at most 28% of cells | 9.86% (a17) | 10.41% (b01) | met |
+| static IR drop 3% per rail | 1.17% (sign-off of a17) | 1.16% (sign-off of b01) | met |
+| port budgets and skew at port registers | port skew 27.1 ps against 50 (sign-off of a17) | 40.9 ps against 50 (sign-off of b01) | met |
+| DRC and LVS | passed; 0 router violations (sign-off of a17) | passed; 0 router violations (sign-off of b01) | met |
+| clock and signal slew | clock pins within 60 ps at TT (35.6 ps); electrical passed (sign-off of a17) | **130.72 ps** on 4 clock pins at TT; electrical passed (sign-off of b01) | A met; B missed |
+| B: logic equal to A's, pins of three edges unchanged | not applicable | equiv and `[frozen]` passed; pin comparison passed (b01) | met |
+| mutants and coverage | passed (sign-off of a17) | passed (sign-off of b01) | met |
+
+The cell count: synthesis gives 50,533 cells (sign-off's `synth_cells`);
+sign-off's size check counts 45,738 cells in each routed netlist, and the
+databases hold 69,223 (A) and 68,784 (B) instances with the tree stage's hold
+buffers (8,881 in b01), the clock trees (2,391 buffers for `clk` in b01) and
+the taps. Figures name their runs: a17 at 817dd51 (flow of 94e432f), b01 at
+72b0f8c.
 
 The flow ends with a routed ECO (`flow/scripts/eco.tcl`, `make eco`) in three
 rounds, each on the one before's result and its extraction. Each round, on
@@ -83,8 +115,7 @@ clock nets that the edits left alone keep their routed wires. With
 cells, the edited clock nets and the nets of the cells that abut a changed
 cell, restarting with more nets unrouted when the router stops on a pin
 without an access point (DRT-1231), and routing every signal net in the last
-attempt or after a route that left violations. The guard test runs that
-mode on gcd. In run a15 it saved no time and stopped on DRT-1231 after 1 h
+attempt or after a route that left violations. In run a15 it saved no time and stopped on DRT-1231 after 1 h
 17 min, so the flow does not use it. Each round's database and extraction
 are kept, so a stopped build goes on from the last finished round. A net whose global route misses one of its pins is
 left out of the slew repair and named in the round's report. A round without
@@ -106,10 +137,13 @@ simulation of the RTL and of the routed netlist (657 cycles, no unknown
 control output), the scan flush through every chain of the routed netlist (16
 chains, 9,033 flops), utilization (51.67%), the SLVT share (9.86%) and the
 clock-tree figures. The clock-tree script reads
-placement parasitics, not the extracted ones. Revision A is flat, so flat
-timing across a hierarchy does not apply to it.
+placement parasitics, not the extracted ones. Both revisions are flat, so flat
+timing across a hierarchy does not apply to them.
 
-CI: the project's CI run at 25c7f49 failed in its pytest step, since the
+CI: a dry run of `.ci/run` in a fresh clone of 08f70f3 with an empty HOME,
+pinned to two cores beside revision B's routed ECO, passed all seven steps in
+28 min 24 s, revision B's early and floorplan checks among them (the ECO
+guard's test on a second design has left CI). Earlier: the project's CI run at 25c7f49 failed in its pytest step, since the
 `python3` on its PATH had no pytest (`.ci/run` had installed the
 distribution's `python3-pytest`, which only the system Python sees). `.ci/run`
 now runs the tests on the PATH's Python if it has pytest or pip can add it,
@@ -130,6 +164,42 @@ empty HOME passed all six steps in 38 min 20 s on three cores, beside a
 detailed route on the other twelve.
 
 ### Open items
+
+- Revision B misses two sign-off items in run b01: setup -4.98 ps on three
+  record-queue endpoints, and 130.72 ps of clock slew at TT on four clock pins
+  (limit 60). The routed ECO's clock slew bound is Liberty's 320 ps less 10
+  ps at the slow corner (`ECO_CLOCK_SLEW_LIMIT`), not sign-off's 60 ps at TT,
+  so its clock edits left that net alone; and each round's new route of every
+  signal net moved the repaired slack by 35 to 97 ps in b01 (+20.47 to
+  -76.47 ps in the first round). A fourth round, or a bound that follows
+  sign-off's, has not been tried. The next step for B is a round that repairs
+  both, then `make signoff` from a clean checkout for both levels.
+- `make signoff` for both levels (A and B side by side, each on half the
+  cores, with their detailed routes taking turns through a lock file) has not
+  run end to end; its parts ran separately (a17 for A; b01 for B through
+  `make LEVEL=b gds views`, then sign-off, own checks and the pin comparison
+  by hand on its results). `runs/signoff.csv` holds revision A's rows from a
+  whole sign-off of a17's database with `--record`; revision B has no rows,
+  since no B run has passed.
+- Revision B's `[frozen]` table keeps ports and the pins of the three kept
+  edges but not the logic: the frozen check counts every register whose scan
+  input moved as changed (9,049 registers when a17's final database was
+  compared with its own globally placed one), and B stitches its chains again
+  by location, the scan order being free. Equivalence (equiv) proves B's final
+  netlist equal to A's synthesized netlist instead.
+- Clock insertion delay (`runs/b02_tree_move.rst`): one stage gate drives
+  4,672 registers, its branch sets the target, and the other branches,
+  the ungated registers among them, are padded to it (in b01 about 330 ps of
+  balancing delay ahead of the ungated registers, mean register latency 627
+  ps at global route). Keeping tree buffers between their loads (b02) took 86
+  ps off it but worsened the global route's hold misses and setup; cloning the
+  gate (b03) made the balance script oscillate. The balance script also
+  leaves cells that reach no clock pin when it feeds a gate from higher up (11
+  in b01, 48 in b02).
+- Scan hops between clock branches cause the global-route stage's hold misses
+  (RSZ-0064 in a09 to a17 and b01): ordering the chains by clock branch
+  (`SCAN_ORDER=branch`, b04) removed them but that run's global route read
+  -288.81 ps on one detoured net of a repair buffer; not yet adopted.
 
 - A `make signoff` takes hours. a17's took 5 h 7 min at 12 threads on this
   machine; on a15's machine the same flow ran about 2.6 times as slowly
@@ -174,11 +244,10 @@ detailed route on the other twelve.
   global-route stage's repair and to the detailed route was not measured;
   the flow keeps BUFx2.
 - The route session's step to a route of every signal net after a route of the
-  changed nets that left violations is not exercised by the guard test, nor
-  is its restart after DRT-1231, which ran once in a15. The guard test's
-  passing case is a route of the changed nets, a mode that the flow no longer
-  uses; the full reroute that the flow uses passes there only in the rounds
-  of a13 and earlier runs, not in the test.
+  changed nets that left violations, its restart after DRT-1231 (which ran
+  once in a15) and its guard (FLW-0963) are exercised by no test now: the
+  guard's test ran on a second design and has left the tree
+  (`runs/eco_guard.txt` keeps its record).
 - Sign-off's drc runs the deck on a draw of 100 of the die's 496 windows.
   a13 passed on the default draw and on `--seed 2`, `3` and `4`
   (`runs/a13_signoff.txt`), a17 on the default draw; the draws may overlap,
@@ -223,9 +292,9 @@ detailed route on the other twelve.
 | `tb/` | the self-checking top-level bench and the project's own SRAM models |
 | `model/` | Python reference model and a checker for bench traces |
 | `constraints/` | SDC for the `func` and `shift` modes and the flow's own |
-| `flow/` | Tcl on the installed OpenROAD flow scripts: setup, floorplan, pins, grid, scan, placement, clock trees, routing and the routed ECO |
-| `scripts/` | the project's own checks of the placed design |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `flow/` | Tcl on the installed OpenROAD flow scripts: setup, floorplan, pins, grid, scan, placement, clock trees, routing, the routed ECO and the hand-off views; `flow/nantucket_b/config.mk` holds revision B's few settings of its own |
+| `scripts/` | the project's own checks of the placed and routed design, and the pin comparison of the two revisions |
+| `signoff/` | sign-off configuration of both revisions, their shared part, and the specification's locked limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records |
 | `tests/` | pytest cases for the model and the project's checks, and their inputs |
@@ -250,12 +319,17 @@ The test command, which CI runs through `.ci/run`:
     make LEVEL=b check-floorplan
     python3 -m pytest -q tests
 
-`make gds` builds revision A from the RTL to GDS, saving a database after each
+`make gds` builds revision A (`make LEVEL=b gds` revision B, from revision
+A's synthesized netlist, under `build/nantucket_b`) from the RTL to GDS, saving a database after each
 stage under `build/nantucket` (the last before the final report is the routed
 ECO, `make eco`); a stage is rebuilt when the content of its
-inputs changes. `make views` writes the hand-off views (netlist, SDC, LEF,
-Liberty and SPEF for each corner, GDS) and `make signoff` runs the whole
-sign-off and the project's own checks. `build/` is not committed.
+inputs changes. `make views` writes the hand-off views (netlist without
+physical-only cells, stand-alone SDC, LEF abstract, pin file, and Liberty and
+SPEF for the slow and fast corners, GDS) into each level's `views/`, and
+`make compare-pins` compares the two levels' pin files. `make signoff`
+rebuilds both levels, runs both sign-off configurations
+(`signoff/nantucket.toml`, `signoff/nantucket_b.toml`), both levels' own
+checks and the pin comparison (`RECORD=1` renews `runs/signoff.csv`). `build/` is not committed.
 `make own-checks` runs the project's own checks on the final database and
 netlist, or on those that `OWN_ODB` and `OWN_NETLIST` name, and builds nothing
 (`make check-own` builds the final database first); a missing input fails.
