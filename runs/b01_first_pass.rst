@@ -106,7 +106,12 @@ Both misses are the routed ECO's to close: the setup miss is 5 ps on three
 endpoints of the record queue, and the clock slew is on a clock net whose four
 pins see 130.7 ps at TT, which the ECO's clock edits did not repeat since its
 slew bound is Liberty's 320 ps less 10 ps at the slow corner
-(``ECO_CLOCK_SLEW_LIMIT``), not sign-off's 60 ps at TT.
+(``ECO_CLOCK_SLEW_LIMIT``), not sign-off's 60 ps at TT. The net, read from
+the final netlist afterwards, is the leaf ``clknet_leaf_342__44962_`` of the
+largest gated branch: one BUFx12 drives ``compare.beat_data[80]``, ``[85]``,
+``[87]`` and ``[150]``, ``dictionary.bank_line[80]`` and ``[209]`` and a
+dummy load, registers of two stages that the placement put apart; its
+length was not measured.
 
 Own checks and the pin comparison
 ---------------------------------
