@@ -1,5 +1,5 @@
 Run b05: a fourth ECO round on b01 with a lower clock slew bound (a probe)
-=========================================================================
+==========================================================================
 
 The question
 ------------

@@ -256,3 +256,15 @@ sign-off run is named.
      - not routed
      - not measured
      - b04_scan_branches.rst
+   * - b05
+     - ea96381, b01's final ECO database
+     - probe: a fourth ECO round with the clock slew bound at 100 ps (slow)
+       and the changed-net route; 25 clock repeaters and 418 hold cells; the
+       route stopped on DRT-1231 in its third iteration; no result
+     - +30.79 on the round's estimate (-4.98 before)
+     - not reached
+     - +10.01 on the round's estimate (+3.31 before)
+     - not reached
+     - 1,600 after the router's second iteration; stopped
+     - 1,536 cells added
+     - b05_eco_round4.rst
