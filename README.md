@@ -171,8 +171,10 @@ detailed route on the other twelve.
   ps at the slow corner (`ECO_CLOCK_SLEW_LIMIT`), not sign-off's 60 ps at TT,
   so its clock edits left that net alone; and each round's new route of every
   signal net moved the repaired slack by 35 to 97 ps in b01 (+20.47 to
-  -76.47 ps in the first round). A fourth round, or a bound that follows
-  sign-off's, has not been tried. The next step for B is a round that repairs
+  -76.47 ps in the first round). A probe of a fourth round with the bound at
+  100 ps at the slow corner and the changed-net route (b05,
+  `runs/b05_eco_round4.rst`) put repeaters on 25 clock nets, needed 418 hold
+  cells, and its route stopped on DRT-1231 after 35 min, without a result. The next step for B is a round that repairs
   both, then `make signoff` from a clean checkout for both levels.
 - `make signoff` for both levels (A and B side by side, each on half the
   cores, with their detailed routes taking turns through a lock file) has not
