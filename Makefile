@@ -144,17 +144,25 @@ $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Routed ECO: clock edits, then slew, setup and hold repair on the extracted wires, and a new
-# detailed route; three times, each round on the one before's result and extraction, since each
-# new route moves the worst setup paths by some tens of ps. A round without violations or clock
-# edits passes its database unchanged. The extraction of the routed database runs in a session
-# of its own, and so does each round's route (flow/scripts/eco_route.tcl), which starts again
-# from the round's saved patch, with more nets unrouted, while the router stops on a pin without
-# an access point. Each round's result is kept, so that a build stopped in a later round goes
-# on from it. The last takes the place of the flow's density-fill step (6_1_fill), which is
-# empty on this platform.
+# detailed route; ECO_ROUNDS times (config.mk), each round on the one before's result and
+# extraction, since each new route moves the worst setup paths by some tens of ps. A round
+# without violations or clock edits passes its database unchanged. The extraction of the routed
+# database runs in a session of its own, and so does each round's route
+# (flow/scripts/eco_route.tcl), which starts again from the round's saved patch, with more nets
+# unrouted, while the router stops on a pin without an access point. Each round's result is
+# kept (6_0_eco_N), so that a build stopped in a later round goes on from it. The last takes
+# the place of the flow's density-fill step (6_1_fill), which is empty on this platform.
 ECO_OBJECTS := $(BUILD)/objects/asap7/nantucket/base
-ECO_1_ODB := $(RESULTS)/6_0_eco_1.odb
-ECO_2_ODB := $(RESULTS)/6_0_eco_2.odb
+config_value = $(lastword $(shell sed -n 's/^export $(1) *:\?= *//p' $(A_CONFIG) $(if $(filter b,$(LEVEL)),$(B_CONFIG))))
+ECO_ROUNDS := $(call config_value,ECO_ROUNDS)
+ifeq ($(filter 1 2 3 4 5 6,$(ECO_ROUNDS)),)
+$(error ECO_ROUNDS is a number of rounds from 1 to 6 in config.mk, not '$(ECO_ROUNDS)')
+endif
+ECO_ROUND_NUMBERS := $(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5 6)
+# round N's output: 6_0_eco_N, and 6_1_fill for the last; its input: 5_route for the first
+eco_stem = $(if $(filter $(1),$(ECO_ROUNDS)),6_1_fill,6_0_eco_$(1))
+eco_input = $(if $(filter 1,$(1)),5_route,6_0_eco_$(word $(1),0 1 2 3 4 5))
+eco_tag = $(if $(filter 1,$(1)),,_$(1))
 # $(1) input, $(2) output, $(3) report tag
 define ECO_ROUND
 rm -f $(RESULTS)/$(2).odb $(RESULTS)/$(2).sdc $(RESULTS)/$(2)_patch.odb $(RESULTS)/$(2)_patch.sdc
@@ -174,14 +182,15 @@ $(STAMPS)/eco: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO" \
 	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl \
 	  flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
-$(ECO_1_ODB): $(ROUTE_ODB) $(STAMPS)/eco
+$(RESULTS)/$(call eco_stem,1).odb: $(ROUTE_ODB) $(STAMPS)/eco
 	ECO_STEP=extract $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract run
-	$(call ECO_ROUND,5_route,6_0_eco_1,)
-$(ECO_2_ODB): $(ECO_1_ODB)
-	$(call ECO_ROUND,6_0_eco_1,6_0_eco_2,_2)
-$(ECO_ODB): $(ECO_2_ODB)
-	$(call ECO_ROUND,6_0_eco_2,6_1_fill,_3)
+	$(call ECO_ROUND,5_route,$(call eco_stem,1),)
+define ECO_LATER_ROUND
+$(RESULTS)/$(call eco_stem,$(1)).odb: $(RESULTS)/$(call eco_input,$(1)).odb
+	$$(call ECO_ROUND,$(call eco_input,$(1)),$(call eco_stem,$(1)),$(call eco_tag,$(1)))
+endef
+$(foreach round,$(wordlist 2,$(ECO_ROUNDS),$(ECO_ROUND_NUMBERS)),$(eval $(call ECO_LATER_ROUND,$(round))))
 
 # Final database and report, with parasitics of every corner
 $(STAMPS)/final: FORCE

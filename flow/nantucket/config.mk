@@ -106,6 +106,9 @@ export ECO_SKIP_NET_LIMIT = 50
 # port registers of clk as sign-off's port-skew check on run a12's final database, and the same
 # worst, control.record.header_pending at -44.1 ps; without them it found 599.
 export ECO_CLOCK_SLEW_LIMIT = 320
+# Sign-off's clock pin slew limit (60 ps at the typical corner), which the register clock pins
+# are held to at the slow corner, less ECO_SLEW_MARGIN (flow/scripts/eco_clock.tcl)
+export ECO_CLOCK_SINK_SLEW_LIMIT = 60
 export ECO_PORT_SKEW_TOLERANCE = 20
 export ECO_PORT_SKEW_SKIP = clk ring_clk rst_n ring_rst_n scan_en test_mode
 # Leaves whose registers capture with less setup slack than this margin (ps) get delay ahead
@@ -121,3 +124,5 @@ export ECO_USEFUL_SKEW_MARGIN = 30
 # access point (DRT-1231), so every round routes every signal net.
 export ECO_REROUTE_GAP = 0
 export ECO_REROUTE_ATTEMPTS = 1
+# Rounds, each on the result of the one before (the Makefile's routed ECO)
+export ECO_ROUNDS = 3

@@ -12,3 +12,9 @@ include flow/nantucket/config.mk
 # core edge, and the pins on the west, east and south edges keep revision A's places.
 export DIE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py die --level b)
 export CORE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py core --level b)
+
+# Routed ECO
+# Run b01 (revision B at 72b0f8c) ended its three rounds 4.98 ps short of setup on three
+# endpoints of the record queue (-94.3 ps routed, then -76.5, -7.7 and -5.0 ps after each
+# round), so revision B has a fourth round.
+export ECO_ROUNDS = 4

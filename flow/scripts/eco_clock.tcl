@@ -13,6 +13,16 @@
 #   macro row, so the repeater stands just above the row, halfway across; otherwise it stands
 #   halfway. Run a09 had three tree nets that crossed a macro pair and went round it, with
 #   up to 508 ps at their far sinks.
+# - Register clock pin slew. Sign-off bounds the slew at every clock pin (60 ps at the typical
+#   corner), far below the cells' limit above. Where `ECO_CLOCK_SINK_SLEW_LIMIT` is set, the
+#   clock pins of registers whose slew at the slow corner exceeds it, less `ECO_SLEW_MARGIN`
+#   percent, get a repeater, the tree's buffer, at their centre, which takes them over. The
+#   slow corner's slew was at least the typical one's at every register clock pin of run b01
+#   (1.02 to 1.70 times), so the bound holds at the typical corner. Macro clock pins are left
+#   out: at the slow corner they read about 1.55 times their typical slew (b01: 65.0 against
+#   41.9 ps), and no repeater is put ahead of a macro. Run b01's tree left one leaf with four
+#   registers across a macro from its driver; its wire went round the macro, and those pins saw
+#   131 ps at every corner, wire-bound, which the cells' bound did not catch.
 # - Registers short of setup as captures. Where the registers of one leaf capture paths with
 #   less than `ECO_USEFUL_SKEW_MARGIN` of setup slack, and every path that they launch has
 #   slack to spare, a chain of delay buffers ahead of the leaf's driver brings the worst
@@ -319,6 +329,55 @@ proc eco_clock::repair_slew { block report bound } {
   return $edits
 }
 
+# Register clock pins over the sink bound: a repeater at their centre for those pins, on nets
+# that the slew repair above leaves alone. Returns the edits: {net sinks x y}.
+proc eco_clock::repair_sink_slew { block report bound skip_nets } {
+  set edits {}
+  set worst_left 0.0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL" || \
+         [lsearch -exact $skip_nets [$net getName]] >= 0 } {
+      continue
+    }
+    set far {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] || ![is_sequential $inst] } {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if { $pin eq "" } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew eq "" } {
+        continue
+      }
+      if { $slew > $bound } {
+        lappend far $iterm
+        set worst [expr { max($worst, $slew) }]
+      } else {
+        set worst_left [expr { max($worst_left, $slew) }]
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    lassign [centre $far] x y
+    note $report [format "  net %s: %d register clock pins up to %.1f ps, repeater at their centre %.1f %.1f" \
+      [$net getName] [llength $far] $worst [expr { $x / double([$block getDbUnitsPerMicron]) }] \
+      [expr { $y / double([$block getDbUnitsPerMicron]) }]]
+    lappend edits [list $net $far $x $y]
+  }
+  note $report [format "register clock pins: bound %.1f ps at the slow corner, %d nets over it, worst of the rest %.1f ps" \
+    $bound [llength $edits] $worst_left]
+  return $edits
+}
+
 # The worst slack of the given kind at any of an instance's pins that exist
 proc eco_clock::pin_slack { inst pins kind } {
   set worst ""
@@ -446,6 +505,11 @@ proc eco_clock::run { report } {
   set bound [expr { $::env(ECO_CLOCK_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
   # Both are decided on the extracted wires before either edits
   set slew_edits [repair_slew $block $report $bound]
+  if { [info exists ::env(ECO_CLOCK_SINK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SINK_SLEW_LIMIT) ne "" } {
+    set sink_bound [expr { $::env(ECO_CLOCK_SINK_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
+    lappend slew_edits {*}[repair_sink_slew $block $report $sink_bound \
+      [lmap edit $slew_edits { [lindex $edit 0] getName }]]
+  }
   set port_edits [balance_ports $block $report $::env(ECO_PORT_SKEW_SKIP) \
     $::env(ECO_PORT_SKEW_TOLERANCE) [lindex $::env(CORNERS) 0]]
   set skew_edits [useful_skew $block $report $::env(ECO_USEFUL_SKEW_MARGIN) \
