@@ -65,7 +65,7 @@ STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(A_CONFIG) \
 BASE_SECTIONS := Nantucket-CMP revision A on ORFS,Design,Macros,Libraries and corners
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds views signoff \
-  check-own ci-flow check-floorplan early image pictures clock-leaves pins compare-pins clean FORCE
+  check-own ci-flow check-floorplan early image pictures clock-leaves pins compare-pins cell-count clean FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -286,6 +286,12 @@ image: $(PLACED)
 	  openroad -no_init -exit flow/scripts/save_image.tcl </dev/null
 
 # Pictures of the routed layout and its congestion, and the worst paths
+# Instances of a database by kind: logic, port, repair and hold buffers, clock tree, taps, macros
+CELL_ODB ?= $(FINAL_ODB)
+cell-count:
+	test -s $(CELL_ODB)
+	CELL_ODB=$(abspath $(CELL_ODB)) openroad -no_init -exit flow/scripts/cell_count.tcl
+
 pictures: $(FINAL_ODB)
 	PICTURE_DIR=$(abspath $(BUILD)) $(ORFS) RUN_SCRIPT=flow/scripts/save_pictures.tcl \
 	  RUN_LOG_NAME_STEM=pictures run

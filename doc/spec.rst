@@ -569,6 +569,13 @@ planned utilization      50%                          55% (within one point)
 controller strip         none                         9.45 um across the north
 macro row                on the south core edge       the same, in the same places
 band above the row       about 67 um                  about 57 um
+clock entry              ``clk`` at x = 183.516 on    the same pins
+                         the south edge, with
+                         ``ring_clk`` beside it
+clock trees              built on A's placement       built again on B's placement,
+                                                      the same structure
+port registers           within 50 ps of their        the same limit and the same
+                         clock's mean latency         port budgets
 =======================  ===========================  ===========================
 
 The outline is derived under `Core size`_. Both revisions have the same macro
@@ -577,6 +584,18 @@ layer use, since all of them are placed from the south and west core edges.
 The north ring pins keep their x and move down with the north edge. The clock
 enters at the same pin and the trees are built again on revision B's
 placement, with the same structure as revision A's (`Clocking`_).
+
+Clocking margins. The band above the macro row is about 10 um shorter, so the
+tree's branches from the centre of the band to its north registers are
+shorter, and its gates and leaves sit closer together. The port budgets are
+the same in both revisions and count from each clock's mean latency at its
+registers, so a difference in insertion delay between the revisions does not
+move the budgets; what each revision must hold is its own port registers within
+50 ps of its own mean. The stage budget (`Stage budget`_) is the same. At 55%
+utilization revision B leaves 45% of its core free for the tree's buffers and
+the hold and repair buffers, against about 48% in revision A, so the hold
+buffers of the macro inputs (`Core size`_) take a larger share of the free
+area near the macro row.
 
 
 Sizes and margins
