@@ -65,7 +65,7 @@ STAMP = $(PYTHON) flow/scripts/stage_stamp.py --stamp $@ --config $(A_CONFIG) \
 BASE_SECTIONS := Nantucket-CMP revision A on ORFS,Design,Macros,Libraries and corners
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds views signoff \
-  check-own ci-flow check-floorplan early image pictures clock-leaves pins compare-pins cell-count clean FORCE
+  check-own ci-flow check-floorplan early image pictures clock-leaves pins compare-pins cell-count small-picture clean FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -291,6 +291,14 @@ CELL_ODB ?= $(FINAL_ODB)
 cell-count:
 	test -s $(CELL_ODB)
 	CELL_ODB=$(abspath $(CELL_ODB)) openroad -no_init -exit flow/scripts/cell_count.tcl
+
+# The README's small layout picture, scaled from a routed picture of `make pictures` (ImageMagick)
+SMALL_PICTURE_SOURCE ?= $(BUILD)/routed.png
+SMALL_PICTURE ?= runs/layout_small.png
+small-picture:
+	test -s $(SMALL_PICTURE_SOURCE)
+	convert $(SMALL_PICTURE_SOURCE) -resize 440x \
+	  -set comment "Scaled by make small-picture from $(notdir $(SMALL_PICTURE_SOURCE))" $(SMALL_PICTURE)
 
 pictures: $(FINAL_ODB)
 	PICTURE_DIR=$(abspath $(BUILD)) $(ORFS) RUN_SCRIPT=flow/scripts/save_pictures.tcl \

@@ -22,7 +22,11 @@
 #   out: at the slow corner they read about 1.55 times their typical slew (b01: 65.0 against
 #   41.9 ps), and no repeater is put ahead of a macro. Run b01's tree left one leaf with four
 #   registers across a macro from its driver; its wire went round the macro, and those pins saw
-#   131 ps at every corner, wire-bound, which the cells' bound did not catch.
+#   131 ps at every corner, wire-bound, which the cells' bound did not catch. Clock gates are
+#   left out as well: sign-off's clock pin check does not list their clock pins, and in run
+#   b06 a repeater ahead of the gate of 4,672 registers (106 ps at its clock pin) made that
+#   branch earlier and the clock's mean latency 12 ps earlier, which left an ungated port
+#   register 54.4 ps after the mean, over sign-off's port skew limit of 50 ps.
 # - Registers short of setup as captures. Where the registers of one leaf capture paths with
 #   less than `ECO_USEFUL_SKEW_MARGIN` of setup slack, and every path that they launch has
 #   slack to spare, a chain of delay buffers ahead of the leaf's driver brings the worst
@@ -329,8 +333,9 @@ proc eco_clock::repair_slew { block report bound } {
   return $edits
 }
 
-# Register clock pins over the sink bound: a repeater at their centre for those pins, on nets
-# that the slew repair above leaves alone. Returns the edits: {net sinks x y}.
+# Register clock pins (flops and latches, not clock gates) over the sink bound: a repeater at
+# their centre for those pins, on nets that the slew repair above leaves alone. Returns the
+# edits: {net sinks x y}.
 proc eco_clock::repair_sink_slew { block report bound skip_nets } {
   set edits {}
   set worst_left 0.0
@@ -346,7 +351,8 @@ proc eco_clock::repair_sink_slew { block report bound skip_nets } {
         continue
       }
       set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] || ![is_sequential $inst] } {
+      if { [[$inst getMaster] isBlock] || ![is_sequential $inst] || \
+           [string match ICG* [[$inst getMaster] getName]] } {
         continue
       }
       set pin [sta_pin $iterm]

@@ -1,4 +1,5 @@
-# Pictures of the routed layout and its global-route congestion, and the worst paths
+# Pictures of the routed layout, and the worst paths (the global route writes its congestion
+# picture itself, flow/scripts/route_congestion.tcl)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
