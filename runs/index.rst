@@ -268,3 +268,16 @@ sign-off run is named.
      - 1,600 after the router's second iteration; stopped
      - 1,536 cells added
      - b05_eco_round4.rst
+   * - b06
+     - 6fc6137, b01's third-round ECO database
+     - a fourth ECO round with the register clock pin slew rule, then final,
+       GDS and views; sign-off SIGNOFF FAIL (28 passed): setup and clock slew
+       passed, port skew failed (54.44 ps against 50), since a repeater ahead
+       of a 4,672-register clock gate moved the clock's mean 12 ps earlier
+     - +5.08 (sign-off, func SS); -4.98 before the round
+     - 0 (sign-off)
+     - +4.1 (sign-off, FF)
+     - not reported
+     - 0 router violations after the round's route
+     - 856 cells added, 17 resized
+     - b06_eco_round4.rst
