@@ -281,3 +281,15 @@ sign-off run is named.
      - 0 router violations after the round's route
      - 856 cells added, 17 resized
      - b06_eco_round4.rst
+   * - b07
+     - 2353163, b01's third-round ECO database
+     - the fourth round again, with the clock pin rule on flops only; then
+       final, GDS and views; sign-off SIGNOFF FAIL (28 passed): clock slew
+       and port skew passed, setup missed by 4.91 ps on one endpoint
+     - -4.91 (sign-off, func SS; 1 endpoint); -4.98 before the round
+     - -4.9 (sign-off)
+     - +8.8 (sign-off, FF)
+     - not reported
+     - 0 router violations after the round's route
+     - 35 cells added
+     - b07_eco_round4.rst
