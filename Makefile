@@ -150,8 +150,9 @@ $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 # database runs in a session of its own, and so does each round's route
 # (flow/scripts/eco_route.tcl), which starts again from the round's saved patch, with more nets
 # unrouted, while the router stops on a pin without an access point. Each round's result is
-# kept (6_0_eco_N), so that a build stopped in a later round goes on from it. The last takes
-# the place of the flow's density-fill step (6_1_fill), which is empty on this platform.
+# kept (6_0_eco_N), so that a build stopped in a later round goes on from it. The SLVT swap
+# stage (flow/scripts/eco_vt.tcl) then mends the last setup misses without a route and writes
+# 6_1_fill, in the place of the flow's density-fill step, which is empty on this platform.
 ECO_OBJECTS := $(BUILD)/objects/asap7/nantucket/base
 config_value = $(lastword $(shell sed -n 's/^export $(1) *:\?= *//p' $(A_CONFIG) $(if $(filter b,$(LEVEL)),$(B_CONFIG))))
 ECO_ROUNDS := $(call config_value,ECO_ROUNDS)
@@ -159,8 +160,8 @@ ifeq ($(filter 1 2 3 4 5 6,$(ECO_ROUNDS)),)
 $(error ECO_ROUNDS is a number of rounds from 1 to 6 in config.mk, not '$(ECO_ROUNDS)')
 endif
 ECO_ROUND_NUMBERS := $(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5 6)
-# round N's output: 6_0_eco_N, and 6_1_fill for the last; its input: 5_route for the first
-eco_stem = $(if $(filter $(1),$(ECO_ROUNDS)),6_1_fill,6_0_eco_$(1))
+# round N's output: 6_0_eco_N; its input: 5_route for the first
+eco_stem = 6_0_eco_$(1)
 eco_input = $(if $(filter 1,$(1)),5_route,6_0_eco_$(word $(1),0 1 2 3 4 5))
 eco_tag = $(if $(filter 1,$(1)),,_$(1))
 # $(1) input, $(2) output, $(3) report tag
@@ -191,6 +192,17 @@ $(RESULTS)/$(call eco_stem,$(1)).odb: $(RESULTS)/$(call eco_input,$(1)).odb
 	$$(call ECO_ROUND,$(call eco_input,$(1)),$(call eco_stem,$(1)),$(call eco_tag,$(1)))
 endef
 $(foreach round,$(wordlist 2,$(ECO_ROUNDS),$(ECO_ROUND_NUMBERS)),$(eval $(call ECO_LATER_ROUND,$(round))))
+
+# SLVT swap on the last round's result, with its extraction
+$(STAMPS)/vt: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Threshold-voltage swap" flow/scripts/eco_vt.tcl \
+	  flow/scripts/eco_common.tcl
+$(ECO_ODB): $(RESULTS)/$(call eco_stem,$(ECO_ROUNDS)).odb $(STAMPS)/vt
+	rm -f $(ECO_ODB) $(RESULTS)/6_1_fill.sdc
+	ECO_VT_INPUT=$(call eco_stem,$(ECO_ROUNDS)) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
+	  RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
+	test -s $(ECO_ODB)
+	test -s $(RESULTS)/6_1_fill.sdc
 
 # Final database and report, with parasitics of every corner
 $(STAMPS)/final: FORCE

@@ -31,7 +31,7 @@ the content of its inputs changes, not their dates.
    moved onto their loads, long leaf nets are split, and the branches are
    balanced (``clock_split.tcl``, ``clock_balance.tcl``); then hold repair.
 5. Global route, with its own repair, and detailed route.
-6. Routed ECO, in rounds (below).
+6. Routed ECO, in rounds (below), then the SLVT swap (below).
 7. Final report with the parasitics of every corner, GDS, and the hand-off
    views (``make views``, one corner a session).
 
@@ -87,6 +87,24 @@ than the full route did. It was seen to stop a route cut short after the
 router's first iteration (51 violations, FLW-0963; ``runs/eco_guard.txt``), in
 a test on a second design that is no longer in the tree, so no test exercises
 the guard now.
+
+
+SLVT swap
+=========
+
+After the last round, ``flow/scripts/eco_vt.tcl`` reads its result with its
+extraction and, while an endpoint at the slow corner has less than
+``ECO_VT_SETUP_MARGIN`` (5 ps) of setup slack, swaps one data cell of the worst
+path at a time for its SLVT twin (not registers or clock-tree cells, and not
+cells whose twin is barred), the one whose output arrives latest after the
+pin before it first. The twin has the same footprint and pins, so every wire
+stays and the extraction still holds; no route is needed. A swap that takes
+the fast corner's worst hold below the smaller of ``ECO_VT_HOLD_FLOOR`` (3 ps)
+and its value before the stage is undone, and the stage stops after
+``ECO_VT_MAX_SWAPS`` (40) swaps. It writes ``6_1_fill``; with nothing to swap,
+the database passes unchanged. In run b08 it took revision B from -4.91 to
++6.58 ps with eight swaps, and the fast corner's worst hold stayed at +7.26
+ps, so its undo has not yet been exercised.
 
 
 Clock trees

@@ -84,6 +84,16 @@ export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_congestion.tcl
 # Detailed route and finishing
 export POST_FINAL_REPORT_TCL = $(SCRIPT_DIR)/final_timing.tcl
 
+# Threshold-voltage swap
+# After the last round, cells of the worst setup paths go to their SLVT twins, which needs no
+# route (flow/scripts/eco_vt.tcl), while an endpoint at the slow corner has less than this
+# setup margin (ps); a swap that takes the fast corner's worst hold below the smaller of the
+# floor (ps) and its value before is undone. Run b07 missed by 4.91 ps after its last route,
+# and eight swaps brought it to +6.58 ps on its extraction.
+export ECO_VT_SETUP_MARGIN = 5
+export ECO_VT_HOLD_FLOOR = 3
+export ECO_VT_MAX_SWAPS = 40
+
 # Routed ECO
 # Repair on the extracted wires of the routed database (flow/scripts/eco.tcl), with margins in
 # ps for setup and hold and in percent for slew and capacitance. The new detailed route of
