@@ -15,10 +15,11 @@ clocking are in *Nantucket-CMP specification*.
 
 Revision A's figures come from run a17, whose sign-off passed (run record
 "Run a17: make signoff from a clean checkout, in one go"), unless another run
-is named. Revision B's measured figures come from run b01 (run record "Run
-b01: revision B's first full pass"), whose sign-off did not pass: setup missed
-by 4.98 ps on three endpoints and one clock net's slew at TT by 70 ps, so they
-are figures of a database that is not yet signed off.
+is named. Revision B's measured figures come from run b08, whose sign-off
+passed (run record "Run b08: the SLVT swap stage on b07, and revision B's
+sign-off"), unless another run is named. b08's database holds revision B's
+stages through the third ECO round from run b01, the fourth round from run
+b07 and the SLVT swap from b08; no single ``make signoff`` has built it yet.
 Positions of pins and supply straps were computed from the pin files of the
 two revisions, which are described under `Hand-off views`_.
 
@@ -56,7 +57,7 @@ coordinate in these notes.
      - 528
    * - utilization
      - 51.67% routed (a17)
-     - 55.07% planned; 54.97% routed (b01)
+     - 55.07% planned; 54.97% routed (b08)
    * - strip left to the controller
      - none
      - 308.34 x 9.45 um, the full width of the north edge
@@ -264,7 +265,7 @@ halo.
 
 The specification's limit is 3% static drop on each rail. Sign-off of run a17
 found 1.17% in revision A, with ideal supplies on the 14 M9 pin shapes of each
-net. Sign-off of run b01 found 1.16% (VSS) and 1.14% (VDD) in revision B. The
+net. Sign-off of run b08 found 1.16% (VSS) and 1.14% (VDD) in revision B. The
 drop in the chip's own grid down to the M9 straps adds to the block's drop, so
 the 3% is divided between the chip's grid and the block.
 
@@ -386,19 +387,19 @@ mean, at any corner.
      - revision B
    * - port skew, against the limit of 50 ps
      - 27.1 ps (sign-off of a17)
-     - 40.9 ps (sign-off of b01)
+     - 40.7 ps (sign-off of b08)
    * - mean latency of ``clk`` at SS, to which its port registers are held
      - 561.7 ps, 622 port registers (run a15, see below)
-     - 583.2 ps, 624 port registers (sign-off of b01)
+     - 584.3 ps, 624 port registers (sign-off of b08)
    * - mean latency of ``ring_clk`` at SS, to which its port registers are held
      - 241.5 ps, 118 port registers (run a15, see below)
-     - 246.6 ps, 117 port registers (sign-off of b01)
+     - 246.1 ps, 117 port registers (sign-off of b08)
    * - insertion delay of ``clk``, all sinks, SS and FF
      - 472.3 to 699.1 ps and 269.7 to 420.8 ps (a17)
-     - 473.9 to 700.0 ps and 275.4 to 410.2 ps (b01)
+     - 473.9 to 700.0 ps and 275.4 to 410.2 ps (b08)
    * - insertion delay of ``ring_clk``, all sinks, SS and FF
      - 234.7 to 284.6 ps and 141.6 to 171.1 ps (a17)
-     - 247.3 to 295.7 ps and 151.0 to 178.6 ps (b01)
+     - 247.3 to 295.7 ps and 151.0 to 178.6 ps (b08)
 
 The mean latencies come from the ECO's report of the first round of run a15,
 on the routed database before that round's clock edits (run record "Run a15:
@@ -558,10 +559,10 @@ every clock gate, so every gate is open while shifting.
      - 16
    * - scan flops
      - 9,033 (a17)
-     - 9,033 (b01)
+     - 9,033 (b08)
    * - chain lengths
      - 485 to 570 flops (a17)
-     - 485 to 570 flops (b01)
+     - 485 to 570 flops (b08)
 
 Run a17's scan flush shifted through every chain of the routed netlist with no
 failure and found no flop off the chains. Revision B stitches its chains again

@@ -616,6 +616,15 @@ typical-only macro model.
 Cells and macros then take about 23,050 um2. Filling 50% of the core needs about
 46,100 um2, and with the width twice the height that is about 304 x 152 um.
 
+The count measured in revision A's signed-off run (a17; ``make cell-count`` on
+its final database) corrects the planned size: 45,790 logic cells, 15,318 hold
+buffers, 4,952 repair and 728 port buffers, 2,435 clock-tree cells and 6,736
+taps, 75,973 placed instances besides fillers, and the 14 macros. The logic is
+as planned; the hold buffers are twice the estimate, and the taps were not in
+it. The planned size is therefore about 46,000 logic cells and 76,000 placed
+instances, of which about 15,000 are hold buffers. The standard cells take
+8,934 um2, 8% more than the 8,300 um2 estimated above.
+
 Revision B's outline is derived from revision A's routed figures rather than
 from this estimate. In revision A's signed-off run (a17) standard cells take
 8,934 um2, taps 196 um2 and macros 14,747 um2, 23,878 um2 in all, 51.67% of

@@ -293,3 +293,27 @@ sign-off run is named.
      - 0 router violations after the round's route
      - 35 cells added
      - b07_eco_round4.rst
+   * - b08
+     - 23b4607, b07's final ECO database
+     - the SLVT swap stage (eight cells), then final, GDS and views; sign-off
+       **SIGNOFF PASS** (29 passed, lock passed, ``--record``); own checks
+       and pin comparison passed
+     - +6.58 (sign-off, func SS); -4.91 before the swap
+     - 0 (sign-off)
+     - +8.8 (sign-off, FF)
+     - not reported
+     - 0 (no wire changed)
+     - 54.97% routed; 75,289 instances besides fillers
+     - b08_slvt_swap.rst
+   * - ab01
+     - 6fc6137, moved to 2353163 before the ECO
+     - ``make signoff`` of both levels from a clean checkout, begun; A in
+       its detailed route and B in its first ECO round at the end of the
+       session
+     - -76.04 (B) and -126.70 (A) at global route, as in b01 and a17
+     - as in b01 and a17
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - ab01_make_signoff.rst

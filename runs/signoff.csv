@@ -15,3 +15,19 @@ nantucket,setup_slack_ns,0.019522
 nantucket,synth_cells,50533
 nantucket,timed_endpoints,39982
 nantucket,wire_length_um,682164
+nantucket_b,bench_bytes_per_cycle,32
+nantucket_b,bench_latency_cycles,12
+nantucket_b,bench_latency_spread_cycles,0
+nantucket_b,cell_area_um2,8890.26
+nantucket_b,core_area_um2,43341.1
+nantucket_b,die_area_um2,45289
+nantucket_b,excepted_endpoints,1758
+nantucket_b,exceptions,18
+nantucket_b,hold_slack_ns,0.008814
+nantucket_b,max_delays_ns,11
+nantucket_b,period_ns,1
+nantucket_b,power_mw,113.855
+nantucket_b,setup_slack_ns,0.006582
+nantucket_b,synth_cells,50533
+nantucket_b,timed_endpoints,39982
+nantucket_b,wire_length_um,671659

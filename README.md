@@ -11,178 +11,112 @@ edge. It comes in two revisions with the same logic: revision A (die 308.34 x
 156.33 um) and revision B (die 308.34 x 146.88 um), whose lower north edge
 leaves the CXL controller a strip 9.45 um deep across the die.
 
-![Routed revision A, run a17](runs/a17_routed.png)
+![Revision A, routed (run a17)](runs/a17_routed_small.png)
 
-## Status
+## Targets and measured figures
 
-**Revision A is signed off.** Run a17, one `make signoff NUM_CORES=12` in a
-fresh clone of 817dd51 with an empty build folder, rebuilt every result from
-the RTL to GDS and views, with the routed ECO's three rounds, ran
-`signoff run signoff/nantucket.toml` whole, which ended in **SIGNOFF PASS**
-(28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults), and ran the project's own checks, which all passed. The make took
-5 h 7 min on this machine (`runs/a17_clean.rst`, `runs/a17_signoff.txt`,
-worst path `runs/a17_worst_paths.txt`). A second whole sign-off run of a17's
-final database, with the lock beside the checkout and `--record`, at 0b10f38
-(the shared entries of both levels' configurations then moved to
-`signoff/nantucket_common.toml`), passed too: **SIGNOFF PASS**, 28 passed, lock
-passed; its figures are the revision A rows of `runs/signoff.csv`. Since
-817dd51 the flow's scripts changed for revision B: the Makefile builds either
-level (`LEVEL=a` or `b`), the stream pins are placed on revision A's core
-height (`PIN_CORE_HEIGHT`, the same places for A), and the tree stage and the
-scan stitch gained settings that neither level sets (`CLOCK_MOVE_RULE`,
-`CLOCK_GATE_GROUP_SINKS`, `SCAN_ORDER`). None of these changes what revision
-A's build does, but revision A has not been rebuilt with them.
+Each figure names its run; the runs, their commits and records are in
+`runs/index.rst`. Revision A's figures are from run a17 (`make signoff` from a
+clean checkout of 817dd51, SIGNOFF PASS). Revision B's are from run b08
+(SIGNOFF PASS at 23b4607), whose database holds revision B's stages through
+the third ECO round from run b01 (72b0f8c), the fourth round from run b07
+(2353163) and the SLVT swap from b08; no single `make signoff` has built it
+yet (see "Closed and open").
 
-**Revision B is not signed off yet.** Run b01 built it from revision A's
-synthesized netlist of a17 in the shorter outline (die 308.34 x 146.88 um,
-core 304.02 x 142.56 um, `die_area_um2` 45,289, derived in the plan's
-"Core size" from a17's routed areas), through the tree, the global and
-detailed route, the three ECO rounds, GDS and views, in 4 h 55 min at 12
-threads (`runs/b01_first_pass.rst`). Its global route was better than
-revision A's (setup -76.04 ps against -126.70 ps, hold -42.58 against
--69.99 ps), but the routed ECO ended at -4.98 ps. `signoff run
-signoff/nantucket_b.toml` on it ended in **SIGNOFF FAIL**, 27 passed, with
-two misses: setup in func at SS, **-4.98 ps** on 3 of 19,598 endpoints
-(`control.record.append_line[1]` to `control.record.queue[7]`), and the
-clock slew at TT, **130.72 ps** against 60 on 4 clock pins
-(`compare.beat_data[87]`) (`runs/b01_signoff.txt`). Everything else passed,
-among it equiv (B's final netlist against A's synthesized netlist), the
-`[frozen]` table (ports, and the pins of the west, east and south edges
-against a17's final database), drc, lvs, IR drop (1.16%), port skew (40.9
-ps against 50) and the outline goal. The own checks passed on b01
-(utilization 54.97%, scan flush through 16 chains and 9,033 flops,
-four-state simulation, SLVT 10.41%), and so did the pin comparison of B's
-final pin file with A's (`scripts/compare_pins.py`). b01 was built at
-72b0f8c; the commits after it add the revision B make targets' sign-off
-and check plumbing, records and settings that b01 did not use. Three tries
-at the tree and the scan order, judged at the global route, were not adopted
-(`runs/b02_tree_move.rst`, `runs/b03_gate_clones.rst`,
-`runs/b04_scan_branches.rst`). `make signoff` now builds and signs off both
-levels (A and B side by side, their detailed routes taking turns), but has
-not been run end to end.
-
-Figures name the run that made them; the run table is `runs/index.rst`.
-
-**RTL freeze.** The RTL is frozen at commit 7412038 (`rtl/` and the file list
-in `design.json`, `HASH_POSITIONS` = 3). Later commits changed the bench, the
-documents, the flow and the sign-off configuration only. From here on an RTL
-change needs a reason from a report, a review or a failing test.
-
-| target (the specification's) | revision A: measured | revision B: measured | state |
+| target (the specification's) | revision A (a17, 817dd51) | revision B (b08) | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32.000 (bench `test=workload`, 9756298; sign-off bench of a17) | 32 (sign-off bench of b01) | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 (sign-off of a17) | 12, spread 0 (sign-off of b01) | met in RTL simulation |
-| about 50,000 placed cells | 50,533 at synthesis; 45,738 cells and 69,223 instances placed and routed (a17) | the same netlist; 45,738 cells, 68,784 instances (b01) | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +19.5 ps (func); output setup +41.4 ps (sign-off of a17) | **-4.98 ps** (func, 3 endpoints); output setup +45.8 ps (sign-off of b01) | A met; B missed |
-| hold at SS, TT and FF, 8 ps uncertainty | +11.8 / +13.9 / +3.1 ps (sign-off of a17) | +15.7 / +13.1 / +3.3 ps (sign-off of b01) | met |
-| utilization 50% (A), 55% (B) | 51.67% routed (a17) | 54.97% routed (b01) | met |
-| SLVT at most 28% of cells | 9.86% (a17) | 10.41% (b01) | met |
-| static IR drop 3% per rail | 1.17% (sign-off of a17) | 1.16% (sign-off of b01) | met |
-| port budgets and skew at port registers | port skew 27.1 ps against 50 (sign-off of a17) | 40.9 ps against 50 (sign-off of b01) | met |
-| DRC and LVS | passed; 0 router violations (sign-off of a17) | passed; 0 router violations (sign-off of b01) | met |
-| clock and signal slew | clock pins within 60 ps at TT (35.6 ps); electrical passed (sign-off of a17) | **130.72 ps** on 4 clock pins at TT; electrical passed (sign-off of b01) | A met; B missed |
-| B: logic equal to A's, pins of three edges unchanged | not applicable | equiv and `[frozen]` passed; pin comparison passed (b01) | met |
-| mutants and coverage | passed (sign-off of a17) | passed (sign-off of b01) | met |
+| 32 bytes per cycle, sustained, with an epoch swap | 32.000 (bench `test=workload`, 9756298); 32 (sign-off bench) | 32 (sign-off bench) | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 (sign-off bench) | 12, spread 0 (sign-off bench) | met in RTL simulation |
+| about 50,000 placed cells | synthesis 50,533 cells; placed 75,973 instances (fillers aside): 45,790 logic, 15,318 hold buffers, 6,736 taps, 4,952 repair and 728 port buffers, 2,435 clock tree, 14 macros (`make cell-count`) | the same netlist; placed 75,289 instances: 45,790 logic, 15,149 hold buffers, 6,456 taps, 4,643 repair and 728 port buffers, 2,509 clock tree, 14 macros | logic on plan; placed count over the plan of about 57,400, corrected below |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +19.5 ps (func); output setup +41.4 ps | +6.58 ps (func); output setup +47.4 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | +11.8 / +13.9 / +3.1 ps | +16.1 / +13.2 / +8.8 ps | met |
+| utilization 50% (A), 55% (B) | 51.67% routed | 54.97% routed (own check) | met |
+| outline (`die_area_um2` goal) | 48,202.8 um2 (goal 48,180 to 48,225) | 45,289 um2 (goal 44,900 to 45,400) | met |
+| SLVT at most 28% of cells | 9.86% | 10.42% (own check) | met |
+| static IR drop 3% per rail | 1.17% | 1.16% | met |
+| port budgets and port skew at most 50 ps | 27.1 ps | 40.7 ps | met |
+| clock pin slew at most 60 ps at TT; signal slew | 35.6 ps; electrical passed | 35.4 ps; electrical passed | met |
+| DRC and LVS | passed; 0 router violations | passed; 0 router violations | met |
+| B: logic equal to A's, pins of three edges unchanged | not applicable | equiv (B's final netlist against A's synthesized netlist) and `[frozen]` passed; pin comparison passed | met |
+| mutants and coverage | passed | passed | met |
 
-The cell count: synthesis gives 50,533 cells (sign-off's `synth_cells`);
-sign-off's size check counts 45,738 cells in each routed netlist, and the
-databases hold 69,223 (A) and 68,784 (B) instances with the tree stage's hold
-buffers (8,881 in b01), the clock trees (2,391 buffers for `clk` in b01) and
-the taps. Figures name their runs: a17 at 817dd51 (flow of 94e432f), b01 at
-72b0f8c.
+The cell count. The plan ("Core size" in the specification) counted about
+50,000 cells and 7,400 hold buffers. Synthesis gives 50,533 cells, and the
+floorplan stage takes out synthesis's 4,793 buffers, so the routed database
+holds 45,790 logic cells, near the plan. The placed count is over the plan:
+the hold buffers are twice the estimate (9,954 of them from the tree stage's
+repair alone in a17), and the taps (6,736 in A) were not in it.
+The planned size is corrected to a17's figures in the specification.
+Sign-off's size check counts 45,738 cells in each routed netlist.
 
-The flow ends with a routed ECO (`flow/scripts/eco.tcl`, `make eco`) in three
-rounds, each on the one before's result and its extraction. Each round, on
-the extracted routed wires, first repairs slew and capacitance with the nets
-that it changes estimated from their global routes, so that it sees the
-detours of nets that cross the macro row (a change made after a10), then
-edits the clock tree (`flow/scripts/eco_clock.tcl`, since a10): a clock net
-whose sinks see more than the slew bound gets a repeater for those sinks,
-above the macro row where a macro lies between them and the driver, and a
-leaf whose port registers come more than 20 ps before their clock's mean
-latency gets delay buffers ahead of its driver. A leaf without port registers
-whose worst capture has less than 30 ps of setup slack gets delay buffers
-ahead of its driver too (useful skew, since 3e9535b), enough to bring that
-capture to 30 ps, as far as every path that the leaf launches keeps 30 ps and
-its data inputs keep 10 ps of hold at the fast corner (since 6ec3c40; a12's
-round delayed only leaves with misses, by 15 ps, and did not weigh hold). It
-then repairs setup (with 30 ps to spare) and hold (10 ps), places only the
-changed cells, and writes the patch. The route runs in a session of its own
-(`flow/scripts/eco_route.tcl`) and routes every signal net again, while the
-clock nets that the edits left alone keep their routed wires. With
-`ECO_REROUTE_ATTEMPTS` above 1 it can instead route only the nets of changed
-cells, the edited clock nets and the nets of the cells that abut a changed
-cell, restarting with more nets unrouted when the router stops on a pin
-without an access point (DRT-1231), and routing every signal net in the last
-attempt or after a route that left violations. In run a15 it saved no time and stopped on DRT-1231 after 1 h
-17 min, so the flow does not use it. Each round's database and extraction
-are kept, so a stopped build goes on from the last finished round. A net whose global route misses one of its pins is
-left out of the slew repair and named in the round's report. A round without
-violations, slew repair or clock edits passes its database unchanged. A guard
-stops a round when a route of every signal net leaves more violations than the
-full route did; it was seen to stop a route of every signal net cut short
-after the router's first iteration (51 violations, FLW-0963;
-`runs/eco_guard.txt`), in a test on a second design that is no longer in the
-tree, so no test in CI exercises the guard now. The tree stage moves tree buffers onto their loads and
-splits only leaf nets (a09): on one placement that put 94.4% of the register
-clock pins within 30 ps of their clock's mean, against 59.5% with a08's flow
-(`make clock-leaves`, `runs/a09_tree.rst`); some of those moves put a tree
-buffer across a macro pair from its loads, which the ECO's repeaters now
-correct after the route (`runs/a10_eco.rst`).
+## Closed and open
 
-The project's own checks all passed in a17's own step (`make check-own` in
-the make signoff), on that run's final database and netlist: the four-state
-simulation of the RTL and of the routed netlist (657 cycles, no unknown
-control output), the scan flush through every chain of the routed netlist (16
-chains, 9,033 flops), utilization (51.67%), the SLVT share (9.86%) and the
-clock-tree figures. The clock-tree script reads
-placement parasitics, not the extracted ones. Both revisions are flat, so flat
-timing across a hierarchy does not apply to them.
+Closed:
 
-CI: a dry run of `.ci/run` in a fresh clone of 08f70f3 with an empty HOME,
-pinned to two cores beside revision B's routed ECO, passed all seven steps in
-28 min 24 s, revision B's early and floorplan checks among them (the ECO
-guard's test on a second design has left CI). Earlier: the project's CI run at 25c7f49 failed in its pytest step, since the
-`python3` on its PATH had no pytest (`.ci/run` had installed the
-distribution's `python3-pytest`, which only the system Python sees). `.ci/run`
-now runs the tests on the PATH's Python if it has pytest or pip can add it,
-and on the system Python with `python3-pytest` otherwise (c51b881). A dry run
-of `.ci/run` in a fresh clone of c51b881 with an empty HOME passed all six
-steps in 31 min 3 s on eight cores; there pip added pytest to the PATH's
-Python. A second, in a fresh clone of cf4fd59 (a12's records), passed all six
-in 29 min 55 s on eight cores with the machine otherwise idle. An earlier dry
-run of a000f4c on a newly installed machine passed in 39 min 5 s on three
-cores, and one of 95274db in 17 min 17 s with the machine to itself. The ECO
-guard test passed again on the settings of 6ec3c40 (8 min 22 s, two threads),
-and a dry run of `.ci/run` in a fresh clone of 9602304 (a13's records) with an
-empty HOME passed all six steps in 37 min 31 s on eight cores, beside a drc
-run and the start of a `make signoff` on the other seven. With the round's
-route of the changed nets, the guard test passed at f352e4e in 7 min 28 s on
-two threads, and a dry run of `.ci/run` in a fresh clone of d50001a with an
-empty HOME passed all six steps in 38 min 20 s on three cores, beside a
-detailed route on the other twelve.
+- **Revision A is signed off.** Run a17, one `make signoff NUM_CORES=12` in a
+  fresh clone of 817dd51 with an empty build folder, rebuilt every result from
+  the RTL to GDS and views and ran `signoff run signoff/nantucket.toml` whole:
+  **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, antenna, rebuilt,
+  levels, faults); the project's own checks all passed. The make took 5 h 7
+  min (`runs/a17_clean.rst`, `runs/a17_signoff.txt`). A second whole sign-off
+  of a17's final database with the lock beside the checkout and `--record`,
+  at 0b10f38, passed too (28 passed, lock passed); its figures are revision
+  A's rows of `runs/signoff.csv`.
+- **Revision B is signed off on a database that no single `make signoff` has
+  built yet.** Run b08's final database: revision B's stages through the
+  third ECO round from run b01 (72b0f8c), the fourth round from run b07
+  (2353163; the flow's changes since 72b0f8c are settings that neither level
+  sets, the ECO's clock pin rule and the number of rounds), and the SLVT swap stage from run b08 (23b4607), which
+  swapped eight cells of the record queue's worst path and took setup from
+  -4.91 to +6.58 ps. `signoff run signoff/nantucket_b.toml --record` on it at
+  23b4607: **SIGNOFF PASS, 29 passed, lock passed** (`runs/b08_slvt_swap.rst`, `runs/b08_signoff.txt`);
+  its figures are revision B's rows of `runs/signoff.csv`. The own checks
+  passed on it (utilization 54.97%, scan flush through 16 chains, four-state
+  simulation, SLVT 10.42%, clock-tree figures), and so did the pin comparison
+  of its view pin file with a17's (`scripts/compare_pins.py`).
+- The RTL is frozen at 7412038 (`rtl/` and the file list in `design.json`,
+  `HASH_POSITIONS` = 3). Later commits changed the bench, the documents, the
+  flow and the sign-off configuration only.
 
-### Open items
+Open:
 
-- Revision B misses two sign-off items in run b01: setup -4.98 ps on three
-  record-queue endpoints, and 130.72 ps of clock slew at TT on four clock pins
-  (limit 60). The routed ECO's clock slew bound is Liberty's 320 ps less 10
-  ps at the slow corner (`ECO_CLOCK_SLEW_LIMIT`), not sign-off's 60 ps at TT,
-  so its clock edits left that net alone; and each round's new route of every
-  signal net moved the repaired slack by 35 to 97 ps in b01 (+20.47 to
-  -76.47 ps in the first round). A probe of a fourth round with the bound at
-  100 ps at the slow corner and the changed-net route (b05,
-  `runs/b05_eco_round4.rst`) put repeaters on 25 clock nets, needed 418 hold
-  cells, and its route stopped on DRT-1231 after 35 min, without a result. The next step for B is a round that repairs
-  both, then `make signoff` from a clean checkout for both levels.
-- `make signoff` for both levels (A and B side by side, each on half the
-  cores, with their detailed routes taking turns through a lock file) has not
-  run end to end; its parts ran separately (a17 for A; b01 for B through
-  `make LEVEL=b gds views`, then sign-off, own checks and the pin comparison
-  by hand on its results). `runs/signoff.csv` holds revision A's rows from a
-  whole sign-off of a17's database with `--record`; revision B has no rows,
-  since no B run has passed.
+- Revision B's sign-off stands on a database assembled from three runs at
+  three commits (above), not on one `make signoff` from a clean checkout.
+- **`make signoff` of both levels from a clean checkout has not finished.**
+  Run ab01 began it at 04:51 on 2026-12-26 in a fresh clone of 6fc6137 with
+  an empty build folder (`make signoff NUM_CORES=14 RECORD=1`, A and B side
+  by side on seven cores each, their detailed routes taking turns through a
+  lock file); the clone was moved to 2353163 before either level's routed
+  ECO began, so that the ECO rounds run with the corrected clock pin rule
+  (the stages before it have the same content stamps at both commits).
+  Its detailed routes alone (A's and B's, and the routes of A's three and
+  B's four ECO rounds) take about nine hours one after the other on this
+  machine, so the run cannot end within one working session; it is to go on
+  with `make signoff KEEP_BUILD=1 NUM_CORES=14 RECORD=1` from the stages that
+  it saved (`runs/ab01_make_signoff.rst`).
+- **Release 1.0 has not been made**: it needs that run to end with SIGNOFF
+  PASS at both levels, then `signoff run --release` on both configurations.
+- Since 817dd51 the flow's scripts changed for revision B: the Makefile builds
+  either level (`LEVEL=a` or `b`), the stream pins are placed on revision A's
+  core height (`PIN_CORE_HEIGHT`, the same places for A), the tree stage and
+  the scan stitch gained settings that neither level sets (`CLOCK_MOVE_RULE`,
+  `CLOCK_GATE_GROUP_SINKS`, `SCAN_ORDER`), the number of ECO rounds became a
+  setting (A keeps three), and the ECO's clock edits gained the register
+  clock pin slew rule (`ECO_CLOCK_SINK_SLEW_LIMIT`, set for both levels),
+  and the SLVT swap stage follows the last round (23b4607; ab01 began before
+  it, so its continuation takes it up). Revision A has not been rebuilt with
+  them; ab01 rebuilds it.
+- Revision B's last setup path (`control.record.append_line[1]` to the
+  record queue) launches from a register whose clock passes nine balancing
+  delay buffers of the register tree and arrives 62 ps after the capture's
+  (`runs/b07_eco_round4.rst`); its margin at sign-off is 6.6 ps, reached by
+  SLVT swaps after each ECO repair's estimate had been undone by the new
+  route. The balancing delay has not been reduced (`runs/b02_tree_move.rst`).
+- The SLVT swap stage's undo (a swap that takes hold below its floor) has
+  not been exercised: no swap in b08 moved the fast corner's worst hold.
+
+### Known weaknesses
+
 - Revision B's `[frozen]` table keeps ports and the pins of the three kept
   edges but not the logic: the frozen check counts every register whose scan
   input moved as changed (9,049 registers when a17's final database was
@@ -286,6 +220,35 @@ detailed route on the other twelve.
   one that changes only what the specification leaves open, and one that no
   port shows (`runs/mutants.rst`).
 
+## Hand-off views
+
+`make views` (`make LEVEL=b views` for revision B) writes each level's views
+into its build folder's `views/`; they are built, not committed:
+
+| file | content |
+|---|---|
+| `nantucket.gds` | the final layout |
+| `nantucket.v` | the final netlist without physical-only cells |
+| `nantucket.lef` | LEF abstract with the final outline and pins |
+| `nantucket_slow.lib`, `nantucket_fast.lib` | timing models at SS and FF, each written in a session with only its own corner's Liberty loaded, from the functional constraints without the input driving cell |
+| `nantucket_slow.spef`, `nantucket_fast.spef` | extracted parasitics; the kit has one set of extraction rules, so both carry the same values |
+| `nantucket.sdc` | the functional constraints, written out so that they stand alone (no `source`); a fresh STA session reads them with the netlist, Liberty and SPEF and must find the writing session's worst slacks |
+| `nantucket.pins` | every pin's name, direction, edge, layer, shape and position in um, sorted by edge and position |
+
+`make compare-pins` compares the two levels' view pin files
+(`scripts/compare_pins.py`): any difference of position, layer or shape on the
+west, east and south edges fails, as does a ring pin whose x, layer or shape
+differs or that does not lie on revision B's north edge. The integration notes
+(`doc/integration.rst`) give both revisions' outlines, pin map, supplies, port
+budgets, clock latency at the port registers, timing models, resets and scan.
+The fakeram views are typical only, so every figure through a macro is an
+estimate.
+
+CI: a dry run of `.ci/run` in a fresh clone of c1baea4 with an empty HOME,
+pinned to four cores beside the runs of this page, passed all seven steps in
+26 min 29 s, revision B's early and floorplan checks among them. Earlier dry
+runs and their times are in the history of this file.
+
 ## Layout of the repository
 
 | folder | content |
@@ -297,7 +260,7 @@ detailed route on the other twelve.
 | `flow/` | Tcl on the installed OpenROAD flow scripts: setup, floorplan, pins, grid, scan, placement, clock trees, routing, the routed ECO and the hand-off views; `flow/nantucket_b/config.mk` holds revision B's few settings of its own |
 | `scripts/` | the project's own checks of the placed and routed design, and the pin comparison of the two revisions |
 | `signoff/` | sign-off configuration of both revisions, their shared part, and the specification's locked limits |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes, flow notes and design review |
 | `runs/` | run table and records |
 | `tests/` | pytest cases for the model and the project's checks, and their inputs |
 
@@ -306,8 +269,9 @@ detailed route on the other twelve.
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. It also uses OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7 kit as installed
-under `$FLOW_HOME/platforms/asap7`.
+Icarus Verilog, KLayout, Python 3 with pytest, ImageMagick (`convert`, only
+for `make small-picture`), and the ASAP7 kit as installed under
+`$FLOW_HOME/platforms/asap7`.
 
 ## Building and testing
 
@@ -335,6 +299,11 @@ checks and the pin comparison (`RECORD=1` renews `runs/signoff.csv`). `build/` i
 `make own-checks` runs the project's own checks on the final database and
 netlist, or on those that `OWN_ODB` and `OWN_NETLIST` name, and builds nothing
 (`make check-own` builds the final database first); a missing input fails.
+`make cell-count` counts the final database's instances by kind (logic, port,
+repair and hold buffers, clock tree, taps, macros; `CELL_ODB=` for another),
+and `make pictures` writes the routed picture and worst paths of a level's
+final database. How the flow's stages and the routed ECO work is in
+`doc/flow.rst`.
 `make clock-leaves` reports every register's clock arrival against its
 clock's mean on a tree database (4_1_cts.odb by default, `CLOCK_ODB=` for
 another).
