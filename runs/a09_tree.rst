@@ -65,8 +65,8 @@ What the reports showed:
   slew limit at TT in a08).
 * Moving each tree buffer whose loads' centre lies more than 20 um away onto
   the load nearest that centre (four passes; the run's log counted 86, 61, 56
-and 56 buffers, a count that also took in buffers set again on the spot they
-already had, which the committed script no longer counts)
+  and 56 buffers, a count that also took in buffers set again on the spot they
+  already had, which the committed script no longer counts)
   put 94.4% of the pins within 30 ps of the mean. The worst register clock
   pin slew was 39.3 ps; the ten slowest clock pins are now the SRAMs' (64 to
   66 ps). Branch balancing then needed 60 gate moves up the tree instead of

@@ -1,5 +1,5 @@
 Run a14: a fourth ECO round on a13, routing again only what the round changed
-============================================================================
+=============================================================================
 
 Each round of the routed ECO used to unroute every data net and route it
 again from its guides. In a13 that route took 2 h 20 min at 12 threads, its
