@@ -244,10 +244,11 @@ budgets, clock latency at the port registers, timing models, resets and scan.
 The fakeram views are typical only, so every figure through a macro is an
 estimate.
 
-CI: a dry run of `.ci/run` in a fresh clone of c1baea4 with an empty HOME,
-pinned to four cores beside the runs of this page, passed all seven steps in
-26 min 29 s, revision B's early and floorplan checks among them. Earlier dry
-runs and their times are in the history of this file.
+CI: a dry run of `.ci/run` in a fresh clone of 12661e1 (the SLVT swap stage
+and this page's figures) with an empty HOME, pinned to seven cores beside a
+`make signoff`, passed all seven steps in 26 min 11 s, revision B's early and
+floorplan checks among them; one of c1baea4 on four cores had passed in 26
+min 29 s. Earlier dry runs and their times are in the history of this file.
 
 ## Layout of the repository
 
