@@ -28,7 +28,7 @@ ran at nice 8 from 04:56.
 Stages so far
 -------------
 
-Times from the stage databases (UTC).
+Times from the stage databases (UTC), as they stood at 10:35.
 
 .. list-table::
    :header-rows: 1
@@ -49,15 +49,15 @@ Times from the stage databases (UTC).
      - 06:30 (1 h 3 min); setup -126.70, TNS -69,989.12, as in a17
      - 06:16 (50 min); setup -76.04, TNS -11,773.51, hold -42.58, as in b01
    * - detailed route
-     - began at 08:31, after b07's route; 4,406 violations after the third
+     - 08:31 to 09:53, after b07's route; 4,406 violations after the third
        iteration, as in a17
      - 06:17 to 07:34; 0 violations; routed setup -94.33, hold -24.18 at FF,
        as in b01
    * - routed ECO
-     - not begun
+     - first round's repair done; its route waits for the lock
      - first round's repair done at 07:45 (one more clock repeater than b01's
        first round, from the clock pin rule: 1,105 cells added against
-       1,104); its route waits for the lock
+       1,104); its route began at 09:53
 
 The global routes of both levels and B's detailed route came out as in a17
 and b01, which ran at 12 threads, so those stages repeat at seven threads
