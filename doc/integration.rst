@@ -543,7 +543,7 @@ Chains 0 to 14 hold the ``clk`` flops, in stripes from west to east, and
 chain 15 holds the ``ring_clk`` flops, so the ring domain has its own chain and
 no chain mixes clocks. Each chain ends on a flop that its domain's reset
 clears, so ``scan_out`` is known in the functional mode once the resets have
-acted. The two synchronizer flops of each reset are not on any chain.
+acted. The flops of the reset synchronizers are not on any chain.
 ``scan_en`` selects the scan inputs of the flops and drives the ``SE`` pin of
 every clock gate, so every gate is open while shifting.
 

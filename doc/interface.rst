@@ -623,8 +623,9 @@ All registers are 32 bits. Bits not listed read 0.
      - ``STATUS``
      - RO
      -
-     - [0] core in reset, [1] crossing busy, [2] snapshot held (a snapshot
-       has completed since the ring reset)
+     - [0] core in reset (from the fall of ``rst_n`` to the second
+       ``ring_clk`` edge after it rises), [1] crossing busy, [2] snapshot
+       held (a snapshot has completed since the ring reset)
    * - 0x02
      - ``THRESHOLD``
      - RW
@@ -743,8 +744,9 @@ Resets
 ======
 
 Each reset enters through a synchronizer that asserts at once and releases on
-the second edge of its own clock. With ``test_mode`` = 1 the raw reset passes
-around the synchronizer flops. The synchronized core reset forces
+the second edge of its own clock. ``rst_n`` also enters one on ``ring_clk``,
+which gives the ring side the core's reset state (``STATUS[0]``). With
+``test_mode`` = 1 the raw reset passes around the synchronizer flops. The synchronized core reset forces
 ``in_tready`` and ``out_tvalid`` low at once, and the synchronized ring reset
 forces ``ring_out_valid`` low at once. All other flops reset synchronously,
 except the snapshot register, which is never reset.
@@ -757,8 +759,8 @@ except the snapshot register, which is never reset.
      - minimum low time
      - effect when asserted alone
    * - ``rst_n``
-     - 40 ns (4 ``ring_clk`` periods, so the ring side sees it and cancels any
-       request)
+     - 40 ns (4 ``ring_clk`` periods, so the ring side cancels any request
+       before the core leaves reset)
      - The pipeline, skid buffer, trainer, epoch state, counters, the core's
        configuration registers and the core side of the crossing are cleared.
        Beats in flight are lost. A pending write request from the ring is

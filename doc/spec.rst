@@ -324,9 +324,9 @@ mode       ``scan_en``  ``test_mode``  use
 ``shift``  1            1              scan shift at 100 MHz on both clocks
 =========  ===========  =============  ===========================================
 
-The only paths between the two clock domains are the two handshakes and the
-reset-state flag, all through synchronizers. Timing treats the two clocks as
-asynchronous and bounds each crossing by a maximum delay.
+The only paths between the two clock domains are the two handshakes, both
+through synchronizers. Timing treats the two clocks as asynchronous and bounds
+each crossing by a maximum delay.
 
 
 Resets
@@ -334,12 +334,13 @@ Resets
 
 Each domain has its own reset, ``rst_n`` for the core and ``ring_rst_n`` for
 the ring. Each enters through a ``reset_sync`` wrapper that asserts at once and
-releases on the second clock edge. The synchronized core reset forces
+releases on the second clock edge. ``rst_n`` also enters a third
+``reset_sync`` on ``ring_clk``, which tells the ring side that the core is in
+reset from the moment ``rst_n`` falls. The synchronized core reset forces
 ``in_tready`` and ``out_tvalid`` low at once, and the synchronized ring reset
 does the same for ``ring_out_valid``. Every other flop resets synchronously,
-because no ASAP7 scan flop has an asynchronous reset. The two synchronizer flops
-of each domain are not scanned, and ``test_mode`` passes the reset pin around
-them.
+because no ASAP7 scan flop has an asynchronous reset. The synchronizer flops
+are not scanned, and ``test_mode`` passes the reset pin around them.
 
 Each reset also clears its own side of every crossing, and each handshake stays
 idle until both sides are out of reset. During a core reset the ring still

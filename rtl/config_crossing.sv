@@ -5,6 +5,7 @@
 module config_crossing (
   input  logic         ring_clk,
   input  logic         ring_reset_n,
+  input  logic         ring_core_reset_n,
   input  logic         clk,
   input  logic         core_reset_n,
   input  logic         scan_en,
@@ -38,7 +39,6 @@ module config_crossing (
   logic        request;
   logic        snapshot_pending;
   logic        ring_acknowledge;
-  logic        core_running;
   logic        held_clk;
   logic [2:0]  held_address;
   logic [15:0] held_data;
@@ -51,13 +51,9 @@ module config_crossing (
     .q  (ring_acknowledge)
   );
 
-  sync_2ff core_reset_sync (
-    .clk(ring_clk),
-    .d  (core_reset_n),
-    .q  (core_running)
-  );
-
-  assign core_in_reset = ~core_running;
+  // The core's reset state as the ring side sees it, from a reset synchronizer on ring_clk
+  // that asserts at once with rst_n
+  assign core_in_reset = ~ring_core_reset_n;
   assign busy = request | ring_acknowledge;
   assign copy = request & ring_acknowledge & snapshot_pending;
 
@@ -71,7 +67,7 @@ module config_crossing (
       if (launch) begin
         request <= 1'b1;
         snapshot_pending <= (launch_address == 3'd7) & launch_data[1];
-      end else if (ring_acknowledge | ~core_running) begin
+      end else if (ring_acknowledge | core_in_reset) begin
         request <= 1'b0;
         snapshot_pending <= 1'b0;
       end
@@ -116,7 +112,8 @@ module config_crossing (
     .q  (core_request)
   );
 
-  // A snapshot waits two cycles, so that it includes the count of a swap refused by the same write
+  // A snapshot copies the core state two cycles after the write is applied, by when the count
+  // of a swap that the same write refused has reached the counters' outputs
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       seen <= 1'b0;

@@ -31,9 +31,14 @@ module counters (
   assign step_next[8] = {5'd0, swap_refused};
   assign step_next[9] = {5'd0, swap};
 
+  // A count shows its value with the step registered at the last edge added, so that the
+  // counters belong to the same cycle as the state that changes on the edge of each event
   for (genvar i = 0; i < 10; i++) begin : counter
     logic        counter_clk;
     logic [31:0] value;
+    logic [31:0] value_next;
+
+    assign value_next = value + {26'd0, step[i]};
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -54,11 +59,11 @@ module counters (
       if (!reset_n) begin
         value <= 32'd0;
       end else begin
-        value <= value + {26'd0, step[i]};
+        value <= value_next;
       end
     end
 
-    assign counts[32*i +: 32] = value;
+    assign counts[32*i +: 32] = value_next;
   end
 
 endmodule

@@ -37,6 +37,7 @@ module nantucket #(
   // Resets
   logic core_reset_n;
   logic ring_reset_n;
+  logic ring_core_reset_n;
 
   reset_sync core_reset (
     .clk        (clk),
@@ -50,6 +51,17 @@ module nantucket #(
     .reset_n_in (ring_rst_n),
     .test_mode  (test_mode),
     .reset_n_out(ring_reset_n)
+  );
+
+  // The core reset as the ring side sees it. It asserts at once with rst_n, so the ring refuses
+  // writes and counter reads from the start of a core reset. It releases on the second ring_clk
+  // edge after rst_n rises, at least one ring_clk period later, by when the core's synchronizer
+  // has released on its second clk edge.
+  reset_sync core_reset_ring (
+    .clk        (ring_clk),
+    .reset_n_in (rst_n),
+    .test_mode  (test_mode),
+    .reset_n_out(ring_core_reset_n)
   );
 
   // Flow control
@@ -432,6 +444,7 @@ module nantucket #(
     .core_reset_n        (core_reset_n),
     .ring_clk            (ring_clk),
     .ring_reset_n        (ring_reset_n),
+    .ring_core_reset_n   (ring_core_reset_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .ring_in_valid       (ring_in_valid),

@@ -27,13 +27,13 @@ model = ["tb/ram/fakeram7_256x32.v"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "rst_n and ring_rst_n are asynchronous and each enters through a reset synchronizer"
+reason = "rst_n and ring_rst_n are asynchronous: rst_n enters through the core's reset synchronizer and through the ring side's synchronizer of the core reset, ring_rst_n through the ring's"
 
 # Ring and core handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["control.crossing.request$*", "control.crossing.acknowledge$*", "core_reset.second$*"]
-reason = "the 4-phase request and acknowledge, and the core's reset state seen from the ring, each through a two-flop synchronizer"
+from = ["control.crossing.request$*", "control.crossing.acknowledge$*"]
+reason = "the 4-phase request and acknowledge, each through a two-flop synchronizer"
 
 # Data that the handshake qualifies
 # Synthesis names the held write data after the net that it drives, control.base_value.

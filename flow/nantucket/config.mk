@@ -42,7 +42,7 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
 export SCAN_ENABLE_PORT = scan_en
 # reset synchronizers, kept off the chains
-export SCAN_EXCLUDE = core_reset.* ring_reset.*
+export SCAN_EXCLUDE = core_reset.* ring_reset.* core_reset_ring.*
 
 # Floorplan
 export DIE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py die)
