@@ -518,15 +518,14 @@ that ``ring_clk`` runs while the reset is held. The block forces
 matching reset is asserted, and accepts nothing while the logic behind a port
 is in reset.
 
-After a core reset ``in_tready`` stays low while the memories are cleared.
-The clear takes at least 256 cycles, and longer if ``out_tready`` is low, since
-it advances only while the pipeline moves. In run a17's four-state simulation
-of the routed netlist it took 260 cycles. The page mover simply waits for
-``in_tready``. Beats in flight at a core reset are lost, so a page that was
-partly sent, or partly delivered to the packer, ends without ``tlast``. The
-block sends no marker for this, so the page mover, the packer and the decoder
-must learn of a core reset from the chip's reset controller and drop the
-partial page and any partial record.
+After a core reset ``in_tready`` stays low while the memories are cleared, for
+the time given under "Resets" in *Nantucket-CMP interface*, whatever
+``out_tready`` does. The page mover simply waits for ``in_tready``. Beats in
+flight at a core reset are lost, so a page that was partly sent, or partly
+delivered to the packer, ends without ``tlast``. The block sends no marker for
+this, so the page mover, the packer and the decoder must learn of a core reset
+from the chip's reset controller and drop the partial page and any partial
+record.
 
 ``test_mode`` is 0 in the functional mode and 1 in scan shift. With
 ``test_mode`` = 1 the resets bypass the block's reset synchronizers, so the

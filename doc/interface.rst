@@ -152,6 +152,13 @@ A page is the run of input beats up to and including the beat with
 the core is in reset, the memories are being cleared after a core reset, or
 ``CONTROL.record_hold`` is holding the input (see `Record`_).
 
+The pipeline is stalled in the cycle after an edge at which the output
+register keeps a beat with ``out_tready`` low, or the skid buffer holds one,
+and moves again once the skid buffer has drained. With nothing in flight it
+keeps moving, so ``in_tready`` stays high while ``out_tready`` is low until a
+beat reaches the output register. At full rate into an empty pipeline, 12 beats
+enter before it stops.
+
 Every accepted input beat gives exactly one output beat with page content, and
 the output beats keep the input order. No beat is lost, duplicated or
 reordered under backpressure. Between them the block may send record-only
@@ -322,7 +329,7 @@ beat of a zero page gives the same output.
    * - ``out_tkeep``, no record pending
      - 0x000000FF, record start 32
    * - ``out_tkeep``, record pending
-     - 0xFFFFFFFF, record start 8
+     - up to 0xFFFFFFFF, record start 8
    * - epoch field, epoch valid, page beat
      - 7, 1, 1
 
@@ -369,7 +376,8 @@ Sampling
 Accepted beats are numbered from 0 after a core reset, and the count runs on
 every accepted beat, through records and clears. A sample is taken from beat n
 when n is a multiple of 2^k, with k = max(``SAMPLE_SHIFT``, 2), and the trainer
-is filling. It fills from the end of a clear until the idle epoch is complete,
+is filling in the moving cycle in which the beat leaves the hash stage
+(cycle 1). It fills from the end of a clear until the idle epoch is complete,
 so beats that pass while a swap is in progress are counted but not sampled.
 The first beat accepted after a core reset is sampled.
 
@@ -398,7 +406,9 @@ and leaves the counters as they were. A sample that is due for promotion but
 finds the promotion queue (2 entries) full still updates both counters, and
 only its promotion is lost. Its counts have then crossed T, so that string is
 not promoted by a later sample either. A sample that is not due for promotion
-is unaffected by a full queue.
+is unaffected by a full queue. When no lookup needs its banks, a promotion
+holds its queue entry for 6 moving cycles, from the edge that queues it to the
+edge that frees it.
 
 Promotion
 ---------
@@ -427,6 +437,10 @@ once, and the trainer then waits for a swap command. After a refused swap
 command the trainer goes on filling, because an idle epoch with ``wp`` = 0
 could otherwise never be filled.
 
+A promotion that has started when a swap starts is finished, so its line is
+in the record and counted in ``wp``. Promotions still queued are discarded and
+not counted as dropped samples.
+
 The epoch number of a swap is fixed when it starts. The trainer keeps a next
 epoch number, and a starting swap takes that number for its record and adds 1
 to the next epoch number at once. So while a swap is in progress, the next
@@ -453,14 +467,16 @@ bytes.
 For epoch 0x0107 with ``wp`` = 300 the header is ``07 01 2c 01`` and the record
 is 4,804 bytes long.
 
-Record bytes fill the output bytes that page content leaves free, and fill
-record-only beats in input gaps. They run in order across beats, from record
-start to the end of ``out_tkeep`` in each beat, and one record is finished
-before the next begins. The input is not held for a record unless
-``CONTROL.record_hold`` is set. In that case, while a record is pending,
-``in_tready`` goes low at the next page boundary (after a beat with ``tlast``
-is accepted) and stays low until the last record byte is packed. Clearing
-``CONTROL.record_hold`` releases a held input at once.
+Record bytes fill the output bytes that page content leaves free, and
+record-only beats in input gaps, as far as the record buffer holds them, so a
+beat may carry fewer record bytes than it has room for, or none. They run in
+order across beats, from record start to the end of ``out_tkeep`` in each
+beat, and one record is finished before the next begins. The input is not held
+for a record unless ``CONTROL.record_hold`` is set. In that case, while a
+record is pending, ``in_tready`` goes low at the next page boundary (after a
+beat with ``tlast`` is accepted), or at once when no page is open, and stays
+low until the last record byte is packed. Clearing ``CONTROL.record_hold``
+releases a held input at once.
 
 Until the first swap after a core reset no epoch is valid, and every page beat
 carries 32 literal bytes and leaves no byte free. The first record therefore
@@ -479,10 +495,10 @@ Clear
 -----
 
 Once no beat in dictionary arbitration or dictionary read still uses the old
-half, and the page open at dictionary arbitration has ended, the trainer clears
-the sketch (every word of both banks to 0, sampling paused) and the new idle
-half of every bucket word (read-modify-write, active half unchanged). It then
-sets ``wp`` to 0 and starts filling again, and the swap is over.
+half, and the page open at dictionary arbitration has ended, the trainer sets
+``wp`` to 0 and clears the sketch (every word of both banks to 0, sampling
+paused) and the new idle half of every bucket word (read-modify-write, active
+half unchanged). It then starts filling again, and the swap is over.
 
 Epoch numbers
 -------------
@@ -524,10 +540,9 @@ number wraps from 0xFFFF to 0.
      - 0x0041
 
 After a core reset every macro word is written to 0, with all 14 banks cleared
-in parallel, and ``in_tready`` is low meanwhile. The clear advances only in
-cycles in which the pipeline moves, so it takes at least 256 cycles, and longer
-while ``out_tready`` is low. Then ``active_half`` is 0, no epoch is valid, the
-current and next epoch numbers and ``wp`` are 0, and the trainer fills half 1.
+in parallel, and ``in_tready`` is low meanwhile (see `Resets`_). Then
+``active_half`` is 0, no epoch is valid, the current and next epoch numbers
+and ``wp`` are 0, and the trainer fills half 1.
 
 Trainer bank access
 -------------------
@@ -684,7 +699,8 @@ Writes to 0x02 to 0x07 cross to the core by a 4-phase request and acknowledge
 handshake, with two-flop synchronizers both ways. A write that finds the
 crossing busy, or the core in reset, is answered with busy = 1 and has no
 effect, and the ring master repeats it. A written value takes effect once in
-the core. Writing another register later does not apply it again, and a
+the core, and a write has taken effect in the core once ``STATUS[1]`` reads 0
+after it. Writing another register later does not apply it again, and a
 command acts once for each write. The beat at which a new ``THRESHOLD`` or
 ``SAMPLE_SHIFT`` first applies is not fixed, so a bench that compares exact
 results writes them while the input is idle.
@@ -764,9 +780,10 @@ except the snapshot register, which is never reset.
      - The pipeline, skid buffer, trainer, epoch state, counters, the core's
        configuration registers and the core side of the crossing are cleared.
        Beats in flight are lost. A pending write request from the ring is
-       cancelled and has no effect. The ring keeps forwarding frames. After the
-       release ``in_tready`` stays low while the memories are cleared, for at
-       least 256 cycles.
+       cancelled and has no effect. The ring keeps forwarding frames. While
+       the memories are cleared, ``in_tready`` stays low for 258 cycles after
+       the core's synchronizer releases. The pipeline is empty then and never
+       stalls, so ``out_tready`` does not delay the clear.
    * - ``ring_rst_n``
      - 30 ns (3 ``ring_clk`` periods)
      - The ring-side register copies, the ring copies of the counters and the
@@ -837,9 +854,8 @@ Requests that meet
    * - clear of the old half and a page still using it
      - the clear waits until that page has ended
    * - a pending record and ``CONTROL.record_hold``
-     - the current page finishes, then ``in_tready`` stays low until the last
-       record byte is packed or ``record_hold`` is cleared
-   * - memory clear after a core reset and ``out_tready`` low
-     - the clear waits, since it uses only moving cycles
+     - the current page finishes, or at once when no page is open, then
+       ``in_tready`` stays low until the last record byte is packed or
+       ``record_hold`` is cleared
    * - page bytes and record bytes in one beat
      - page bytes first, record bytes in the rest of the beat

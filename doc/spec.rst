@@ -167,12 +167,15 @@ packer downstream keeps page descriptors in a delay line matched to this one.
 Flow control
 ============
 
-``out_tready`` is registered at the east edge. In the next cycle the registered
-stall drives the enables of the stage clock gates, about a hundred of them,
-and drives ``in_tready`` through a buffer tree. The flops are never enabled one
-by one, and the input stage and ``in_tready`` always agree because one register
-drives both. Copies of the stall register, loaded from the port on the same
-edge, may be placed near distant loads to shorten wires.
+The stall register at the east edge rises on an edge at which the output
+register keeps a beat with ``out_tready`` low, or the skid buffer holds one,
+and falls once the skid buffer has drained. An empty pipeline is never stalled.
+In the next cycle the registered stall drives the enables of the stage clock
+gates, about a hundred of them, and drives ``in_tready`` through a buffer tree.
+The flops are never enabled one by one, and the input stage and ``in_tready``
+always agree because one register drives both. Copies of the stall register,
+loaded from the port on the same edge, may be placed near distant loads to
+shorten wires.
 
 The output register and a one-entry skid buffer pop on the port's
 ``out_tready`` and hold the beat still in flight while the stall spreads. One
@@ -239,15 +242,15 @@ The idle epoch is complete when ``wp`` reaches 1024, or earlier on a swap
 command from the ring. Promotion then stops, and the trainer reads the idle
 epoch's lines in spare bank cycles into a small record buffer. The record is a
 4-byte header (epoch number and ``wp``) followed by lines 0 to ``wp`` - 1. The
-packer puts record bytes into every output byte that page content leaves free,
-and into whole beats where the input has a gap. ``out_tuser`` marks where the
-record bytes start.
+packer puts record bytes into the output bytes that page content leaves free,
+and into whole beats where the input has a gap, as far as the record buffer
+holds them. ``out_tuser`` marks where the record bytes start.
 
 The input is not held for a record, so a record normally drains as fast as
 pages compress. Incompressible pages at full rate leave no free bytes at all.
 For that case firmware can set ``CONTROL.record_hold``, which holds
-``in_tready`` low at the next page boundary while a record is pending, until
-its last byte is packed.
+``in_tready`` low at the next page boundary, or at once when no page is open,
+while a record is pending, until its last byte is packed.
 
 When the last record byte has been packed, the idle epoch becomes active. A
 page's epoch is fixed when its first beat passes dictionary arbitration, so the
@@ -347,11 +350,11 @@ idle until both sides are out of reset. During a core reset the ring still
 forwards frames and answers counter reads with zero and a busy flag. After a
 core reset, ``in_tready`` stays low while the trainer writes every macro word
 to zero. The clear uses only cycles in which the pipeline moves, because the
-macro clocks are gated with the stall, so it takes at least 256 cycles and
-longer while ``out_tready`` is low. We need that clear because the macros power
-up unknown, while the sketch counters and bucket entries must start at zero. The
-minimum length of each reset and what it does alone are given under "Resets" in
-*Nantucket-CMP interface*.
+macro clocks are gated with the stall, but the pipeline is empty then and never
+stalls, so the clear always takes the same time. We need that clear because the
+macros power up unknown, while the sketch counters and bucket entries must
+start at zero. The minimum length of each reset and what it does alone are
+given under "Resets" in *Nantucket-CMP interface*.
 
 
 Ports
