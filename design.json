@@ -83,8 +83,8 @@
       "+test=record",
       "+test=epochs",
       "+test=swap_auto",
-      "+test=ring",
-      "+test=reset_core",
+      "+test=ring,snapshot_phase",
+      "+test=reset_core,reset_core_ring",
       "+test=reset_ring",
       "+test=reset_random +seed=3"
     ]

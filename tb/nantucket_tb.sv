@@ -1180,6 +1180,8 @@ module nantucket_tb;
 
   initial begin
     int unsigned limit_us;
+    string run_tests[$];
+    int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
@@ -1195,20 +1197,32 @@ module nantucket_tb;
       end
     join_none
     $display("NOTE test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": sequences.test_workload();
-      "dips": sequences.test_dips();
-      "stalls": sequences.test_stalls();
-      "patterns": sequences.test_patterns();
-      "record": sequences.test_record();
-      "epochs": sequences.test_epochs();
-      "swap_auto": sequences.test_swap_auto();
-      "ring": sequences.test_ring();
-      "reset_core": sequences.test_reset_core();
-      "reset_ring": sequences.test_reset_ring();
-      "reset_random": sequences.test_reset_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run may chain tests, as in +test=ring,snapshot_phase, because sign-off takes twelve runs at
+    // most. Each chained test begins with its own power-on.
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (run_tests[t])
+      case (run_tests[t])
+        "workload": sequences.test_workload();
+        "dips": sequences.test_dips();
+        "stalls": sequences.test_stalls();
+        "patterns": sequences.test_patterns();
+        "record": sequences.test_record();
+        "epochs": sequences.test_epochs();
+        "swap_auto": sequences.test_swap_auto();
+        "ring": sequences.test_ring();
+        "reset_core": sequences.test_reset_core();
+        "reset_ring": sequences.test_reset_ring();
+        "reset_random": sequences.test_reset_random();
+        "reset_core_ring": sequences.test_reset_core_ring();
+        "snapshot_phase": sequences.test_snapshot_phase();
+        default: fail($sformatf("unknown test %s", run_tests[t]));
+      endcase
     sequences.wait_quiet(50);
     if (in_flight.size() != 0)
       fail($sformatf("%0d accepted beats never came out", in_flight.size()));

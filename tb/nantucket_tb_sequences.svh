@@ -205,8 +205,12 @@
     endtask
 
     task take_snapshot(output bit [31:0] values [12]);
-      bit busy;
       write_register(ADDRESS_COMMAND, 32'h2);
+      read_snapshot(values);
+    endtask
+
+    task read_snapshot(output bit [31:0] values [12]);
+      bit busy;
       snapshot_held_model = 1'b1;
       for (int i = 0; i < 12; i++) begin
         ring_read(ADDRESS_COUNTERS + 8'(i), values[i], busy);
@@ -2100,6 +2104,399 @@
       wait_quiet(2000);
       refused_known = 1'b0;
       check_counters("end of the random reset run");
+    endtask
+
+    // Snapshots against promotions and the ends of records
+
+    // With n swaps counted, a snapshot shows the n-th record's epoch, and its promotions counter
+    // less wp is the lines of the first n records. From the end of a record until the clear after
+    // it, wp still holds that record's line count.
+    function void check_snapshot_state(bit [31:0] values [12], int fewest_swaps, string where);
+      int swaps;
+      int wp;
+      longint lines;
+      longint last_lines;
+      epoch_event state;
+      swaps = int'(values[COUNTER_SWAPS]);
+      if (swaps < fewest_swaps || swaps >= epoch_events.size()) begin
+        fail($sformatf("%s: snapshot counts %0d swaps, the bench saw %0d to %0d", where, swaps, fewest_swaps,
+                       epoch_events.size() - 1));
+        return;
+      end
+      state = epoch_events[swaps];
+      if (values[SNAPSHOT_EPOCH_STATE][16] != state.valid
+          || (state.valid && values[SNAPSHOT_EPOCH_STATE][15:0] != 16'(state.epoch)))
+        fail($sformatf("%s: snapshot counts %0d swaps and shows epoch %0d valid %0d, where %0d swaps leave %s", where,
+                       swaps, values[SNAPSHOT_EPOCH_STATE][15:0], values[SNAPSHOT_EPOCH_STATE][16], swaps,
+                       state.valid ? $sformatf("epoch %0d", state.epoch) : "no epoch"));
+      lines = 0;
+      last_lines = 0;
+      for (int i = 1; i <= swaps; i++) begin
+        last_lines = epoch_events[i].dictionary.line_count;
+        lines += last_lines;
+      end
+      wp = int'(values[SNAPSHOT_EPOCH_STATE][28:18]);
+      if (longint'(values[COUNTER_PROMOTIONS]) != lines + wp
+          && !(swaps > 0 && wp == last_lines && longint'(values[COUNTER_PROMOTIONS]) == lines))
+        fail($sformatf("%s: promotions %0d with wp %0d, where the %0d swaps counted hold %0d lines", where,
+                       values[COUNTER_PROMOTIONS], wp, swaps, lines));
+    endfunction
+
+    // The group of a sampled string, queued so that its sampled beat goes in at the given edge
+    task sample_at(longint core_edge, bit [127:0] text);
+      @(negedge clk);
+      if (cycle > core_edge - 1 || in_tvalid || send_queue.size() != 0) begin
+        fail($sformatf("no idle input to place a sampled beat at edge %0d", core_edge));
+        return;
+      end
+      while (cycle < core_edge - 1)
+        @(negedge clk);
+      queue_sampled(text, 12);
+      while (cycle <= core_edge)
+        @(negedge clk);
+      if (sample_slot_edge != core_edge)
+        fail($sformatf("the sampled beat went in at edge %0d, not %0d", sample_slot_edge, core_edge));
+    endtask
+
+    // A one-cycle gap at the given edge in input running at full rate. With in_tready high, queue
+    // entry i goes in at edge cycle + i, counted from a negedge.
+    task gap_at(longint core_edge);
+      int ahead;
+      stop_feeding();
+      ahead = int'(core_edge - cycle);
+      if (!in_tvalid || !in_tready || ahead < 1) begin
+        fail($sformatf("no running input to leave a gap at edge %0d", core_edge));
+        return;
+      end
+      while (send_queue.size() > ahead)
+        void'(send_queue.pop_back());
+      while (send_queue.size() < ahead)
+        queue_beat(random_beat(), 1'b0);
+      queue_idle(1);
+      for (int i = 0; i < 40; i++)
+        queue_beat(random_beat(), i == 39);
+      while (cycle <= core_edge)
+        @(negedge clk);
+      if (last_input_edge != core_edge - 1)
+        fail($sformatf("the input gap meant for edge %0d came elsewhere (last beat at edge %0d)", core_edge,
+                       last_input_edge));
+    endtask
+
+    // A COMMAND write that the node takes three ring edges from now. The core edge that the beats
+    // are placed at is offset from the first core edge after that ring edge.
+    task command_at_offset(input bit [31:0] command, input int offset, input bit gap, input bit [127:0] text);
+      real take_time;
+      longint core_edge;
+      bit [47:0] response;
+      bit answered;
+      ring_wait_turn();
+      take_time = $realtime + 3.0 * RING_PERIOD_NS;
+      core_edge = longint'($floor(take_time / period_ns - 0.5)) + 1 + longint'(offset);
+      fork
+        begin
+          repeat (2)
+            @(posedge ring_clk);
+          ring_drive_valid = 1'b1;
+          ring_drive_frame = make_frame(1'b0, 1'b0, 4'd0, OP_WRITE, ADDRESS_COMMAND, command);
+          @(posedge ring_clk);
+          ring_drive_valid = 1'b0;
+          ring_drive_frame = port_noise.next64()[47:0];
+          @(negedge ring_clk);
+          answered = ring_out_valid;
+          response = ring_out_frame;
+        end
+        if (gap)
+          gap_at(core_edge);
+        else
+          sample_at(core_edge, text);
+      join
+      if (!answered || response[46])
+        fail($sformatf("COMMAND write of %0d to an idle crossing %s", command,
+                       answered ? "answered busy" : "got no answer"));
+      wait_crossing_idle();
+    endtask
+
+    task test_snapshot_phase();
+      bit [31:0] values [12];
+      bit [127:0] sampled[$];
+      bit [127:0] text;
+      int lines_before;
+      int lines_after;
+      int wp;
+      int swaps;
+      int seen;
+      int missed;
+      int previous;
+      int unsigned next_epoch;
+      string where;
+      power_on();
+      exact_arm();
+      configure_training(1, 2, 'h0900);
+      exact_train_and_swap(6);
+      wait_clear();
+      exact_resume();
+
+      // With a record of one line, a promotions count one short would pass as a clear not yet done.
+      if (last_record_lines < 2)
+        fail($sformatf("the first record holds %0d lines, too few for the promotion sweep", last_record_lines));
+
+      // a fresh string sampled at each offset, promoted with the input idle
+      exact_align();
+      seen = 0;
+      missed = 0;
+      for (int offset = -18; offset <= 0; offset++) begin
+        text = unshared_string(sampled);
+        sampled.push_back(text);
+        lines_before = predicted_lines.size();
+        command_at_offset(32'h2, offset, 1'b0, text);
+        read_snapshot(values);
+        lines_after = predicted_lines.size();
+        where = $sformatf("snapshot with a sample at offset %0d", offset);
+        check_snapshot_state(values, count_swaps, where);
+        wp = int'(values[SNAPSHOT_EPOCH_STATE][28:18]);
+        if (lines_after != lines_before + 1)
+          fail($sformatf("%s: the trainer prediction promoted %0d strings, not 1", where, lines_after - lines_before));
+        else if (wp == lines_after)
+          seen++;
+        else if (wp == lines_before)
+          missed++;
+        else
+          fail($sformatf("%s: wp %0d, expected %0d or %0d", where, wp, lines_before, lines_after));
+        $display("NOTE %s: wp %0d, promotions %0d", where, wp, values[COUNTER_PROMOTIONS]);
+        wait_quiet(20);
+      end
+      if (seen == 0 || missed == 0)
+        fail($sformatf("promotion sweep: %0d snapshots came after the promotion and %0d before it", seen, missed));
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after the promotion sweep");
+      wait_clear();
+      exact_resume();
+
+      // A record of one line waits behind incompressible beats at full rate, and a one-cycle gap
+      // at each offset lets it out. THRESHOLD is 0 meanwhile, so that no sample adds a line.
+      seen = 0;
+      missed = 0;
+      for (int offset = -16; offset <= 0; offset++) begin
+        write_register(ADDRESS_THRESHOLD, 32'd1);
+        exact_align();
+        queue_sampled(stimulus.next128(), 12);
+        wait_quiet(300);
+        write_register(ADDRESS_THRESHOLD, 32'd0);
+        start_feeding(CONTENT_RANDOM, 32);
+        wait_cycles(20);
+
+        // swap and snapshot in one write
+        where = $sformatf("snapshot in the write that starts swap %0d", count_swaps + 1);
+        swaps = int'(count_swaps);
+        next_epoch = model_next_epoch;
+        trainer_paused = 1'b1;
+        write_register(ADDRESS_COMMAND, 32'h3);
+        read_snapshot(values);
+        check_snapshot_state(values, swaps, where);
+        if (int'(values[COUNTER_SWAPS]) != swaps || values[SNAPSHOT_EPOCH_STATE][28:18] != 11'd1
+            || values[SNAPSHOT_NEXT_EPOCH][15:0] != 16'(next_epoch + 1) || values[COUNTER_REFUSED] != 32'(count_refused))
+          fail($sformatf("%s: swaps %0d, wp %0d, next epoch %0d and refused swaps %0d, expected %0d, 1, %0d and %0d",
+                         where, values[COUNTER_SWAPS], values[SNAPSHOT_EPOCH_STATE][28:18],
+                         values[SNAPSHOT_NEXT_EPOCH][15:0], values[COUNTER_REFUSED], swaps, 16'(next_epoch + 1),
+                         count_refused));
+
+        // snapshot and a swap refused as in progress, in one write, with the gap at the offset
+        where = $sformatf("snapshot with a gap at offset %0d", offset);
+        count_refused++;
+        previous = records_completed;
+        command_at_offset(32'h3, offset, 1'b1, '0);
+        read_snapshot(values);
+        check_snapshot_state(values, swaps, where);
+        if (values[COUNTER_REFUSED] != 32'(count_refused))
+          fail($sformatf("%s: refused swaps %0d, expected %0d with the swap refused by the same write", where,
+                         values[COUNTER_REFUSED], count_refused));
+        if (values[SNAPSHOT_NEXT_EPOCH][15:0] != 16'(next_epoch + 1))
+          fail($sformatf("%s: next epoch %0d, expected %0d", where, values[SNAPSHOT_NEXT_EPOCH][15:0],
+                         16'(next_epoch + 1)));
+        if (int'(values[COUNTER_SWAPS]) > swaps)
+          seen++;
+        else
+          missed++;
+        $display("NOTE %s: swaps %0d, epoch state %08h, promotions %0d", where, values[COUNTER_SWAPS],
+                 values[SNAPSHOT_EPOCH_STATE], values[COUNTER_PROMOTIONS]);
+        wait_quiet(20);
+        wait_record(previous, 2000, where);
+        wait_clear();
+        exact_resume();
+      end
+      if (seen == 0 || missed == 0)
+        fail($sformatf("record sweep: %0d snapshots came after the end of the record and %0d before it", seen, missed));
+      check_counters("end of the snapshot sweeps");
+    endtask
+
+    // Ring accesses at each offset into a core reset
+
+    // The node takes the frame at a ring edge offset_ns to offset_ns + 1 ns after rst_n falls.
+    // rst_n moves only at a clk negedge, so it falls at the last one before that time, and it
+    // stays low for the minimum of 40 ns.
+    task access_in_core_reset(input bit [47:0] frame, input int offset_ns, output bit [47:0] response);
+      real take_time;
+      real fall_time;
+      bit answered;
+      ring_wait_turn();
+      take_time = $realtime + 4.0 * RING_PERIOD_NS;
+      fork
+        begin
+          while ($realtime + 1.5 * period_ns <= take_time - real'(offset_ns))
+            @(posedge clk);
+          core_reset_drive = 1'b0;
+          @(negedge clk);
+          fall_time = $realtime;
+          #(40.0 - 0.5 * period_ns);
+          core_reset_drive = 1'b1;
+        end
+        begin
+          repeat (3)
+            @(posedge ring_clk);
+          ring_drive_valid = 1'b1;
+          ring_drive_frame = frame;
+          @(posedge ring_clk);
+          ring_drive_valid = 1'b0;
+          ring_drive_frame = port_noise.next64()[47:0];
+          @(negedge ring_clk);
+          answered = ring_out_valid;
+          response = ring_out_frame;
+        end
+      join
+      if (take_time - fall_time < real'(offset_ns) || take_time - fall_time >= real'(offset_ns) + period_ns)
+        fail($sformatf("frame taken %0.3f ns after rst_n fell, meant %0d ns", take_time - fall_time, offset_ns));
+      if (!answered)
+        fail($sformatf("frame %012h in a core reset got no answer", frame));
+    endtask
+
+    task wait_core_running();
+      bit [31:0] status;
+      bit busy;
+      for (int i = 0; i < 8; i++) begin
+        ring_read(ADDRESS_STATUS, status, busy);
+        if (!status[0])
+          return;
+      end
+      fail("STATUS[0] still set 8 ring cycles after rst_n rose");
+    endtask
+
+    // A write or a counter read taken in a core reset is answered busy and changes nothing, and
+    // STATUS[0] reads 1 all through the reset.
+    task check_access_in_core_reset(input bit [1:0] op, input bit [7:0] address, input bit [31:0] data,
+                                    input int offset_ns);
+      bit [47:0] frame;
+      bit [47:0] response;
+      bit [47:0] expected;
+      bit [31:0] value;
+      bit busy;
+      int index;
+      string what;
+      frame = make_frame(1'b0, 1'b0, 4'd0, op, address, data);
+      if (op == OP_WRITE)
+        what = $sformatf("write to %02h taken %0d ns into a core reset", address, offset_ns);
+      else
+        what = $sformatf("read of %02h taken %0d ns into a core reset", address, offset_ns);
+      access_in_core_reset(frame, offset_ns, response);
+      expected = frame;
+      expected[47] = 1'b1;
+      if (op == OP_READ && address == ADDRESS_STATUS) begin
+        if (response[47:46] != 2'b10 || !response[0])
+          fail($sformatf("%s: answered %012h, expected STATUS[0] set and busy 0", what, response));
+      end else begin
+        expected[46] = 1'b1;
+        if (op == OP_READ)
+          expected[31:0] = '0;
+        if (response != expected)
+          fail($sformatf("%s: answered %012h, expected %012h", what, response, expected));
+      end
+      wait_core_running();
+
+      // The ring copy is taken as read after a mismatch, so that each lost write is reported once.
+      if (op == OP_WRITE && address != ADDRESS_COMMAND) begin
+        ring_read(address, value, busy);
+        if (value != ring_shadow[address] || busy) begin
+          fail($sformatf("%s: register %02h reads %08h busy %0d after the reset, expected %08h busy 0", what, address,
+                         value, busy, ring_shadow[address]));
+          ring_shadow[address] = value;
+        end
+      end else if (op == OP_WRITE || address >= ADDRESS_COUNTERS) begin
+        index = address >= ADDRESS_COUNTERS ? int'(address - ADDRESS_COUNTERS) : COUNTER_PAGES;
+        ring_read(ADDRESS_COUNTERS + 8'(index), value, busy);
+        if (value != ring_copy[index] || busy) begin
+          fail($sformatf("%s: register %02h reads %08h busy %0d after the reset, expected %08h busy 0", what,
+                         ADDRESS_COUNTERS + index, value, busy, ring_copy[index]));
+          ring_copy[index] = value;
+        end
+      end
+    endtask
+
+    task test_reset_core_ring();
+      bit [7:0] registers [5] = '{ADDRESS_SAMPLE_SHIFT, ADDRESS_EPOCH_BASE, ADDRESS_EPOCH_LIMIT, ADDRESS_CONTROL,
+                                  ADDRESS_COMMAND};
+      bit [31:0] written [5] = '{32'h7, 32'h0A50, 32'h0A51, 32'h1, 32'h3};
+      bit [127:0] strings[$];
+      bit [127:0] promoted;
+      bit [127:0] short_of;
+      int previous;
+      int held;
+      bring_up('h0A00);
+
+      // a swap refused at the epoch limit, so that the refused swaps count is not 0 either
+      write_register(ADDRESS_EPOCH_LIMIT, 32'(model_next_epoch));
+      command_swap(1'b1, "epoch limit");
+      write_register(ADDRESS_EPOCH_LIMIT, 32'h0000_FFFF);
+      check_counters("before the core resets");
+      held = 0;
+      foreach (ring_copy[i])
+        if (ring_copy[i] != 0)
+          held++;
+      $display("NOTE %0d of the 12 snapshot registers hold a value other than 0", held);
+
+      // writes, counter reads and STATUS at each offset
+      for (int offset = 1; offset <= 34; offset++) begin
+        check_access_in_core_reset(OP_WRITE, ADDRESS_THRESHOLD, 32'h30, offset);
+        check_access_in_core_reset(OP_READ, ADDRESS_COUNTERS, 32'h0, offset);
+        check_access_in_core_reset(OP_WRITE, registers[offset % 5], written[offset % 5], offset);
+        check_access_in_core_reset(OP_READ, ADDRESS_COUNTERS + 8'(1 + (offset - 1) % 11), 32'h0, offset);
+        check_access_in_core_reset(OP_READ, ADDRESS_STATUS, 32'h0, offset);
+      end
+
+      // A base or a command that reached the core would show in its base-loaded flag, its next
+      // epoch number or its refused swaps. A core reset leaves the next epoch number at 0.
+      for (int offset = 2; offset <= 34; offset += 8) begin
+        check_access_in_core_reset(OP_WRITE, ADDRESS_EPOCH_BASE, 32'h0000_0A70, offset);
+        next_epoch_known = 1'b1;
+        model_next_epoch = 0;
+        check_counters($sformatf("after a base write %0d ns into a core reset", offset));
+        check_access_in_core_reset(OP_WRITE, ADDRESS_COMMAND, 32'h3, offset);
+        next_epoch_known = 1'b1;
+        model_next_epoch = 0;
+        check_counters($sformatf("after a command write %0d ns into a core reset", offset));
+      end
+
+      // The core keeps its reset threshold of 8 and sampling rate of 4 after a refused write of
+      // 0x30, so a string sampled eight times is promoted and one sampled seven times is not.
+      check_access_in_core_reset(OP_WRITE, ADDRESS_THRESHOLD, 32'h30, 5);
+      wait_input_ready(2000);
+      exact_arm();
+      promoted = unshared_string(strings);
+      strings.push_back(promoted);
+      short_of = unshared_string(strings);
+      for (int i = 0; i < 8; i++) begin
+        queue_sampled(promoted, 4);
+        if (i < 7)
+          queue_sampled(short_of, 4);
+      end
+      wait_quiet(300);
+      write_register(ADDRESS_EPOCH_BASE, 32'h0000_0A60);
+      previous = records_completed;
+      command_swap(1'b0, "");
+      wait_record(previous, 20000, "swap after the threshold check");
+      if (current_dictionary == null || current_dictionary.line_count != 1 || current_dictionary.lines[0] != promoted)
+        fail("the record after the core resets does not hold exactly the string sampled eight times");
+      wait_clear();
+      check_counters("end of the ring accesses in core resets");
     endtask
 
   endclass
