@@ -504,7 +504,7 @@ minimum length, given under "Resets" in *Nantucket-CMP interface*.
      - minimum low time
      - bound from the pin in the functional mode
    * - ``rst_n``
-     - ``clk``
+     - ``clk``, and ``ring_clk`` for the ring side's view of the core reset
      - 40 ns (4 ``ring_clk`` periods)
      - 1000 ps maximum delay, no hold check
    * - ``ring_rst_n``
