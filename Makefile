@@ -83,9 +83,11 @@ gds: $(GDS)
 # synthesis stage brings up to date first, and is rebuilt when that netlist's content changes.
 A_RESULTS := $(A_BUILD)/results/asap7/nantucket/base
 ifeq ($(LEVEL),a)
+# Synthesis reads only the file list of design.json, whose names and contents the stamp holds,
+# so an edit to the bench's part of design.json rebuilds nothing.
 $(STAMPS)/synth: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Synthesis,Clock gates and scan" \
-	  $(RTL) $(DESIGN_JSON) flow/scripts/synth.tcl constraints/flow.sdc constraints/func.sdc
+	  $(RTL) flow/scripts/synth.tcl constraints/flow.sdc constraints/func.sdc
 $(SYNTH_ODB): $(STAMPS)/synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 else
