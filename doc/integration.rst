@@ -13,15 +13,19 @@ the block must provide and what it can rely on, for both revisions.
 Port-level behaviour is in *Nantucket-CMP interface*, and the floorplan and
 clocking are in *Nantucket-CMP specification*.
 
-Revision A's figures come from run a17, whose sign-off passed (run record
-"Run a17: make signoff from a clean checkout, in one go"), unless another run
-is named. Revision B's measured figures come from run b08, whose sign-off
-passed (run record "Run b08: the SLVT swap stage on b07, and revision B's
-sign-off"), unless another run is named. b08's database holds revision B's
-stages through the third ECO round from run b01, the fourth round from run
-b07 and the SLVT swap from b08; no single ``make signoff`` has built it yet.
-Positions of pins and supply straps were computed from the pin files of the
-two revisions, which are described under `Hand-off views`_.
+Revision A's figures come from run a17, whose sign-off passed (run record "Run
+a17: make signoff from a clean checkout, in one go"), unless another run is
+named. Revision B's measured figures come from run b08, whose sign-off passed
+(run record "Run b08: the SLVT swap stage on b07, and revision B's sign-off"),
+unless another run is named. b08's database holds revision B's stages through
+the third ECO round from run b01, the fourth round from run b07 and the SLVT
+swap from b08; no single ``make signoff`` has built it yet. Both runs laid out
+the RTL as it stood before commit 95cac0f, whose two mends at the register ring
+add a reset synchronizer of two flops on ``ring_clk`` and take the counters'
+snapshot from their adders, so the measured figures below are those of that RTL
+until both revisions are laid out again. Positions of pins and supply straps
+were computed from the pin files of the two revisions, which are described
+under `Hand-off views`_.
 
 
 Outline

@@ -66,3 +66,12 @@ three and B's four ECO rounds, one after the other through the lock, take
 about seven more hours on this machine. It is to go on with ``make signoff
 KEEP_BUILD=1 NUM_CORES=14 RECORD=1`` in the same clone, moved to the commit
 of the SLVT swap stage, from the stages that it saved.
+
+End
+---
+
+The working session ended soon after 10:35, and its stop ended the run, with
+B's first ECO round routing and A's waiting for the lock. The build folder
+under ``/var/cache`` did not survive to the next session, so the run cannot go
+on from its saved stages, and ``make signoff`` has to start again from a clean
+checkout.

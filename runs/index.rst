@@ -307,9 +307,9 @@ sign-off run is named.
      - b08_slvt_swap.rst
    * - ab01
      - 6fc6137, moved to 2353163 before the ECO
-     - ``make signoff`` of both levels from a clean checkout, begun; A in
-       its detailed route and B in its first ECO round at the end of the
-       session
+     - ``make signoff`` of both levels from a clean checkout, begun; ended
+       by the session's stop with B in its first ECO round and A's waiting;
+       its build folder was lost
      - -76.04 (B) and -126.70 (A) at global route, as in b01 and a17
      - as in b01 and a17
      - not reached
@@ -317,3 +317,24 @@ sign-off run is named.
      - not reached
      - not reached
      - ab01_make_signoff.rst
+   * - a18
+     - 95cac0f (the register ring mends), a clean clone
+     - revision A of the mended RTL, ``make LEVEL=a gds views``; in its ECO
+       rounds at the end of the record
+     - -54.44 at global route; -56.78 routed, before the ECO
+     - -6,629.4 at global route
+     - -5.81 at global route; -5.43 routed
+     - 0
+     - 0 after the detailed route
+     - 49,627 cells at synthesis
+     - a18_mended_rtl.rst
+   * - b09
+     - 95cac0f, a18's synthesized netlist
+     - revision B of the mended RTL, to its global route
+     - -121.78 at global route
+     - -18,337.6 at global route
+     - +5.89 at global route
+     - 0
+     - not routed
+     - 768,992 um of global route
+     - a18_mended_rtl.rst

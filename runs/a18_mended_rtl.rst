@@ -1,0 +1,74 @@
+Run a18: revision A of the mended RTL, from a clean clone (with b09, revision B to its global route)
+====================================================================================================
+
+Commit 95cac0f mends two faults at the register ring. A snapshot took the
+counters one core cycle behind the epoch state that they count, because each
+counter adds its registered step one edge after the event while ``wp``, the
+epoch number and epoch valid change on the event's own edge. The counters'
+outputs now add the pending step (the counter's own next value). The ring side
+learned of a core reset through a plain two-flop synchronizer of the core's
+synchronized reset, so for up to two ``ring_clk`` edges a ring write was
+answered as accepted and then cancelled, and a counter read returned the old
+copies with busy = 0. ``rst_n`` now also enters a reset synchronizer on
+``ring_clk`` (``core_reset_ring``), which asserts at once. The bench's
+``snapshot_phase`` and ``reset_core_ring`` tests (2d0ca99) fail on the RTL
+before the mends and pass on it.
+
+The RTL change reaches both levels, so both are laid out again. Here revision
+A runs alone first: ``make LEVEL=a gds views NUM_CORES=12`` in a fresh clone of
+95cac0f with an empty build folder under ``/var/cache``, pinned to cores 0 to
+11 (``taskset``), started at 20:51 UTC on 2026-12-26. Revision A alone at 12
+threads takes about five hours (a17), where both levels with their routes
+taking turns take about nine. The flow is the current one: the register clock
+pin slew rule of the ECO, three ECO rounds and the SLVT swap stage after the
+last, none of which a17 had. Beside it, revision B's stages up to its global
+route (run b09: ``make LEVEL=b global-route NUM_CORES=3`` in the same clone,
+cores 12 to 14, nice 10) took a18's synthesized netlist.
+
+Stages
+------
+
+Times from the stage databases (UTC); slack in ps from the flow's own reports
+on the flow's constraints, setup at the slow corner and hold at the fast
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - revision A (a18)
+     - revision B (b09)
+   * - synthesis (A's, once)
+     - 20:52; 49,627 cells (a17: 50,533)
+     - B takes A's netlist
+   * - floorplan, placement
+     - 21:09; design area 22,172 um2, 48%
+     -
+   * - clock trees and their hold repair
+     - 21:25; 3 setup buffers, 5,283 endpoints with hold misses, 11,251 hold
+       buffers (a17: 9,954)
+     - 9,568 hold buffers
+   * - global route and its repair
+     - 22:14; 0 overflow after 12 extra iterations, 774,839 um; 23 setup
+       buffers, 656 resized, 300 hold buffers (RSZ-0064, 2,188 s); setup
+       -54.44 (TNS -6,629.4), hold -5.81 (a17: -126.70, TNS -69,989.1)
+     - 22:58; 0 overflow, 768,992 um; 184 hold buffers (2,775 s); setup
+       -121.78 (TNS -18,337.6), hold +5.89 (b01: -76.04)
+   * - detailed route and fill
+     - 23:13 (55 min, 30.1 GB); 26,016 violations after iteration 0, 4,422
+       after 1, 99 after 3, 0 at the end
+     - waits for A's routes
+   * - routed ECO, first round
+     - repair ended 23:22; before, setup -56.78 (slow), hold -13.54 (slow) and
+       -5.43 (fast) (a17: -172.31, -41.24, -84.83); slew repair 146 buffers
+       on 85 nets; clock edits 1 repeater, 70 delay buffers ahead of 32
+       leaves for the port balance and 144 ahead of 63 leaves for setup; 64
+       hold buffers; 765 cells added, 148 resized, 4,576 nets changed. Its
+       route was running at 23:45
+     - waits
+
+State
+-----
+
+At 23:45 a18 was in its first ECO round's route, and b09 had ended at its
+global route. Revision B's detailed route and ECO rounds had not begun.

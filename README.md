@@ -11,22 +11,24 @@ edge. It comes in two revisions with the same logic: revision A (die 308.34 x
 156.33 um) and revision B (die 308.34 x 146.88 um), whose lower north edge
 leaves the CXL controller a strip 9.45 um deep across the die.
 
-![Revision A, routed (run a17)](runs/a17_routed_small.png)
+![Revision A, routed (run a17, the RTL before 95cac0f)](runs/a17_routed_small.png)
 
 ## Targets and measured figures
 
 Each figure names its run; the runs, their commits and records are in
-`runs/index.rst`. Revision A's figures are from run a17 (`make signoff` from a
-clean checkout of 817dd51, SIGNOFF PASS). Revision B's are from run b08
-(SIGNOFF PASS at 23b4607), whose database holds revision B's stages through
-the third ECO round from run b01 (72b0f8c), the fourth round from run b07
-(2353163) and the SLVT swap from b08; no single `make signoff` has built it
-yet (see "Closed and open").
+`runs/index.rst`. The RTL changed at 95cac0f (two mends at the register ring,
+see "Closed and open"), and neither revision's layout of the mended RTL has
+been signed off yet. The layout figures below are of the RTL before 95cac0f:
+revision A's from run a17 (`make signoff` from a clean checkout of 817dd51,
+SIGNOFF PASS), revision B's from run b08 (SIGNOFF PASS at 23b4607), whose
+database holds revision B's stages through the third ECO round from run b01
+(72b0f8c), the fourth round from run b07 (2353163) and the SLVT swap from
+b08. The bench figures are of the mended RTL.
 
 | target (the specification's) | revision A (a17, 817dd51) | revision B (b08) | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32.000 (bench `test=workload`, 9756298); 32 (sign-off bench) | 32 (sign-off bench) | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 (sign-off bench) | 12, spread 0 (sign-off bench) | met in RTL simulation |
+| 32 bytes per cycle, sustained, with an epoch swap | 32.000 (bench `test=workload`, 9756298); 32 (sign-off bench at 2d0ca99) | 32 (sign-off bench) | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 (sign-off bench at 2d0ca99) | 12, spread 0 (sign-off bench) | met in RTL simulation |
 | about 50,000 placed cells | synthesis 50,533 cells; placed 75,973 instances (fillers aside): 45,790 logic, 15,318 hold buffers, 6,736 taps, 4,952 repair and 728 port buffers, 2,435 clock tree, 14 macros (`make cell-count`) | the same netlist; placed 75,289 instances: 45,790 logic, 15,149 hold buffers, 6,456 taps, 4,643 repair and 728 port buffers, 2,509 clock tree, 14 macros | logic on plan; placed count over the plan of about 57,400, corrected below |
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +19.5 ps (func); output setup +41.4 ps | +6.58 ps (func); output setup +47.4 ps | met |
 | hold at SS, TT and FF, 8 ps uncertainty | +11.8 / +13.9 / +3.1 ps | +16.1 / +13.2 / +8.8 ps | met |
@@ -53,67 +55,66 @@ Sign-off's size check counts 45,738 cells in each routed netlist.
 
 Closed:
 
-- **Revision A is signed off.** Run a17, one `make signoff NUM_CORES=12` in a
-  fresh clone of 817dd51 with an empty build folder, rebuilt every result from
-  the RTL to GDS and views and ran `signoff run signoff/nantucket.toml` whole:
-  **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, antenna, rebuilt,
-  levels, faults); the project's own checks all passed. The make took 5 h 7
-  min (`runs/a17_clean.rst`, `runs/a17_signoff.txt`). A second whole sign-off
-  of a17's final database with the lock beside the checkout and `--record`,
-  at 0b10f38, passed too (28 passed, lock passed); its figures are revision
-  A's rows of `runs/signoff.csv`.
-- **Revision B is signed off on a database that no single `make signoff` has
-  built yet.** Run b08's final database: revision B's stages through the
-  third ECO round from run b01 (72b0f8c), the fourth round from run b07
-  (2353163; the flow's changes since 72b0f8c are settings that neither level
-  sets, the ECO's clock pin rule and the number of rounds), and the SLVT swap stage from run b08 (23b4607), which
-  swapped eight cells of the record queue's worst path and took setup from
-  -4.91 to +6.58 ps. `signoff run signoff/nantucket_b.toml --record` on it at
-  23b4607: **SIGNOFF PASS, 29 passed, lock passed** (`runs/b08_slvt_swap.rst`, `runs/b08_signoff.txt`);
-  its figures are revision B's rows of `runs/signoff.csv`. The own checks
-  passed on it (utilization 54.97%, scan flush through 16 chains, four-state
-  simulation, SLVT 10.42%, clock-tree figures), and so did the pin comparison
-  of its view pin file with a17's (`scripts/compare_pins.py`).
-- The RTL is frozen at 7412038 (`rtl/` and the file list in `design.json`,
-  `HASH_POSITIONS` = 3). Later commits changed the bench, the documents, the
-  flow and the sign-off configuration only.
+- **Register ring mends (95cac0f, tests 2d0ca99).** A snapshot now copies the
+  counters with the step that each registered at the last edge, so counters
+  and epoch state come from one core cycle. The ring side now learns of a core
+  reset from a reset synchronizer on `ring_clk` that asserts at once with
+  `rst_n` (`core_reset_ring`, off the scan chains, under sign-off's reset
+  crossing), so a ring write or counter read taken in the first ring cycles
+  of a core reset is answered busy. The bench's `snapshot_phase` and
+  `reset_core_ring` tests fail on the RTL before the mends and pass on it;
+  sign-off's lock, design, bench, coverage and mutants passed at 2d0ca99
+  (mutants 29 of 30 and 20 of 20, the survivor being the first of those in
+  `runs/mutants.rst`; 604 of 604 lines and 329 of 329 branches). Sign-off's
+  crossings check passed on run a18's floorplan netlist.
+- **The RTL freeze was lifted for these two mends alone.** The RTL had been
+  frozen at 7412038; it is now frozen at 95cac0f (`rtl/` and the file list in
+  `design.json`, `HASH_POSITIONS` = 3).
+- Revision A of the RTL before 95cac0f was signed off by run a17, one `make
+  signoff NUM_CORES=12` in a fresh clone of 817dd51: **SIGNOFF PASS** (28
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults),
+  own checks passed (`runs/a17_clean.rst`, `runs/a17_signoff.txt`). A second
+  whole sign-off of a17's final database with the lock beside the checkout
+  and `--record`, at 0b10f38, passed too; its figures are revision A's rows
+  of `runs/signoff.csv`.
+- Revision B of the RTL before 95cac0f was signed off on run b08's final
+  database: revision B's stages through the third ECO round from run b01
+  (72b0f8c), the fourth round from run b07 (2353163) and the SLVT swap stage
+  from run b08 (23b4607). `signoff run signoff/nantucket_b.toml --record` on
+  it at 23b4607: **SIGNOFF PASS, 29 passed, lock passed**
+  (`runs/b08_slvt_swap.rst`, `runs/b08_signoff.txt`); its figures are
+  revision B's rows of `runs/signoff.csv`. The own checks and the pin
+  comparison with a17's pin file passed on it.
 
 Open:
 
-- Revision B's sign-off stands on a database assembled from three runs at
-  three commits (above), not on one `make signoff` from a clean checkout.
+- **Neither revision of the mended RTL is signed off yet.** Run a18 lays out
+  revision A from 95cac0f in a fresh clone (`make LEVEL=a gds views
+  NUM_CORES=12`, then sign-off and the own checks): see `runs/a18_mended_rtl.rst`
+  for where it stands. Revision B of the mended RTL, from a18's synthesized
+  netlist (run b09), has reached its global route; its detailed route and
+  four ECO rounds wait for a18's routes to end, since two detailed routes do
+  not fit in this machine's memory together.
 - **`make signoff` of both levels from a clean checkout has not finished.**
-  Run ab01 began it at 04:51 on 2026-12-26 in a fresh clone of 6fc6137 with
-  an empty build folder (`make signoff NUM_CORES=14 RECORD=1`, A and B side
-  by side on seven cores each, their detailed routes taking turns through a
-  lock file); the clone was moved to 2353163 before either level's routed
-  ECO began, so that the ECO rounds run with the corrected clock pin rule
-  (the stages before it have the same content stamps at both commits).
-  Its detailed routes alone (A's and B's, and the routes of A's three and
-  B's four ECO rounds) take about nine hours one after the other on this
-  machine, so the run cannot end within one working session; it is to go on
-  with `make signoff KEEP_BUILD=1 NUM_CORES=14 RECORD=1` from the stages that
-  it saved (`runs/ab01_make_signoff.rst`).
-- **Release 1.0 has not been made**: it needs that run to end with SIGNOFF
+  Run ab01 began it on 2026-12-26 in a clone of 6fc6137 (moved to 2353163);
+  it ended with the working session, A's first ECO round waiting for the
+  route lock, and its build folder did not survive (`runs/ab01_make_signoff.rst`).
+  A's and B's routes taking turns (the route stage and A's three and B's four
+  ECO rounds) take about nine hours on this machine, more than one working
+  session; A alone takes about five.
+- **Release 1.0 has not been made**: it needs one such run to end with SIGNOFF
   PASS at both levels, then `signoff run --release` on both configurations.
-- Since 817dd51 the flow's scripts changed for revision B: the Makefile builds
-  either level (`LEVEL=a` or `b`), the stream pins are placed on revision A's
-  core height (`PIN_CORE_HEIGHT`, the same places for A), the tree stage and
-  the scan stitch gained settings that neither level sets (`CLOCK_MOVE_RULE`,
-  `CLOCK_GATE_GROUP_SINKS`, `SCAN_ORDER`), the number of ECO rounds became a
-  setting (A keeps three), and the ECO's clock edits gained the register
-  clock pin slew rule (`ECO_CLOCK_SINK_SLEW_LIMIT`, set for both levels),
-  and the SLVT swap stage follows the last round (23b4607; ab01 began before
-  it, so its continuation takes it up). Revision A has not been rebuilt with
-  them; ab01 rebuilds it.
-- Revision B's last setup path (`control.record.append_line[1]` to the
+- Revision B's last setup path in b08 (`control.record.append_line[1]` to the
   record queue) launches from a register whose clock passes nine balancing
   delay buffers of the register tree and arrives 62 ps after the capture's
-  (`runs/b07_eco_round4.rst`); its margin at sign-off is 6.6 ps, reached by
+  (`runs/b07_eco_round4.rst`); its margin at sign-off was 6.6 ps, reached by
   SLVT swaps after each ECO repair's estimate had been undone by the new
   route. The balancing delay has not been reduced (`runs/b02_tree_move.rst`).
 - The SLVT swap stage's undo (a swap that takes hold below its floor) has
   not been exercised: no swap in b08 moved the fast corner's worst hold.
+- The bench's two new tests have not run on a netlist: sign-off's gatesim
+  runs every bench run on the synthesized and final netlists, and no
+  sign-off of the mended RTL has run to its end.
 
 ### Known weaknesses
 
@@ -244,11 +245,12 @@ budgets, clock latency at the port registers, timing models, resets and scan.
 The fakeram views are typical only, so every figure through a macro is an
 estimate.
 
-CI: a dry run of `.ci/run` in a fresh clone of 12661e1 (the SLVT swap stage
-and this page's figures) with an empty HOME, pinned to seven cores beside a
-`make signoff`, passed all seven steps in 26 min 11 s, revision B's early and
-floorplan checks among them; one of c1baea4 on four cores had passed in 26
-min 29 s. Earlier dry runs and their times are in the history of this file.
+CI: a dry run of `.ci/run` in a fresh clone of e5e60ed (the register ring
+mends, their tests and the synthesis stamp) with an empty HOME, pinned to
+three cores beside run a18, passed all seven steps in 40 min 6 s, revision
+B's early and floorplan checks among them; one of 12661e1 on seven cores had
+passed in 26 min 11 s. Earlier dry runs and their times are in the history of
+this file.
 
 ## Layout of the repository
 
