@@ -67,6 +67,15 @@ corner.
        route was running at 23:45
      - waits
 
+Bench on the netlist
+--------------------
+
+Sign-off's gatesim alone (``signoff run signoff/nantucket.toml --only gatesim
+-D build=...`` at ea5ba2f) ran the bench's twelve runs, the two new tests
+among them, on a18's synthesized netlist: all passed. Its item for the final
+netlist failed, since there was no final database yet (``files.odb: there is
+no file ... 6_final.odb``).
+
 State
 -----
 

@@ -112,9 +112,10 @@ Open:
   route. The balancing delay has not been reduced (`runs/b02_tree_move.rst`).
 - The SLVT swap stage's undo (a swap that takes hold below its floor) has
   not been exercised: no swap in b08 moved the fast corner's worst hold.
-- The bench's two new tests have not run on a netlist: sign-off's gatesim
-  runs every bench run on the synthesized and final netlists, and no
-  sign-off of the mended RTL has run to its end.
+- The bench's two new tests have run on a netlist only once: sign-off's
+  gatesim (`--only gatesim` at ea5ba2f on run a18's build) passed all twelve
+  runs on a18's synthesized netlist, and failed only for want of a final
+  database. No run has yet gone through a final netlist of the mended RTL.
 
 ### Known weaknesses
 
