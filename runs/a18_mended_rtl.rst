@@ -63,8 +63,16 @@ corner.
        -5.43 (fast) (a17: -172.31, -41.24, -84.83); slew repair 146 buffers
        on 85 nets; clock edits 1 repeater, 70 delay buffers ahead of 32
        leaves for the port balance and 144 ahead of 63 leaves for setup; 64
-       hold buffers; 765 cells added, 148 resized, 4,576 nets changed. Its
-       route was running at 23:45
+       hold buffers; 765 cells added, 148 resized, 4,576 nets changed.
+       Route of every signal net (58,265), 00:52 (80 min): 26,822
+       violations after iteration 0, 3,216 after 1, 2,078 after 2, 0 at the
+       end. After: setup +15.97 (slow), hold +9.31 (slow) and +2.98 (fast)
+     - waits
+   * - routed ECO, second round
+     - repair 00:55: clock edits 2 delay buffers ahead of 2 leaves for the
+       port balance and 18 ahead of 18 leaves for setup; 74 hold buffers;
+       109 cells added, 7 resized, 469 nets changed; its route (1,260 nets
+       to route, 67,513 keeping their wires) began at 00:55
      - waits
 
 Bench on the netlist
@@ -79,5 +87,5 @@ no file ... 6_final.odb``).
 State
 -----
 
-At 23:45 a18 was in its first ECO round's route, and b09 had ended at its
+At 00:55 a18 was in its second ECO round's route, and b09 had ended at its
 global route. Revision B's detailed route and ECO rounds had not begun.

@@ -139,8 +139,12 @@ Open:
   (`SCAN_ORDER=branch`, b04) removed them but that run's global route read
   -288.81 ps on one detoured net of a repair buffer; not yet adopted.
 
-- A `make signoff` takes hours. a17's took 5 h 7 min at 12 threads on this
-  machine; on a15's machine the same flow ran about 2.6 times as slowly
+- A `make signoff` takes hours. a17's took 5 h 7 min at 12 threads; on
+  a18's machine revision A's detailed route took 55 min (a17: 43) and each
+  ECO round's route of every signal net about 80 min (a17: 52), so that
+  revision A alone takes about six and a half hours there, and both levels
+  more than one working session. On a15's machine the same flow ran about
+  2.6 times as slowly
   (detailed route's first iteration 27 min 57 s against 10 min 41 s), and a
   clean run there would have taken about thirteen hours (a15: global-route
   stage 1 h 15 min, detailed route 1 h 58 min, each ECO round about 2 h 40
