@@ -71,8 +71,10 @@ corner.
    * - routed ECO, second round
      - repair 00:55: clock edits 2 delay buffers ahead of 2 leaves for the
        port balance and 18 ahead of 18 leaves for setup; 74 hold buffers;
-       109 cells added, 7 resized, 469 nets changed; its route (1,260 nets
-       to route, 67,513 keeping their wires) began at 00:55
+       109 cells added, 7 resized, 469 nets changed. Route of every signal
+       net (65,759), 02:19 (84 min): 26,707 violations after iteration 0,
+       3,183 after 1, 2,189 after 2, 0 at the end. After: setup +9.09
+       (slow), hold +11.37 (slow) and +9.34 (fast)
      - waits
 
 Bench on the netlist
@@ -87,5 +89,9 @@ no file ... 6_final.odb``).
 State
 -----
 
-At 00:55 a18 was in its second ECO round's route, and b09 had ended at its
-global route. Revision B's detailed route and ECO rounds had not begun.
+At 02:20, when this record was last written, a18 had begun its third ECO
+round's repair; the round's route, the SLVT swap stage, the final report, GDS
+and views, sign-off and the own checks were still to come, about an hour and
+a half more. b09 had ended at its global route, and revision B's detailed
+route and ECO rounds had not begun. The round figures above are the flow's
+own; no sign-off of a18 has run, so nothing here is signed off.

@@ -319,13 +319,15 @@ sign-off run is named.
      - ab01_make_signoff.rst
    * - a18
      - 95cac0f (the register ring mends), a clean clone
-     - revision A of the mended RTL, ``make LEVEL=a gds views``; in its ECO
-       rounds at the end of the record
-     - -54.44 at global route; -56.78 routed, before the ECO
+     - revision A of the mended RTL, ``make LEVEL=a gds views``; in its
+       third ECO round at the end of the record, not signed off
+     - -54.44 at global route; -56.78 routed, before the ECO; +9.09 after
+       the second ECO round
      - -6,629.4 at global route
-     - -5.81 at global route; -5.43 routed
+     - -5.81 at global route; -5.43 routed; +9.34 after the second ECO
+       round
      - 0
-     - 0 after the detailed route
+     - 0 after the detailed route and after each ECO round's route
      - 49,627 cells at synthesis
      - a18_mended_rtl.rst
    * - b09

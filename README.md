@@ -90,8 +90,10 @@ Open:
 
 - **Neither revision of the mended RTL is signed off yet.** Run a18 lays out
   revision A from 95cac0f in a fresh clone (`make LEVEL=a gds views
-  NUM_CORES=12`, then sign-off and the own checks): see `runs/a18_mended_rtl.rst`
-  for where it stands. Revision B of the mended RTL, from a18's synthesized
+  NUM_CORES=12`, then sign-off and the own checks). When this page was last
+  written it had routed its second ECO round (flow's report: setup +9.09 ps,
+  hold +9.34 ps at FF, 0 router violations) and begun the third; no sign-off
+  of it has run (`runs/a18_mended_rtl.rst`). Revision B of the mended RTL, from a18's synthesized
   netlist (run b09), has reached its global route; its detailed route and
   four ECO rounds wait for a18's routes to end, since two detailed routes do
   not fit in this machine's memory together.
