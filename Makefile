@@ -153,11 +153,14 @@ $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 # (flow/scripts/eco_route.tcl), which starts again from the round's saved patch, with more nets
 # unrouted, while the router stops on a pin without an access point. Each round's result is
 # kept (6_0_eco_N), so that a build stopped in a later round goes on from it. The SLVT swap
-# stage (flow/scripts/eco_vt.tcl) then mends the last setup misses without a route and writes
-# 6_1_fill, in the place of the flow's density-fill step, which is empty on this platform.
+# stage (flow/scripts/eco_vt.tcl) then mends the last setup misses without a route
+# (6_0_eco_vt), and the hold stage (eco.tcl with ECO_STEP=hold) the last hold misses, with a
+# route of the changed nets first, and writes 6_1_fill, in the place of the flow's
+# density-fill step, which is empty on this platform.
 ECO_OBJECTS := $(BUILD)/objects/asap7/nantucket/base
 config_value = $(lastword $(shell sed -n 's/^export $(1) *:\?= *//p' $(A_CONFIG) $(if $(filter b,$(LEVEL)),$(B_CONFIG))))
 ECO_ROUNDS := $(call config_value,ECO_ROUNDS)
+ECO_HOLD_REROUTE_ATTEMPTS := $(call config_value,ECO_HOLD_REROUTE_ATTEMPTS)
 ifeq ($(filter 1 2 3 4 5 6,$(ECO_ROUNDS)),)
 $(error ECO_ROUNDS is a number of rounds from 1 to 6 in config.mk, not '$(ECO_ROUNDS)')
 endif
@@ -166,13 +169,13 @@ ECO_ROUND_NUMBERS := $(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5 6)
 eco_stem = 6_0_eco_$(1)
 eco_input = $(if $(filter 1,$(1)),5_route,6_0_eco_$(word $(1),0 1 2 3 4 5))
 eco_tag = $(if $(filter 1,$(1)),,_$(1))
-# $(1) input, $(2) output, $(3) report tag
+# $(1) input, $(2) output, $(3) report tag, $(4) more settings for both sessions
 define ECO_ROUND
 rm -f $(RESULTS)/$(2).odb $(RESULTS)/$(2).sdc $(RESULTS)/$(2)_patch.odb $(RESULTS)/$(2)_patch.sdc
-ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
+ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(4) \
   RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco$(3) run
 attempt=1; \
-until ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_ROUTE_ATTEMPT=$$attempt $(ROUTE_TURN) $(ORFS) \
+until ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_ROUTE_ATTEMPT=$$attempt $(ROUTE_TURN) $(ORFS) $(4) \
     RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco$(3)_route_$$attempt run; do \
   test -e $(ECO_OBJECTS)/6_eco$(3)_retry; \
   attempt=$$((attempt + 1)); \
@@ -196,15 +199,26 @@ endef
 $(foreach round,$(wordlist 2,$(ECO_ROUNDS),$(ECO_ROUND_NUMBERS)),$(eval $(call ECO_LATER_ROUND,$(round))))
 
 # SLVT swap on the last round's result, with its extraction
+VT_ODB := $(RESULTS)/6_0_eco_vt.odb
 $(STAMPS)/vt: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Threshold-voltage swap" flow/scripts/eco_vt.tcl \
 	  flow/scripts/eco_common.tcl
-$(ECO_ODB): $(RESULTS)/$(call eco_stem,$(ECO_ROUNDS)).odb $(STAMPS)/vt
-	rm -f $(ECO_ODB) $(RESULTS)/6_1_fill.sdc
-	ECO_VT_INPUT=$(call eco_stem,$(ECO_ROUNDS)) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
-	  RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
-	test -s $(ECO_ODB)
-	test -s $(RESULTS)/6_1_fill.sdc
+$(VT_ODB): $(RESULTS)/$(call eco_stem,$(ECO_ROUNDS)).odb $(STAMPS)/vt
+	rm -f $(VT_ODB) $(RESULTS)/6_0_eco_vt.sdc
+	ECO_VT_INPUT=$(call eco_stem,$(ECO_ROUNDS)) ECO_VT_OUTPUT=6_0_eco_vt $(ORFS) \
+	  DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
+	test -s $(VT_ODB)
+	test -s $(RESULTS)/6_0_eco_vt.sdc
+
+# Hold stage: hold repair alone on the SLVT stage's result, and a route of the changed nets
+# (ECO_HOLD_REROUTE_ATTEMPTS sessions, the last of them a route of every signal net). A
+# database without a setup or hold miss passes unchanged.
+$(STAMPS)/hold: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO,Hold stage" \
+	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl \
+	  flow/scripts/spef_without.py flow/nantucket/route.tcl
+$(ECO_ODB): $(VT_ODB) $(STAMPS)/hold
+	$(call ECO_ROUND,6_0_eco_vt,6_1_fill,_hold,ECO_STEP=hold ECO_REROUTE_ATTEMPTS=$(ECO_HOLD_REROUTE_ATTEMPTS))
 
 # Final database and report, with parasitics of every corner
 $(STAMPS)/final: FORCE

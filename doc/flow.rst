@@ -31,7 +31,7 @@ the content of its inputs changes, not their dates.
    moved onto their loads, long leaf nets are split, and the branches are
    balanced (``clock_split.tcl``, ``clock_balance.tcl``); then hold repair.
 5. Global route, with its own repair, and detailed route.
-6. Routed ECO, in rounds (below), then the SLVT swap (below).
+6. Routed ECO, in rounds (below), then the SLVT swap and the hold stage (below).
 7. Final report with the parasitics of every corner, GDS, and the hand-off
    views (``make views``, one corner a session).
 
@@ -101,10 +101,42 @@ pin before it first. The twin has the same footprint and pins, so every wire
 stays and the extraction still holds; no route is needed. A swap that takes
 the fast corner's worst hold below the smaller of ``ECO_VT_HOLD_FLOOR`` (3 ps)
 and its value before the stage is undone, and the stage stops after
-``ECO_VT_MAX_SWAPS`` (40) swaps. It writes ``6_1_fill``; with nothing to swap,
+``ECO_VT_MAX_SWAPS`` (40) swaps. It writes ``6_0_eco_vt``; with nothing to swap,
 the database passes unchanged. In run b08 it took revision B from -4.91 to
 +6.58 ps with eight swaps, and the fast corner's worst hold stayed at +7.26
 ps, so its undo has not yet been exercised.
+
+
+Constraints in the ECO's sessions
+=================================
+
+The port budgets count from a register near the mean clock arrival
+(``at_mean_arrival``, which gives ``set_input_delay`` and ``set_output_delay`` a
+``-reference_pin``). A written SDC keeps the register that was chosen when the
+constraints were last sourced, which for every stage after the tree stage was
+the tree as it stood then. The ECO's clock edits and hold cells move the mean,
+so the rounds, the SLVT swap and the hold stage source ``constraints/flow.sdc``
+again on the routed trees, after the extraction has been read for each corner
+(``load_fresh`` in ``flow/scripts/eco_common.tcl``), and the SDC that they
+write carries the new choice. On run a18's final database the register that
+the written SDC named had its clock about 26 ps after the mean at the fast
+corner: the flow read +17.1 ps of hold on ``scan_in[2]`` to
+``control.sample_data[12]``'s scan input, the constraints sourced again in the
+same session read -8.8 ps, and sign-off, one corner a session, -9.5 ps. With
+both corners loaded, the register is the one nearest the mean at both at once;
+sign-off chooses one for each corner, so a few ps between the two remain.
+
+
+Hold stage
+==========
+
+The hold stage (``eco.tcl`` with ``ECO_STEP=hold``) reads the SLVT stage's
+result with its extraction and repairs hold alone (10 ps to spare), with no
+slew repair, clock edits or setup repair, and writes ``6_1_fill``. Its route
+(``ECO_HOLD_REROUTE_ATTEMPTS``, 3) takes the nets of the changed cells and of
+the cells that abut them first, then the nets that the router names, and
+every signal net in its last session. A database without a setup or hold miss
+passes unchanged.
 
 
 Clock trees

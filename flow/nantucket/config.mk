@@ -136,3 +136,11 @@ export ECO_REROUTE_GAP = 0
 export ECO_REROUTE_ATTEMPTS = 1
 # Rounds, each on the result of the one before (the Makefile's routed ECO)
 export ECO_ROUNDS = 3
+
+# Hold stage
+# After the SLVT swap, hold repair alone (eco.tcl with ECO_STEP=hold) on the constraints
+# sourced afresh, then a route of the changed nets and of the cells that abut them, again
+# with the nets that the router names, and every signal net in the last session. Run a18's
+# last round left two scan_in paths short of hold at the fast corner (sign-off -9.5 and
+# -1.7 ps), which the flow had read on the constraints written after the tree stage.
+export ECO_HOLD_REROUTE_ATTEMPTS = 3

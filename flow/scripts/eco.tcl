@@ -3,18 +3,20 @@
 # A round reads the routed database, or the result of the round before it (ECO_INPUT), with its
 # extraction, and writes the patch of ECO_OUTPUT, which eco_route.tcl routes in a session of
 # its own; its reports carry ECO_TAG. The defaults are one round from 5_route to 6_1_fill.
+# With ECO_STEP=hold, the session is the hold stage after the SLVT swap: hold repair alone,
+# without slew repair, clock edits or setup repair.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 set input [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route" }]
 set output [expr { [env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill" }]
 set tag [expr { [env_var_exists_and_non_empty ECO_TAG] ? $::env(ECO_TAG) : "" }]
-load_design $input.odb $input.sdc
-set_propagated_clock [all_clocks]
+set hold_only [env_var_equals ECO_STEP hold]
+set report $::env(REPORTS_DIR)/6_eco$tag.rpt
+set spef $::env(OBJECTS_DIR)/$input.spef
+load_fresh $input [expr { [env_var_equals ECO_STEP extract] ? "" : $spef }]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
-set report $::env(REPORTS_DIR)/6_eco$tag.rpt
-set spef $::env(OBJECTS_DIR)/$input.spef
-source [file join [file dirname [info script]] eco_common.tcl]
 
 # Master, place and connections of every cell, to find what repair and placement changed
 proc cell_states { block } {
@@ -111,7 +113,7 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
-while { 1 } {
+while { !$hold_only } {
   utl::teeStringBegin
   set failed [catch { repair_design_helper } message]
   set log [utl::teeStringEnd]
@@ -147,15 +149,18 @@ foreach name $design_changed {
 # Clock edits, decided on the extracted wires (flow/scripts/eco_clock.tcl). Done after the
 # slew repair, since the global-route estimate in a session that has edited clock nets stops
 # repair with EST-0104 (a trial of this script on a09's routed database).
-source [file join [file dirname [info script]] eco_clock.tcl]
-set clock_nets [eco_clock::run $report]
+set clock_nets {}
+if { !$hold_only } {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+  set clock_nets [eco_clock::run $report]
+}
 
 # A database without violations, slew repair or clock edits passes unchanged. The hold margin
 # is a target for repair, not a reason on its own to reroute a clean block.
 if { $before >= 0 && [llength $clock_nets] == 0 && [llength $design_changed] == 0 } {
   utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
   file copy -force $spef $::env(OBJECTS_DIR)/$output.spef
-  file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
   file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
   exit
 }
@@ -178,7 +183,9 @@ if { [llength $clock_nets] || $input ne "5_route" } {
   estimate_parasitics -placement
   read_extracted $repair_spef
 }
-repair_timing_helper -setup
+if { !$hold_only } {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
 set changed [changed_cells $cells_before [cell_states $block]]
 utl::info FLW 961 "[llength $changed] cells added, removed, resized or reconnected"

@@ -1,4 +1,34 @@
-# Procedures shared by the routed ECO's sessions (eco.tcl and eco_route.tcl)
+# Procedures shared by the routed ECO's sessions (eco.tcl, eco_route.tcl and eco_vt.tcl)
+
+# Loads a stage's database with the flow's constraints sourced afresh on its clock trees, in
+# place of the SDC that the stage wrote. The port budgets count from a register near the mean
+# clock arrival (-reference_pin, sign-off's at_mean_arrival), and a written SDC keeps the
+# register that was chosen when the constraints were last sourced, on the tree as it stood
+# after the tree stage. The routed ECO's clock edits and hold cells move the mean, so on run
+# a18's final database the written register's clock arrived about 26 ps after the mean at the
+# fast corner: the flow read +17.1 ps of hold on scan_in[2] to control.sample_data[12]/SI
+# where the constraints sourced afresh, as sign-off sources them, read -8.8 ps (sign-off
+# -9.5 ps, with one corner loaded).
+# The clock latencies that choose the register are those of the extracted wires (spef), read
+# for each corner before the constraints; with spef empty, the database is loaded without
+# constraints (the extraction session).
+proc load_fresh { input spef } {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db $::env(RESULTS_DIR)/$input.odb
+  if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+    log_cmd source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  if { $spef eq "" } {
+    return
+  }
+  read_extracted $spef
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(NANTUCKET_SDC)]
+  set_propagated_clock [all_clocks]
+}
 
 proc read_extracted { spef } {
   foreach corner $::env(CORNERS) {

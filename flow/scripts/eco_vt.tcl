@@ -10,18 +10,17 @@
 # path with the largest delay that has an SLVT twin (not a register, not a clock-tree cell),
 # one at a time, and keeps a swap only if the worst hold slack at the fast corner stays at or
 # above the smaller of ECO_VT_HOLD_FLOOR ps and its value before the stage. It stops after
-# ECO_VT_MAX_SWAPS swaps, and writes 6_1_fill, which takes the place of the flow's density-fill
-# step. With nothing to swap, the database passes unchanged.
+# ECO_VT_MAX_SWAPS swaps, and writes ECO_VT_OUTPUT (6_0_eco_vt), which the hold stage reads.
+# With nothing to swap, the database passes unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set input $::env(ECO_VT_INPUT)
-load_design $input.odb $input.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_common.tcl]
+set input $::env(ECO_VT_INPUT)
+set output $::env(ECO_VT_OUTPUT)
+load_fresh $input $::env(OBJECTS_DIR)/$input.spef
+set_dont_use $::env(DONT_USE_CELLS)
 set report $::env(REPORTS_DIR)/6_eco_vt.rpt
 file delete $report
-read_extracted $::env(OBJECTS_DIR)/$input.spef
 
 set margin $::env(ECO_VT_SETUP_MARGIN)
 set hold_floor $::env(ECO_VT_HOLD_FLOOR)
@@ -129,13 +128,12 @@ while { $swaps < $max_swaps } {
 set worst_end [report_corners $report after]
 report_line $report "$swaps cells swapped to SLVT"
 
-# No change: the database passes unchanged
+# No change: the database passes unchanged. The SDC is written from this session, whose
+# constraints were sourced on the routed trees.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+file copy -force $::env(OBJECTS_DIR)/$input.spef $::env(OBJECTS_DIR)/$output.spef
 if { $swaps == 0 } {
-  file copy -force $::env(OBJECTS_DIR)/$input.spef $::env(OBJECTS_DIR)/6_1_fill.spef
-  file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
   exit
 }
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(OBJECTS_DIR)/$input.spef $::env(OBJECTS_DIR)/6_1_fill.spef
+write_db $::env(RESULTS_DIR)/$output.odb
