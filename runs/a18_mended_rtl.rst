@@ -76,6 +76,74 @@ corner.
        3,183 after 1, 2,189 after 2, 0 at the end. After: setup +9.09
        (slow), hold +11.37 (slow) and +9.34 (fast)
      - waits
+   * - routed ECO, third round (95cac0f)
+     - repair 03:02, after a restart from the second round's result in the
+       next session (the session's stop had ended the first try): clock
+       edits 12 delay buffers ahead of 12 leaves for setup; 13 hold buffers;
+       26 cells added, 2 resized, 100 nets changed. Route of every signal
+       net, 04:35 (87 min): 26,918 violations after iteration 0, 3,191
+       after 1, 2,099 after 2, 94 after 3, 0 at the end. After, on the SDC
+       written after the tree stage: setup -15.13 (slow), hold +11.46
+       (slow) and +8.30 (fast)
+     - detailed route (cores 3 to 14, after a18's third route): 05:43 (61
+       min, 29.1 GB); 26,154 violations after iteration 0, 4,158 after 1,
+       127 after 3, 0 at the end
+   * - SLVT swap (95cac0f), final, GDS, views
+     - 04:38: 10 cells swapped, setup -15.13 to +21.61 on the same SDC;
+       final report 04:48 (setup +21.61, hold +8.30); views 05:00, their
+       fresh STA session read the written SDC's slacks (35.55 and 11.46 at
+       the slow corner). This database was not kept: see below
+     -
+
+First sign-off, and the constraints in the ECO
+----------------------------------------------
+
+``signoff run signoff/nantucket.toml -D build=<a18's build> -j 3 --record``
+from the working checkout at 11cbf3a, on the final database above. Passed:
+lock, placement, size (44,897 cells), structure, design, grid, equiv, lvs,
+crossings, electrical, parasitics, corners and power. Failed: slack, on hold
+at FF in both modes, -9.5 ps on ``scan_in[2]`` to
+``control.sample_data[12]``'s scan input, 2 of 19,591 endpoints (the other
+``scan_in[5]`` to ``dictionary.bank_line[769]``, -1.7 ps). The run was stopped
+after 1,413 s, before clocks, exceptions, constrained, sdc, routing, rtl,
+gatesim, mutants, drc and goals, since the database was to change and b09's
+detailed route needed the memory; nothing was recorded.
+
+The cause is in the flow, not the layout. The port budgets count from a
+register near the mean clock arrival (``-reference_pin``), chosen when the
+constraints are sourced. Every stage after the tree stage had read the SDC
+written before it, so the flow still timed the ports against the register
+chosen on the tree as it stood after the tree stage
+(``control.record.slot[0].odd_line[40]``), while the ECO's clock edits and hold
+cells had moved the mean. In an OpenROAD session on this final database with
+both corners and the extraction loaded, the written SDC gave that path +17.1
+ps of hold at the fast corner, and ``constraints/flow.sdc`` sourced again gave
+-8.8 ps (reference register ``epoch_to_pack.stage[25]``); sign-off, one corner a
+session, chose ``dictionary.bank_line[604]`` at FF and read -9.5 ps. Commit
+82cdc1b makes the rounds, the SLVT swap and a new hold stage source the
+constraints again on the routed trees after reading the extraction.
+
+Carried on at 82cdc1b
+---------------------
+
+The clone was moved to 82cdc1b, and the build went on with ``make LEVEL=a gds
+views NUM_CORES=12 ROUTE_LOCK=... -o <stamp>`` for the stamps of synthesis,
+floorplan, placement, the trees, global and detailed route and the ECO rounds,
+so that those stages keep their results from 95cac0f (at 82cdc1b only the
+ECO's scripts and the synthesis stamp's recipe differ for them). The SLVT
+stage ran again on the third round's result: on the constraints sourced
+afresh it reads setup +35.55 ps (slow) and hold -8.82 ps (fast), so it swapped
+nothing; the -15.13 ps after the third round had been a port path against the
+old register, and the old stage's ten swaps are not in the new database. The
+hold stage then found 9 endpoints short of 10 ps at the fast corner (5 nets
+without a complete global route left out), added 12 BUFx2 hold cells and
+changed 43 nets; 79 nets were to be routed again, 68,732 kept their wires.
+
+Revision B's make was stopped once its detailed route and fill were written,
+before its first ECO round, and carried on at 82cdc1b the same way (``-o`` on
+the stamps of both levels' stages through the detailed route), so that its
+rounds source the constraints afresh; its routes take turns with a18's through
+the lock file.
 
 Bench on the netlist
 --------------------

@@ -159,9 +159,9 @@ if { !$hold_only } {
 # is a target for repair, not a reason on its own to reroute a clean block.
 if { $before >= 0 && [llength $clock_nets] == 0 && [llength $design_changed] == 0 } {
   utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
-  file copy -force $spef $::env(OBJECTS_DIR)/$output.spef
+  copy_dated $spef $::env(OBJECTS_DIR)/$output.spef
   write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
-  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  copy_dated $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
   exit
 }
 

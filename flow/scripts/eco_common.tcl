@@ -82,3 +82,11 @@ proc destroy_wires { block names keep_clocks edited } {
   }
   return $count
 }
+
+# Copies a file and dates the copy now: Tcl's file copy keeps the source's date, which made
+# a stage's unchanged output older than its stamp, so that every later make redid the stage
+# (seen on run a18's SLVT stage, which swapped nothing).
+proc copy_dated { source target } {
+  file copy -force $source $target
+  file mtime $target [clock seconds]
+}

@@ -131,9 +131,9 @@ report_line $report "$swaps cells swapped to SLVT"
 # No change: the database passes unchanged. The SDC is written from this session, whose
 # constraints were sourced on the routed trees.
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
-file copy -force $::env(OBJECTS_DIR)/$input.spef $::env(OBJECTS_DIR)/$output.spef
+copy_dated $::env(OBJECTS_DIR)/$input.spef $::env(OBJECTS_DIR)/$output.spef
 if { $swaps == 0 } {
-  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  copy_dated $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
   exit
 }
 write_db $::env(RESULTS_DIR)/$output.odb
