@@ -13,17 +13,20 @@ the block must provide and what it can rely on, for both revisions.
 Port-level behaviour is in *Nantucket-CMP interface*, and the floorplan and
 clocking are in *Nantucket-CMP specification*.
 
-Revision A's figures come from run a17, whose sign-off passed (run record "Run
-a17: make signoff from a clean checkout, in one go"), unless another run is
-named. Revision B's measured figures come from run b08, whose sign-off passed
-(run record "Run b08: the SLVT swap stage on b07, and revision B's sign-off"),
+Revision A's figures come from run a18, which laid out the RTL with commit
+95cac0f's two mends at the register ring (run record "Run a18: revision A of
+the mended RTL"), unless another run is named. a18's sign-off passed every
+item but one: the port skew of ``clk`` at SS is 54.8 ps on 3 of 624 port
+registers, over the 50 ps that the port budgets assume (`Port budgets`_), so revision A of the mended RTL is not yet signed off.
+Revision B's measured figures come from run b08, whose sign-off passed (run
+record "Run b08: the SLVT swap stage on b07, and revision B's sign-off"),
 unless another run is named. b08's database holds revision B's stages through
 the third ECO round from run b01, the fourth round from run b07 and the SLVT
-swap from b08; no single ``make signoff`` has built it yet. Both runs laid out
-the RTL as it stood before commit 95cac0f, whose two mends at the register ring
-add a reset synchronizer of two flops on ``ring_clk`` and take the counters'
-snapshot from their adders, so the measured figures below are those of that RTL
-until both revisions are laid out again. Positions of pins and supply straps
+swap from b08; no single ``make signoff`` has built it yet. b08 laid out the
+RTL as it stood before 95cac0f, whose mends add a reset synchronizer of two
+flops on ``ring_clk`` and take the counters' snapshot from their adders, so
+revision B's measured figures are those of that RTL until revision B is laid
+out again. Positions of pins and supply straps
 were computed from the pin files of the two revisions, which are described
 under `Hand-off views`_.
 
@@ -51,7 +54,7 @@ coordinate in these notes.
      - 308.34 x 156.33
      - 308.34 x 146.88
    * - die area (um2)
-     - 48,203 (sign-off of a17)
+     - 48,203 (sign-off of a18)
      - 45,289 (from the outline)
    * - core (um)
      - 304.02 x 152.01, from (2.16, 2.16) to (306.18, 154.17)
@@ -60,7 +63,7 @@ coordinate in these notes.
      - 563
      - 528
    * - utilization
-     - 51.67% routed (a17)
+     - 51.35% routed (a18)
      - 55.07% planned; 54.97% routed (b08)
    * - strip left to the controller
      - none
@@ -267,8 +270,8 @@ The V6 and V8 arrays are written with a wider cut pitch (0.078 um and
 Each macro connects through its M4 supply pins to the M5 straps, with a 1.0 um
 halo.
 
-The specification's limit is 3% static drop on each rail. Sign-off of run a17
-found 1.17% in revision A, with ideal supplies on the 14 M9 pin shapes of each
+The specification's limit is 3% static drop on each rail. Sign-off of run a18
+found 1.44% (VDD) and 1.12% (VSS) in revision A, with ideal supplies on the 14 M9 pin shapes of each
 net. Sign-off of run b08 found 1.16% (VSS) and 1.14% (VDD) in revision B. The
 drop in the chip's own grid down to the M9 straps adds to the block's drop, so
 the 3% is divided between the chip's grid and the block.
@@ -390,32 +393,29 @@ mean, at any corner.
      - revision A
      - revision B
    * - port skew, against the limit of 50 ps
-     - 27.1 ps (sign-off of a17)
+     - 54.8 ps at SS, over the limit, on 3 of 624 port registers; within it
+       at TT and FF (sign-off of a18)
      - 40.7 ps (sign-off of b08)
    * - mean latency of ``clk`` at SS, to which its port registers are held
-     - 561.7 ps, 622 port registers (run a15, see below)
+     - 562.9 ps, 624 port registers (run a18, see below)
      - 584.3 ps, 624 port registers (sign-off of b08)
    * - mean latency of ``ring_clk`` at SS, to which its port registers are held
-     - 241.5 ps, 118 port registers (run a15, see below)
+     - 250.2 ps, 118 port registers (run a18, see below)
      - 246.1 ps, 117 port registers (sign-off of b08)
    * - insertion delay of ``clk``, all sinks, SS and FF
-     - 472.3 to 699.1 ps and 269.7 to 420.8 ps (a17)
+     - 466.9 to 691.5 ps and 268.2 to 415.7 ps (a18)
      - 473.9 to 700.0 ps and 275.4 to 410.2 ps (b08)
    * - insertion delay of ``ring_clk``, all sinks, SS and FF
-     - 234.7 to 284.6 ps and 141.6 to 171.1 ps (a17)
+     - 251.4 to 301.4 ps and 155.5 to 183.9 ps (a18)
      - 247.3 to 295.7 ps and 151.0 to 178.6 ps (b08)
 
-The mean latencies come from the ECO's report of the first round of run a15,
-on the routed database before that round's clock edits (run record "Run a15:
-make signoff from a clean checkout, carried over two sessions", section "The
-first ECO round"). Run a17 repeated a15's global and detailed route and the
-first round's repair, as its record says under "Against earlier runs", but its
-record gives no mean latency. The ECO's clock edits then put delay buffers
-ahead of some leaves, those of early port registers and those of registers
-short of setup, which moves the mean. In run a13, for example, the delays on
-the record queue's leaves raised it at SS from 562.6 to 564.1 ps. The
-insertion delays are from run a17's own clock-tree check on its final
-database, which estimates the parasitics from placement.
+Revision A's mean latencies come from the ECO's report of run a18's third
+round, on the second round's routed database before the third round's clock
+edits. Those edits put delay buffers ahead of 12 leaves for setup, and the
+hold stage added hold cells, which moves the mean a little. In run a13, for
+example, the delays on the record queue's leaves raised it at SS from 562.6 to
+564.1 ps. The insertion delays are from run a18's own clock-tree check on its
+final database, which estimates the parasitics from placement.
 
 
 Streams
@@ -561,13 +561,13 @@ every clock gate, so every gate is open while shifting.
      - 16
      - 16
    * - scan flops
-     - 9,033 (a17)
+     - 9,031 (a18)
      - 9,033 (b08)
    * - chain lengths
-     - 485 to 570 flops (a17)
+     - 483 to 570 flops (a18)
      - 485 to 570 flops (b08)
 
-Run a17's scan flush shifted through every chain of the routed netlist with no
+Run a18's scan flush shifted through every chain of the routed netlist with no
 failure and found no flop off the chains. Revision B stitches its chains again
 by location, since the scan order is free, so the chain contents differ
 between the revisions and test patterns must be generated from each
@@ -575,7 +575,7 @@ revision's own netlist.
 
 Shift runs both clocks at a 10 ns period (``constraints/shift.sdc``) with
 ``scan_en`` = 1 and ``test_mode`` = 1. Every port is then budgeted at 4000 ps
-in and out against its clock, with a minimum of 0. Sign-off of run a17 found
+in and out against its clock, with a minimum of 0. Sign-off of run a18 found
 +5.2 ns of setup slack in shift, and the same hold slack as in the functional
 mode.
 
@@ -636,8 +636,8 @@ every arc, and because the chip's own drivers belong to the chip's analysis.
 
 The models leave out the following:
 
-* the typical corner, at which sign-off also checks hold (+13.9 ps at TT in
-  run a17)
+* the typical corner, at which sign-off also checks hold (+13.6 ps at TT in
+  run a18)
 * the shift mode, since they are written in the functional mode with
   ``scan_en`` and ``test_mode`` at 0
 * the input driving cells
@@ -690,6 +690,7 @@ layers differ. ``make signoff`` runs it after both sign-off runs. The same
 script, run on revision A's pin file from run a17's final database and on
 revision B's pin file from its floorplan, gives PASS, with 259 west, 347 east,
 38 south, 98 north and 2 supply pins compared and B's north edge at
-y = 146.88. Revision B's sign-off also holds the ports and the pins of the
+y = 146.88; so does the pin file of run a18's views against that of run b09's
+floorplan. Revision B's sign-off also holds the ports and the pins of the
 west, east and south edges, with their order, against revision A's final
 database.

@@ -138,28 +138,105 @@ old register, and the old stage's ten swaps are not in the new database. The
 hold stage then found 9 endpoints short of 10 ps at the fast corner (5 nets
 without a complete global route left out), added 12 BUFx2 hold cells and
 changed 43 nets; 79 nets were to be routed again, 68,732 kept their wires.
+Its route (first session, the changed nets and those of the cells that abut
+them) waited for b09's detailed route through the lock, then took 42 min
+(05:45 to 06:26; the third round's route of every signal net took 87 min),
+and left 0 violations (516 after the router's first iteration); the
+flow's report after it, on the constraints written by the stage: setup +34.03
+ps (slow), hold +12.17 ps (slow) and +10.07 ps (fast). Final report, GDS and
+views followed (final report: setup +34.03, hold +10.07).
+
+The SLVT stage's copy of an unchanged database kept the date of its source
+(Tcl's ``file copy``), so its output was older than its stamp and a later
+``make`` in the clone (for ``make pictures``) began the stage again; it was
+stopped at once, but it had removed the stage's output (``6_0_eco_vt``), which
+the final database does not need. The pictures were then drawn by the same
+script outside make. Commit b0d4f73 dates such copies now.
 
 Revision B's make was stopped once its detailed route and fill were written,
 before its first ECO round, and carried on at 82cdc1b the same way (``-o`` on
 the stamps of both levels' stages through the detailed route), so that its
 rounds source the constraints afresh; its routes take turns with a18's through
-the lock file.
+the lock file. The commands, in the clone at 82cdc1b (``$S`` for
+``build/nantucket/stamps``, ``$SB`` for ``build/nantucket_b/stamps``)::
+
+    make LEVEL=a gds views NUM_CORES=12 ROUTE_LOCK=<lock> -o $S/synth -o $S/floorplan \
+      -o $S/global-place -o $S/place -o $S/cts -o $S/global-route -o $S/route -o $S/eco
+    make LEVEL=b gds views NUM_CORES=12 ROUTE_LOCK=<lock> <the same -o for $S> \
+      -o $SB/synth -o $SB/floorplan -o $SB/global-place -o $SB/place -o $SB/cts \
+      -o $SB/global-route -o $SB/route
+
+Sign-off
+--------
+
+``signoff run signoff/nantucket.toml -D build=<a18's build> -j 3 --record
+--out <folder>`` from the working checkout, begun at 82cdc1b (b0d4f73, which
+changes only ECO scripts, was committed while it ran), pinned to cores 0 to 2
+beside b09's first ECO round: SIGNOFF FAIL, 27 passed, failed: clocks (15
+of its 16 items passed); drc, mutants (survivor 29, as before) and the lock
+passed. Console output in
+``a18_signoff.txt``, the worst paths in ``a18_worst_paths.txt``; its figures
+are revision A's rows of ``runs/signoff.csv``. From its reports:
+
+* setup at SS +34.0 ps in ``func`` (``control.record.header_pending`` to
+  ``control.record.queue[210]``), +140.7 ps at TT, +192.1 ps at FF;
+  output setup +80.9 ps at SS; ``shift`` +5.24 ns;
+* hold +12.2 ps at SS, +13.6 ps at TT and +9.7 ps at FF (``scan_in[5]`` to
+  ``dictionary.bank_line[769]``'s scan input, one of the two paths that had
+  failed before the hold stage), the same in both modes;
+* IR drop 1.44% on VDD and 1.12% on VSS (the ir item's logs);
+* size: 44,897 cells;
+* clocks failed on one item: port skew of ``clk`` at SS in ``func``, 54.8 ps
+  against 50, ``control.dict_trainer_wdata[11]`` at 617.7 ps against the mean
+  562.9 ps, 3 of 624 port registers over (TT, FF and ``ring_clk`` passed).
+
+The late port register ends scan chain 8, so ``scan_out[8]``, which has a
+budget in the functional mode, makes it a port register. Its clock passes the
+clock gate of the trainer's queue head (``control.trainer.queue.head_gate``),
+whose branch carries seven balancing BUFx2 (``clock_balance_175`` to ``181``,
+about 148 ps at SS) ahead of the gate, and then the gate's own tree. The
+third ECO round reported it before its clock edits (``clock clk: 624 port
+registers, mean latency 562.9 ps at slow, worst +53.3 ps``) and left it, since
+the ECO's port balance delays only port registers that come early. a17 (27.1
+ps) and b08 (40.7 ps) had no such late register. Not mended in this run.
+
+Own checks
+----------
+
+``make LEVEL=a own-checks -k BUILD=<a18's build>`` from the working checkout
+at b0d4f73: all six passed. Four-state simulation of the RTL and of the routed
+netlist (657 cycles each, no unknown control output); scan flush through 16
+chains of 483 to 570 flops, 9,031 flops, none failed and none off the chains;
+utilization 51.35% (standard cells 8,787.85 um2, taps 196.42, macros
+14,747.04 of the 46,214.08 um2 core); SLVT 6,176 of 67,857 cells, 9.10%;
+clock tree: ``clk`` 2,342 tree buffers, 8,564 sinks, insertion 466.9 to 691.5
+ps at SS and 268.2 to 415.7 ps at FF; ``ring_clk`` 105 buffers, 487 sinks,
+251.4 to 301.4 ps and 155.5 to 183.9 ps (placement parasitics).
+
+``make cell-count`` on the final database: 44,952 logic cells, 727 port
+buffers, 4,751 repair buffers, 2,446 clock-tree cells, 14,981 hold buffers,
+6,736 taps and 14 macros, 74,607 instances besides 116,397 fillers.
+
+The pin file of a18's views and the pin file written from b09's floorplan
+database pass ``scripts/compare_pins.py`` (259 west, 347 east, 38 south, 98
+north and 2 supply pins; B's north edge at y 146.88).
 
 Bench on the netlist
 --------------------
 
-Sign-off's gatesim alone (``signoff run signoff/nantucket.toml --only gatesim
--D build=...`` at ea5ba2f) ran the bench's twelve runs, the two new tests
-among them, on a18's synthesized netlist: all passed. Its item for the final
-netlist failed, since there was no final database yet (``files.odb: there is
-no file ... 6_final.odb``).
+Sign-off's gatesim, in the sign-off above, ran the bench's twelve runs, the
+two new tests among them, on a18's synthesized and final netlists: 24 of 24
+items passed.
 
 State
 -----
 
-At 02:20, when this record was last written, a18 had begun its third ECO
-round's repair; the round's route, the SLVT swap stage, the final report, GDS
-and views, sign-off and the own checks were still to come, about an hour and
-a half more. b09 had ended at its global route, and revision B's detailed
-route and ECO rounds had not begun. The round figures above are the flow's
-own; no sign-off of a18 has run, so nothing here is signed off.
+Revision A of the mended RTL is not signed off by this run: sign-off failed on
+the port skew above, and every other item and every own check passed. When this record was
+last written, b09 was routing its first ECO round at 82cdc1b (before it, on
+the constraints sourced afresh: setup -62.49 ps at the slow corner, hold
+-33.03 ps slow and -21.88 ps fast; a route of every signal net), with three
+more rounds,
+the SLVT and hold stages, final, GDS, views, sign-off and own checks to come,
+about six hours on this machine. The layout picture of a18's final database
+is ``a18_routed.png``.

@@ -318,25 +318,31 @@ sign-off run is named.
      - not reached
      - ab01_make_signoff.rst
    * - a18
-     - 95cac0f (the register ring mends), a clean clone
-     - revision A of the mended RTL, ``make LEVEL=a gds views``; in its
-       third ECO round at the end of the record, not signed off
-     - -54.44 at global route; -56.78 routed, before the ECO; +9.09 after
-       the second ECO round
-     - -6,629.4 at global route
-     - -5.81 at global route; -5.43 routed; +9.34 after the second ECO
-       round
+     - 95cac0f (the register ring mends), a clean clone, through the third
+       ECO round; 82cdc1b for the SLVT and hold stages, final, GDS and views
+     - revision A of the mended RTL, ``make LEVEL=a gds views``; sign-off
+       SIGNOFF FAIL (port skew of ``clk`` at SS 54.8 ps against 50), own
+       checks passed
+     - -54.44 at global route; -56.78 routed, before the ECO; +34.0
+       (sign-off, func SS)
+     - -6,629.4 at global route; 0 (sign-off)
+     - -5.81 at global route; -5.43 routed; +9.7 (sign-off, FF; -9.5 in the
+       sign-off before the hold stage)
      - 0
-     - 0 after the detailed route and after each ECO round's route
-     - 49,627 cells at synthesis
+     - 0 after the detailed route and after each ECO route; sign-off's drc
+       passed
+     - 49,627 cells at synthesis; 74,607 placed besides fillers; 51.35%
+       routed
      - a18_mended_rtl.rst
    * - b09
-     - 95cac0f, a18's synthesized netlist
-     - revision B of the mended RTL, to its global route
+     - 95cac0f through the detailed route; 82cdc1b from the first ECO round,
+       a18's synthesized netlist
+     - revision B of the mended RTL; in its first ECO round's route at the
+       end of the record
      - -121.78 at global route
      - -18,337.6 at global route
      - +5.89 at global route
      - 0
-     - not routed
+     - 0 after the detailed route
      - 768,992 um of global route
      - a18_mended_rtl.rst

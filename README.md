@@ -11,45 +11,50 @@ edge. It comes in two revisions with the same logic: revision A (die 308.34 x
 156.33 um) and revision B (die 308.34 x 146.88 um), whose lower north edge
 leaves the CXL controller a strip 9.45 um deep across the die.
 
-![Revision A, routed (run a17, the RTL before 95cac0f)](runs/a17_routed_small.png)
+![Revision A, routed (run a18, the mended RTL)](runs/a18_routed_small.png)
 
 ## Targets and measured figures
 
 Each figure names its run; the runs, their commits and records are in
 `runs/index.rst`. The RTL changed at 95cac0f (two mends at the register ring,
-see "Closed and open"), and neither revision's layout of the mended RTL has
-been signed off yet. The layout figures below are of the RTL before 95cac0f:
-revision A's from run a17 (`make signoff` from a clean checkout of 817dd51,
-SIGNOFF PASS), revision B's from run b08 (SIGNOFF PASS at 23b4607), whose
-database holds revision B's stages through the third ECO round from run b01
-(72b0f8c), the fourth round from run b07 (2353163) and the SLVT swap from
-b08. The bench figures are of the mended RTL.
+see "Closed and open"). Revision A's figures are of the mended RTL, from run
+a18, whose sign-off failed on one item, the port skew of `clk` at SS (54.8 ps
+against 50, on 3 of 624 port registers), so revision A of the mended RTL is
+not signed off: its stages through the third ECO round were built at
+95cac0f in a fresh clone, and its SLVT and hold stages, final report, GDS and
+views at 82cdc1b, whose ECO sources the constraints afresh
+(`runs/a18_mended_rtl.rst`). Revision B of the mended RTL is not yet signed
+off, so revision B's figures are still those of the RTL before 95cac0f, from
+run b08 (SIGNOFF PASS at 23b4607), whose database holds revision B's stages
+through the third ECO round from run b01 (72b0f8c), the fourth round from run
+b07 (2353163) and the SLVT swap from b08.
 
-| target (the specification's) | revision A (a17, 817dd51) | revision B (b08) | state |
+| target (the specification's) | revision A (a18, mended RTL) | revision B (b08, RTL before 95cac0f) | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32.000 (bench `test=workload`, 9756298); 32 (sign-off bench at 2d0ca99) | 32 (sign-off bench) | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 (sign-off bench at 2d0ca99) | 12, spread 0 (sign-off bench) | met in RTL simulation |
-| about 50,000 placed cells | synthesis 50,533 cells; placed 75,973 instances (fillers aside): 45,790 logic, 15,318 hold buffers, 6,736 taps, 4,952 repair and 728 port buffers, 2,435 clock tree, 14 macros (`make cell-count`) | the same netlist; placed 75,289 instances: 45,790 logic, 15,149 hold buffers, 6,456 taps, 4,643 repair and 728 port buffers, 2,509 clock tree, 14 macros | logic on plan; placed count over the plan of about 57,400, corrected below |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +19.5 ps (func); output setup +41.4 ps | +6.58 ps (func); output setup +47.4 ps | met |
-| hold at SS, TT and FF, 8 ps uncertainty | +11.8 / +13.9 / +3.1 ps | +16.1 / +13.2 / +8.8 ps | met |
-| utilization 50% (A), 55% (B) | 51.67% routed | 54.97% routed (own check) | met |
-| outline (`die_area_um2` goal) | 48,202.8 um2 (goal 48,180 to 48,225) | 45,289 um2 (goal 44,900 to 45,400) | met |
-| SLVT at most 28% of cells | 9.86% | 10.42% (own check) | met |
-| static IR drop 3% per rail | 1.17% | 1.16% | met |
-| port budgets and port skew at most 50 ps | 27.1 ps | 40.7 ps | met |
-| clock pin slew at most 60 ps at TT; signal slew | 35.6 ps; electrical passed | 35.4 ps; electrical passed | met |
-| DRC and LVS | passed; 0 router violations | passed; 0 router violations | met |
-| B: logic equal to A's, pins of three edges unchanged | not applicable | equiv (B's final netlist against A's synthesized netlist) and `[frozen]` passed; pin comparison passed | met |
-| mutants and coverage | passed | passed | met |
+| 32 bytes per cycle, sustained, with an epoch swap | 32 (sign-off bench of a18, at 82cdc1b) | 32 (sign-off bench of b08) | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 (sign-off bench of a18) | 12, spread 0 (sign-off bench of b08) | met in RTL simulation |
+| about 50,000 placed cells | synthesis 49,627 cells; placed 74,607 instances (fillers aside): 44,952 logic, 14,981 hold buffers, 6,736 taps, 4,751 repair and 727 port buffers, 2,446 clock tree, 14 macros (`make cell-count`) | synthesis 50,533 cells; placed 75,289 instances: 45,790 logic, 15,149 hold buffers, 6,456 taps, 4,643 repair and 728 port buffers, 2,509 clock tree, 14 macros | logic on plan; placed count over the first plan of about 57,400, corrected below |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +34.0 ps (func); output setup +80.9 ps | +6.58 ps (func); output setup +47.4 ps | A met; B of the mended RTL open |
+| hold at SS, TT and FF, 8 ps uncertainty | +12.2 / +13.6 / +9.7 ps | +16.1 / +13.2 / +8.8 ps | A met; B of the mended RTL open |
+| utilization 50% (A), 55% (B) | 51.35% routed (own check) | 54.97% routed (own check) | A met; B of the mended RTL open |
+| outline (`die_area_um2` goal) | 48,202.8 um2 (goal 48,180 to 48,225) | 45,289 um2 (goal 44,900 to 45,400) | A met; B of the mended RTL open |
+| SLVT at most 28% of cells | 9.10% (own check) | 10.42% (own check) | A met; B of the mended RTL open |
+| static IR drop 3% per rail | 1.44% (VDD), 1.12% (VSS) | 1.14% (VDD), 1.16% (VSS) | A met; B of the mended RTL open |
+| port budgets and port skew at most 50 ps | **54.8 ps** at SS (`control.dict_trainer_wdata[11]`, the last flop of scan chain 8, 617.7 ps against the mean 562.9 ps); TT and FF passed | 40.7 ps | **A missed**; B of the mended RTL open |
+| clock pin slew at most 60 ps at TT; signal slew | passed (sign-off's clocks item failed only on the port skew); electrical passed | 35.4 ps; electrical passed | A met; B of the mended RTL open |
+| DRC and LVS | passed (default draw of windows); 0 router violations | passed; 0 router violations | A met; B of the mended RTL open |
+| B: logic equal to A's, pins of three edges unchanged | not applicable | equiv (B's final netlist against A's synthesized netlist) and `[frozen]` passed; pin comparison passed | B of the mended RTL open |
+| mutants and coverage | passed (mutants: survivor 29, as before; coverage 3 of 3) | passed | met |
 
 The cell count. The plan ("Core size" in the specification) counted about
-50,000 cells and 7,400 hold buffers. Synthesis gives 50,533 cells, and the
-floorplan stage takes out synthesis's 4,793 buffers, so the routed database
-holds 45,790 logic cells, near the plan. The placed count is over the plan:
-the hold buffers are twice the estimate (9,954 of them from the tree stage's
-repair alone in a17), and the taps (6,736 in A) were not in it.
-The planned size is corrected to a17's figures in the specification.
-Sign-off's size check counts 45,738 cells in each routed netlist.
+50,000 cells and 7,400 hold buffers. Synthesis of the mended RTL gives 49,627
+cells (sign-off's count of that netlist: 49,613; 50,533 before 95cac0f), and the floorplan stage takes out synthesis's
+buffers, so a18's routed database holds 44,952 logic cells, near the plan.
+The placed count is over the first plan: the hold buffers are twice the
+estimate, and the taps (6,736 in A) were not in it. The planned size is
+corrected in the specification to about 46,000 logic cells and 76,000 placed
+instances (a17's count), which a18's count (44,952 and 74,607) is within 3%
+of. Sign-off's size check counts 44,897 cells in a18's routed netlist.
 
 ## Closed and open
 
@@ -62,21 +67,21 @@ Closed:
   `rst_n` (`core_reset_ring`, off the scan chains, under sign-off's reset
   crossing), so a ring write or counter read taken in the first ring cycles
   of a core reset is answered busy. The bench's `snapshot_phase` and
-  `reset_core_ring` tests fail on the RTL before the mends and pass on it;
-  sign-off's lock, design, bench, coverage and mutants passed at 2d0ca99
-  (mutants 29 of 30 and 20 of 20, the survivor being the first of those in
-  `runs/mutants.rst`; 604 of 604 lines and 329 of 329 branches). Sign-off's
-  crossings check passed on run a18's floorplan netlist.
+  `reset_core_ring` tests fail on the RTL before the mends and pass on it.
 - **The RTL freeze was lifted for these two mends alone.** The RTL had been
   frozen at 7412038; it is now frozen at 95cac0f (`rtl/` and the file list in
   `design.json`, `HASH_POSITIONS` = 3).
+- **The ECO's constraints.** a18's first sign-off failed hold at FF by 9.5 ps
+  on two `scan_in` paths that the flow read as met: every stage after the
+  tree stage had timed the ports against the reference register chosen on
+  the tree as it stood after the tree stage. Since 82cdc1b the rounds, the
+  SLVT stage and a new hold stage source the constraints again on the routed
+  trees (`doc/flow.rst`, "Constraints in the ECO's sessions" and "Hold
+  stage"); a18's hold stage added 12 hold buffers and routed 79 nets again.
+  Since b0d4f73 a stage that passes its database unchanged dates its copy, so
+  a later `make` does not redo it.
 - Revision A of the RTL before 95cac0f was signed off by run a17, one `make
-  signoff NUM_CORES=12` in a fresh clone of 817dd51: **SIGNOFF PASS** (28
-  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults),
-  own checks passed (`runs/a17_clean.rst`, `runs/a17_signoff.txt`). A second
-  whole sign-off of a17's final database with the lock beside the checkout
-  and `--record`, at 0b10f38, passed too; its figures are revision A's rows
-  of `runs/signoff.csv`.
+  signoff NUM_CORES=12` in a fresh clone of 817dd51 (`runs/a17_clean.rst`).
 - Revision B of the RTL before 95cac0f was signed off on run b08's final
   database: revision B's stages through the third ECO round from run b01
   (72b0f8c), the fourth round from run b07 (2353163) and the SLVT swap stage
@@ -88,24 +93,45 @@ Closed:
 
 Open:
 
-- **Neither revision of the mended RTL is signed off yet.** Run a18 lays out
-  revision A from 95cac0f in a fresh clone (`make LEVEL=a gds views
-  NUM_CORES=12`, then sign-off and the own checks). When this page was last
-  written it had routed its second ECO round (flow's report: setup +9.09 ps,
-  hold +9.34 ps at FF, 0 router violations) and begun the third; no sign-off
-  of it has run (`runs/a18_mended_rtl.rst`). Revision B of the mended RTL, from a18's synthesized
-  netlist (run b09), has reached its global route; its detailed route and
-  four ECO rounds wait for a18's routes to end, since two detailed routes do
-  not fit in this machine's memory together.
+- **Revision A of the mended RTL is not signed off: run a18's sign-off fails
+  on one item.** `signoff run signoff/nantucket.toml -D build=<a18's build>
+  -j 3 --record` from the working checkout at 82cdc1b (b0d4f73 by its end;
+  the commits between change only the ECO's scripts and records):
+  **SIGNOFF FAIL, 27 passed, failed: clocks** (15 of its 16 items passed). The failing item is the port skew of `clk` at SS: 54.8 ps
+  against 50 on 3 of 624 port registers, the worst
+  `control.dict_trainer_wdata[11]`, which ends scan chain 8 (so `scan_out[8]`
+  makes it a port register) and sits behind the clock gate of the trainer's
+  queue head, whose branch carries seven balancing buffers
+  (`runs/a18_mended_rtl.rst`, `runs/a18_signoff.txt`). The flow's third ECO
+  round reported this register at +53.3 ps and left it: its port balance
+  delays early port registers only. The figures are revision A's rows of
+  `runs/signoff.csv`. Every own check passed on a18: four-state simulation of
+  the RTL and of the routed netlist (657 cycles, no unknown control output),
+  scan flush (16 chains, 9,031 flops, none failed), utilization 51.35%, SLVT
+  9.10% of 67,857 cells, clock-tree figures; a18's view pin file and revision
+  B's floorplan pin file (run b09) pass the pin comparison. A late port
+  register is not yet handled by the flow; the next step is to bring such
+  registers to the mean (or choose chain ends near it) and run sign-off again.
+- **Revision B of the mended RTL is not signed off yet.** Run b09 lays it out
+  from a18's synthesized netlist in the same clone: global route at 95cac0f
+  (setup -121.78 ps), detailed route at 95cac0f (0 violations), then carried
+  on at 82cdc1b into its four ECO rounds, the SLVT and hold stages, final
+  report, GDS and views; when this page was last written its first ECO
+  round was routing (`runs/a18_mended_rtl.rst`). Its sign-off, own checks,
+  equivalence to a18's synthesized netlist and the pin comparison of the two
+  levels' view pin files are still to come.
 - **`make signoff` of both levels from a clean checkout has not finished.**
   Run ab01 began it on 2026-12-26 in a clone of 6fc6137 (moved to 2353163);
   it ended with the working session, A's first ECO round waiting for the
   route lock, and its build folder did not survive (`runs/ab01_make_signoff.rst`).
   A's and B's routes taking turns (the route stage and A's three and B's four
   ECO rounds) take about nine hours on this machine, more than one working
-  session; A alone takes about five.
+  session. a18 itself was built in two sessions and at two commits.
 - **Release 1.0 has not been made**: it needs one such run to end with SIGNOFF
   PASS at both levels, then `signoff run --release` on both configurations.
+- The hold stage's route of the changed nets took 42 min in a18, about half a
+  route of every net; its restart after DRT-1231 and its last session's route
+  of every net did not run.
 - Revision B's last setup path in b08 (`control.record.append_line[1]` to the
   record queue) launches from a register whose clock passes nine balancing
   delay buffers of the register tree and arrives 62 ps after the capture's
@@ -113,11 +139,8 @@ Open:
   SLVT swaps after each ECO repair's estimate had been undone by the new
   route. The balancing delay has not been reduced (`runs/b02_tree_move.rst`).
 - The SLVT swap stage's undo (a swap that takes hold below its floor) has
-  not been exercised: no swap in b08 moved the fast corner's worst hold.
-- The bench's two new tests have run on a netlist only once: sign-off's
-  gatesim (`--only gatesim` at ea5ba2f on run a18's build) passed all twelve
-  runs on a18's synthesized netlist, and failed only for want of a final
-  database. No run has yet gone through a final netlist of the mended RTL.
+  not been exercised: no swap in b08 moved the fast corner's worst hold, and
+  a18's stage at 82cdc1b swapped nothing.
 
 ### Known weaknesses
 
@@ -170,8 +193,9 @@ Open:
   database found sign-off's 622 and its worst, and so did the fourth round
   that run a14 began on a13 (it delayed three leaves); no round with it has
   run to its end.
-- Margins at sign-off are thin: in a17, setup +19.5 ps at SS and hold +3.1
-  ps at FF (`data_to_hash.d[119]` to `control.sample_data[119]`); port skew
+- Margins at sign-off are thin: in a18, setup +34.0 ps at SS and hold +9.7
+  ps at FF, with the port skew over its limit; in a17, setup +19.5 ps at SS
+  and hold +3.1 ps at FF (`data_to_hash.d[119]` to `control.sample_data[119]`); port skew
   is 27.1 ps against 50. Each new detailed route of every data net moves the
   repaired slack: in a17's second round from +30.7 ps on the repair's
   estimate to +13.3 ps after the route (hold +10.0 to +3.4 ps), in its third
