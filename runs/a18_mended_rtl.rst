@@ -233,9 +233,13 @@ State
 
 Revision A of the mended RTL is not signed off by this run: sign-off failed on
 the port skew above, and every other item and every own check passed. When this record was
-last written, b09 was routing its first ECO round at 82cdc1b (before it, on
-the constraints sourced afresh: setup -62.49 ps at the slow corner, hold
--33.03 ps slow and -21.88 ps fast; a route of every signal net), with three
+last written, b09 had ended its first ECO round at 82cdc1b and begun its
+second. The first round, on the constraints sourced afresh: before it, setup
+-62.49 ps at the slow corner, hold -33.03 ps slow and -21.88 ps fast; repair
+05:55 (1,470 cells added, 67 resized, 5,602 nets changed, clock edits on 264
+clock nets); route of every signal net once a18's hold route had left the
+lock, written 07:52 (27,270 violations after iteration 0, 0 at the end); after
+it, setup +6.08 ps (slow), hold +10.09 ps (slow) and -6.48 ps (fast). Three
 more rounds,
 the SLVT and hold stages, final, GDS, views, sign-off and own checks to come,
 about six hours on this machine. The layout picture of a18's final database

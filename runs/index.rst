@@ -337,12 +337,12 @@ sign-off run is named.
    * - b09
      - 95cac0f through the detailed route; 82cdc1b from the first ECO round,
        a18's synthesized netlist
-     - revision B of the mended RTL; in its first ECO round's route at the
-       end of the record
-     - -121.78 at global route
+     - revision B of the mended RTL; first ECO round ended, second begun,
+       at the end of the record
+     - -121.78 at global route; +6.08 after the first ECO round
      - -18,337.6 at global route
-     - +5.89 at global route
+     - +5.89 at global route; -6.48 after the first ECO round
      - 0
-     - 0 after the detailed route
+     - 0 after the detailed route and after the first ECO round's route
      - 768,992 um of global route
      - a18_mended_rtl.rst

@@ -20,7 +20,7 @@ Each figure names its run; the runs, their commits and records are in
 see "Closed and open"). Revision A's figures are of the mended RTL, from run
 a18, whose sign-off failed on one item, the port skew of `clk` at SS (54.8 ps
 against 50, on 3 of 624 port registers), so revision A of the mended RTL is
-not signed off: its stages through the third ECO round were built at
+not signed off. Its stages through the third ECO round were built at
 95cac0f in a fresh clone, and its SLVT and hold stages, final report, GDS and
 views at 82cdc1b, whose ECO sources the constraints afresh
 (`runs/a18_mended_rtl.rst`). Revision B of the mended RTL is not yet signed
@@ -117,7 +117,8 @@ Open:
   (setup -121.78 ps), detailed route at 95cac0f (0 violations), then carried
   on at 82cdc1b into its four ECO rounds, the SLVT and hold stages, final
   report, GDS and views; when this page was last written its first ECO
-  round was routing (`runs/a18_mended_rtl.rst`). Its sign-off, own checks,
+  round had ended (setup +6.08 ps, hold -6.48 ps at FF on the flow's report,
+  0 router violations) and its second had begun (`runs/a18_mended_rtl.rst`). Its sign-off, own checks,
   equivalence to a18's synthesized netlist and the pin comparison of the two
   levels' view pin files are still to come.
 - **`make signoff` of both levels from a clean checkout has not finished.**
