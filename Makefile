@@ -152,7 +152,8 @@ $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 # database runs in a session of its own, and so does each round's route
 # (flow/scripts/eco_route.tcl), which starts again from the round's saved patch, with more nets
 # unrouted, while the router stops on a pin without an access point. Each round's result is
-# kept (6_0_eco_N), so that a build stopped in a later round goes on from it. The SLVT swap
+# kept (6_0_eco_N), so that a build stopped in a later round goes on from it. A round after the
+# first whose input meets setup passes it unchanged (ECO_ROUNDS is the most). The SLVT swap
 # stage (flow/scripts/eco_vt.tcl) then mends the last setup misses without a route
 # (6_0_eco_vt), and the hold stage (eco.tcl with ECO_STEP=hold) the last hold misses, with a
 # route of the changed nets first, and writes 6_1_fill, in the place of the flow's
@@ -210,13 +211,14 @@ $(VT_ODB): $(RESULTS)/$(call eco_stem,$(ECO_ROUNDS)).odb $(STAMPS)/vt
 	test -s $(VT_ODB)
 	test -s $(RESULTS)/6_0_eco_vt.sdc
 
-# Hold stage: hold repair alone on the SLVT stage's result, and a route of the changed nets
-# (ECO_HOLD_REROUTE_ATTEMPTS sessions, the last of them a route of every signal net). A
-# database without a setup or hold miss passes unchanged.
+# Hold stage on the SLVT stage's result: slew repair, the clock edits other than the useful
+# skew (the port balance among them), setup repair of misses only and hold repair, and a route
+# of the changed nets (ECO_HOLD_REROUTE_ATTEMPTS sessions, the last of them a route of every
+# signal net). A database without a miss or a clock edit passes unchanged.
 $(STAMPS)/hold: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO,Hold stage" \
 	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl \
-	  flow/scripts/spef_without.py flow/nantucket/route.tcl
+	  flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
 $(ECO_ODB): $(VT_ODB) $(STAMPS)/hold
 	$(call ECO_ROUND,6_0_eco_vt,6_1_fill,_hold,ECO_STEP=hold ECO_REROUTE_ATTEMPTS=$(ECO_HOLD_REROUTE_ATTEMPTS))
 

@@ -131,12 +131,35 @@ Hold stage
 ==========
 
 The hold stage (``eco.tcl`` with ``ECO_STEP=hold``) reads the SLVT stage's
-result with its extraction and repairs hold alone (10 ps to spare), with no
-slew repair, clock edits or setup repair, and writes ``6_1_fill``. Its route
+result with its extraction and the constraints sourced afresh. It repairs slew
+and capacitance, makes the clock edits other than the useful skew (clock slew
+repeaters and the port balance), repairs setup misses only (no margin) and
+repairs hold (10 ps to spare), and writes ``6_1_fill``. Its route
 (``ECO_HOLD_REROUTE_ATTEMPTS``, 3) takes the nets of the changed cells and of
 the cells that abut them first, then the nets that the router names, and
-every signal net in its last session. A database without a setup or hold miss
-passes unchanged.
+every signal net in its last session. A database without a miss or a clock
+edit passes unchanged.
+
+A round after the first whose input meets setup at every corner passes it
+unchanged, so ``ECO_ROUNDS`` is the most rounds, and the hold stage takes its
+hold misses and port registers. Each round routes every signal net again, which
+moves the worst setup paths by some tens of ps: a18's second round took setup
+from +16.0 to +9.1 ps (``runs/a18_mended_rtl.rst``).
+
+Port balance
+============
+
+Sign-off holds every register on a port path within 5% of the period of its
+clock's mean latency, at every corner. The ECO's port balance, in the rounds
+and in the hold stage, measures the registers at the slow corner as sign-off
+measures them. A leaf whose port registers come more than
+``ECO_PORT_SKEW_TOLERANCE`` (20 ps) early gets delay buffers ahead of its
+driver. A port register more than 20 ps late is taken off its leaf and fed
+from the nearest net up its branch, through tree buffers only and so never
+above its clock gate, from which the net's arrival, the register's own wire and
+a chain of delay buffers at the register come within 20 ps of the mean. On
+a18's final database this moved five registers (51.3 to 54.8 ps late, and two
+of 28.2 and 20.8 ps) to estimates within 6 ps of the mean.
 
 
 Clock trees

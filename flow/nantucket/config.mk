@@ -109,9 +109,10 @@ export ECO_CAP_MARGIN = 10
 export ECO_SKIP_NET_LIMIT = 50
 # Clock edits before the repair (flow/scripts/eco_clock.tcl). The slew bound is Liberty's
 # max_transition of the ASAP7 cells, 320 ps, less ECO_SLEW_MARGIN. Port registers of a leaf
-# that come more than the tolerance (ps, slow corner) before their clock's mean latency get delay
-# buffers. The ports of clocks and resets, and scan_en and test_mode, which the functional mode
-# holds by case analysis, have no port budget and are left out; scan_in and scan_out have
+# that come more than the tolerance (ps, slow corner) before their clock's mean latency get
+# delay buffers; a port register more than the tolerance after the mean is fed from higher up
+# its branch of the tree. The ports of clocks and resets, and scan_en and test_mode, which the
+# functional mode holds by case analysis, have no port budget and are left out; scan_in and scan_out have
 # budgets in the functional mode (constraints/func.sdc). With them, the ECO finds the same 622
 # port registers of clk as sign-off's port-skew check on run a12's final database, and the same
 # worst, control.record.header_pending at -44.1 ps; without them it found 599.
@@ -134,13 +135,16 @@ export ECO_USEFUL_SKEW_MARGIN = 30
 # access point (DRT-1231), so every round routes every signal net.
 export ECO_REROUTE_GAP = 0
 export ECO_REROUTE_ATTEMPTS = 1
-# Rounds, each on the result of the one before (the Makefile's routed ECO)
+# Rounds, each on the result of the one before (the Makefile's routed ECO), at most: a round
+# after the first whose input meets setup at every corner passes it unchanged
 export ECO_ROUNDS = 3
 
 # Hold stage
-# After the SLVT swap, hold repair alone (eco.tcl with ECO_STEP=hold) on the constraints
-# sourced afresh, then a route of the changed nets and of the cells that abut them, again
-# with the nets that the router names, and every signal net in the last session. Run a18's
-# last round left two scan_in paths short of hold at the fast corner (sign-off -9.5 and
-# -1.7 ps), which the flow had read on the constraints written after the tree stage.
+# After the SLVT swap (eco.tcl with ECO_STEP=hold), on the constraints sourced afresh: slew
+# repair, the clock edits other than the useful skew (clock slew and the port balance, early
+# and late port registers), setup repair of misses only and hold repair, then a route of the
+# changed nets and of the cells that abut them, again with the nets that the router names,
+# and every signal net in the last session. Run a18's last round left two scan_in paths short
+# of hold at the fast corner (sign-off -9.5 and -1.7 ps), which the flow had read on the
+# constraints written after the tree stage, and three port registers 51 to 55 ps late.
 export ECO_HOLD_REROUTE_ATTEMPTS = 3

@@ -16,5 +16,5 @@ export CORE_AREA := $(shell python3 $(SCRIPT_DIR)/core_size.py core --level b)
 # Routed ECO
 # Run b01 (revision B at 72b0f8c) ended its three rounds 4.98 ps short of setup on three
 # endpoints of the record queue (-94.3 ps routed, then -76.5, -7.7 and -5.0 ps after each
-# round), so revision B has a fourth round.
+# round), so revision B has up to four rounds.
 export ECO_ROUNDS = 4

@@ -3,8 +3,11 @@
 # A round reads the routed database, or the result of the round before it (ECO_INPUT), with its
 # extraction, and writes the patch of ECO_OUTPUT, which eco_route.tcl routes in a session of
 # its own; its reports carry ECO_TAG. The defaults are one round from 5_route to 6_1_fill.
-# With ECO_STEP=hold, the session is the hold stage after the SLVT swap: hold repair alone,
-# without slew repair, clock edits or setup repair.
+# With ECO_STEP=hold, the session is the hold stage after the SLVT swap: slew repair, the clock
+# edits other than the useful skew, setup repair of misses only, and hold repair. A later round
+# whose input meets setup at every corner passes it unchanged and leaves its hold misses and
+# port registers to the hold stage: in run a18 the second round took setup from +16.0 to
+# +9.1 ps, since each new route of every signal net moves the worst paths by some tens of ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 set input [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route" }]
@@ -61,12 +64,25 @@ if { [env_var_equals ECO_STEP extract] } {
   exit
 }
 
+# Passes the input on as the output, with its extraction and constraints
+proc pass_unchanged { input output spef } {
+  copy_dated $spef $::env(OBJECTS_DIR)/$output.spef
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+  copy_dated $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  exit
+}
+
 # Timing before
 file delete $report
 read_extracted $spef
 report_tns -max
 report_tns -min
 set before [report_corners $report before]
+set setup_before [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) { sta::worst_slack -scene $corner -max }]]
+if { !$hold_only && $input ne "5_route" && $setup_before >= 0 } {
+  report_line $report "setup met at every corner: the round passes its database unchanged, and the hold stage takes the rest"
+  pass_unchanged $input $output $spef
+}
 
 # Slew and capacitance repair on the global route
 # The incremental global route starts from the guides on the database, which it loads when
@@ -113,7 +129,7 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
-while { !$hold_only } {
+while { 1 } {
   utl::teeStringBegin
   set failed [catch { repair_design_helper } message]
   set log [utl::teeStringEnd]
@@ -149,20 +165,14 @@ foreach name $design_changed {
 # Clock edits, decided on the extracted wires (flow/scripts/eco_clock.tcl). Done after the
 # slew repair, since the global-route estimate in a session that has edited clock nets stops
 # repair with EST-0104 (a trial of this script on a09's routed database).
-set clock_nets {}
-if { !$hold_only } {
-  source [file join [file dirname [info script]] eco_clock.tcl]
-  set clock_nets [eco_clock::run $report]
-}
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_nets [eco_clock::run $report [expr { !$hold_only }]]
 
 # A database without violations, slew repair or clock edits passes unchanged. The hold margin
 # is a target for repair, not a reason on its own to reroute a clean block.
 if { $before >= 0 && [llength $clock_nets] == 0 && [llength $design_changed] == 0 } {
   utl::info FLW 960 "No setup or hold violation, the routed database passes unchanged"
-  copy_dated $spef $::env(OBJECTS_DIR)/$output.spef
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
-  copy_dated $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
-  exit
+  pass_unchanged $input $output $spef
 }
 
 # Setup and hold repair
@@ -183,9 +193,11 @@ if { [llength $clock_nets] || $input ne "5_route" } {
   estimate_parasitics -placement
   read_extracted $repair_spef
 }
-if { !$hold_only } {
-  repair_timing_helper -setup
+# The hold stage repairs setup misses only, with no margin: it follows the rounds' repair
+if { $hold_only } {
+  set ::env(SETUP_SLACK_MARGIN) 0
 }
+repair_timing_helper -setup
 repair_timing_helper -hold
 set changed [changed_cells $cells_before [cell_states $block]]
 utl::info FLW 961 "[llength $changed] cells added, removed, resized or reconnected"

@@ -6,7 +6,13 @@
 #   its clock's mean latency, at every corner (latency midway between early and late, as
 #   /opt/signoff/sdc.tcl measures it for the port budgets). A leaf whose port registers come
 #   early by more than `ECO_PORT_SKEW_TOLERANCE` ps at the slow corner gets a chain of delay
-#   buffers ahead of its driver. Run a09 left the east output register 69 ps early.
+#   buffers ahead of its driver. Run a09 left the east output register 69 ps early. A port
+#   register that comes late by more than the tolerance is taken off its leaf and fed from the
+#   nearest net up its branch of the tree (through buffers only, so never above its clock
+#   gate) from which it can be brought within the tolerance of the mean, with a chain of delay
+#   buffers at the register where the net's own arrival is too early. Run a18's last round
+#   left three port registers 51 to 55 ps late (the last flop of a scan chain behind the
+#   balancing delay of a gated branch among them), over sign-off's 50 ps.
 # - Clock slew. A clock net whose sinks see more than `ECO_CLOCK_SLEW_LIMIT` ps less
 #   `ECO_SLEW_MARGIN` percent gets a repeater, the tree's buffer, that takes over those
 #   sinks. Where a macro lies between the driver and the sinks, the router goes round the
@@ -57,6 +63,7 @@ namespace eval eco_clock {
   variable changed_nets {}
   variable inserted 0
   variable repeaters 0
+  variable moved 0
 }
 
 # A serial number that names no instance or net yet: an earlier round's edits keep theirs
@@ -219,12 +226,14 @@ proc eco_clock::centre { iterms } {
   return [list [expr { round($sx / $n) }] [expr { round($sy / $n) }]]
 }
 
-# Port registers: delay chains ahead of early leaves. Returns the edits: {leaf count}.
+# Port registers: delay chains ahead of early leaves, and late registers fed from higher up
+# their branch. Returns the edits: {{leaf count} ...} {{register net count} ...}.
 proc eco_clock::balance_ports { block report skip tolerance corner } {
   variable step
   set ports [port_registers $block $skip]
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set edits {}
+  set late_edits {}
   dict for {clock pins} $latencies {
     set sum 0.0
     set count 0
@@ -239,8 +248,9 @@ proc eco_clock::balance_ports { block report skip tolerance corner } {
       continue
     }
     set mean [expr { $sum / $count }]
-    # port registers by leaf, in ps against the mean
+    # port registers by leaf, in ps against the mean, and the late ones with their latency
     set leaves [dict create]
+    set late {}
     set worst 0.0
     set port_count 0
     dict for {pin corners} $pins {
@@ -258,6 +268,9 @@ proc eco_clock::balance_ports { block report skip tolerance corner } {
       }
       incr port_count
       dict lappend leaves [[[$clock_net getFirstOutput] getInst] getName] $error
+      if { $error > $tolerance } {
+        lappend late [list $inst [expr { [dict get $corners $corner] * 1e12 }]]
+      }
     }
     note $report [format "clock %s: %d port registers, mean latency %.1f ps at %s, worst %+.1f ps" \
       $clock $port_count [expr { $mean * 1e12 }] $corner $worst]
@@ -270,8 +283,79 @@ proc eco_clock::balance_ports { block report skip tolerance corner } {
         lappend edits [list $leaf $count]
       }
     }
+    foreach register $late {
+      lassign $register inst latency
+      set move [move_late $inst $latency [expr { $mean * 1e12 }] $tolerance $clock $corner]
+      if { [llength $move] == 0 } {
+        note $report [format "  port register %s: %+.1f ps, no net up its branch brings it within %g ps, left as is" \
+          [$inst getName] [expr { $latency - $mean * 1e12 }] $tolerance]
+        continue
+      }
+      lassign $move net_name count estimate
+      note $report [format "  port register %s: %+.1f ps, fed from %s with %d delay buffers, about %+.1f ps" \
+        [$inst getName] [expr { $latency - $mean * 1e12 }] $net_name $count [expr { $estimate - $mean * 1e12 }]]
+      lappend late_edits [list [$inst getName] $net_name $count]
+    }
   }
-  return $edits
+  return [list $edits $late_edits]
+}
+
+# Arrival of a clock's rising edge at a pin at a corner, ps, midway between early and late as
+# the latencies above; "" where the clock does not reach it
+proc eco_clock::arrival { pin clock corner } {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $found $clock $corner] } {
+    return ""
+  }
+  return [expr { [dict get $found $clock $corner] * 1e12 }]
+}
+
+# A late port register: the nearest net up its branch, through buffers only, whose driver's
+# arrival, the register's own wire from its leaf driver and a chain of delay buffers come
+# within the tolerance of the mean (ps). Returns {net count estimate}, or {} where none does.
+proc eco_clock::move_late { inst latency mean tolerance clock corner } {
+  variable step
+  set net [[$inst findITerm CLK] getNet]
+  set leaf_time [arrival [sta_pin [$net getFirstOutput]] $clock $corner]
+  if { $leaf_time eq "" } {
+    return {}
+  }
+  set wire [expr { max(0.0, $latency - $leaf_time) }]
+  while { 1 } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+      return {}
+    }
+    set time [arrival [sta_pin [$net getFirstOutput]] $clock $corner]
+    if { $time eq "" } {
+      return {}
+    }
+    set count [expr { max(0, round(($mean - $time - $wire) / $step)) }]
+    set estimate [expr { $time + $wire + $count * $step }]
+    if { abs($estimate - $mean) <= $tolerance } {
+      return [list [$net getName] $count $estimate]
+    }
+  }
+}
+
+# Feeds a register's clock pin from another net of its branch, through a chain of delay buffers
+# at the register
+proc eco_clock::move_register { block name net_name count } {
+  variable changed_nets
+  variable moved
+  set inst [$block findInst $name]
+  set pin [$inst findITerm CLK]
+  lappend changed_nets [[$pin getNet] getName] $net_name
+  $pin disconnect
+  $pin connect [$block findNet $net_name]
+  if { $count > 0 } {
+    insert_delay $block $inst $count CLK
+  }
+  incr moved
 }
 
 # Clock nets with sinks over the slew bound: a repeater for those sinks. Returns the edits:
@@ -502,10 +586,12 @@ proc eco_clock::useful_skew { block report margin hold_margin ports } {
   return $edits
 }
 
-proc eco_clock::run { report } {
+# Every clock edit above; with setup 0, the useful skew is left out (the hold stage).
+proc eco_clock::run { report { setup 1 } } {
   variable changed_nets
   variable inserted
   variable repeaters
+  variable moved
   set changed_nets {}
   set block [ord::get_db_block]
   set bound [expr { $::env(ECO_CLOCK_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
@@ -516,16 +602,23 @@ proc eco_clock::run { report } {
     lappend slew_edits {*}[repair_sink_slew $block $report $sink_bound \
       [lmap edit $slew_edits { [lindex $edit 0] getName }]]
   }
-  set port_edits [balance_ports $block $report $::env(ECO_PORT_SKEW_SKIP) \
-    $::env(ECO_PORT_SKEW_TOLERANCE) [lindex $::env(CORNERS) 0]]
-  set skew_edits [useful_skew $block $report $::env(ECO_USEFUL_SKEW_MARGIN) \
-    $::env(ECO_HOLD_SLACK_MARGIN) [port_registers $block $::env(ECO_PORT_SKEW_SKIP)]]
+  lassign [balance_ports $block $report $::env(ECO_PORT_SKEW_SKIP) \
+    $::env(ECO_PORT_SKEW_TOLERANCE) [lindex $::env(CORNERS) 0]] port_edits late_edits
+  set skew_edits {}
+  if { $setup } {
+    set skew_edits [useful_skew $block $report $::env(ECO_USEFUL_SKEW_MARGIN) \
+      $::env(ECO_HOLD_SLACK_MARGIN) [port_registers $block $::env(ECO_PORT_SKEW_SKIP)]]
+  }
   foreach edit $slew_edits {
     insert_repeater $block {*}$edit
   }
   foreach edit $port_edits {
     lassign $edit leaf count
     insert_delay $block [$block findInst $leaf] $count
+  }
+  set early_buffers $inserted
+  foreach edit $late_edits {
+    move_register $block {*}$edit
   }
   set port_buffers $inserted
   foreach edit $skew_edits {
@@ -535,6 +628,6 @@ proc eco_clock::run { report } {
   set nets [llength $slew_edits]
   set leaves [llength $port_edits]
   set changed_nets [lsort -unique $changed_nets]
-  note $report "clock edits: $repeaters repeaters on $nets nets, $port_buffers delay buffers ahead of $leaves leaves, [expr { $inserted - $port_buffers }] ahead of [llength $skew_edits] leaves for setup, [llength $changed_nets] clock nets changed"
+  note $report "clock edits: $repeaters repeaters on $nets nets, $early_buffers delay buffers ahead of $leaves leaves, $moved late port registers fed from higher up with [expr { $port_buffers - $early_buffers }] delay buffers, [expr { $inserted - $port_buffers }] ahead of [llength $skew_edits] leaves for setup, [llength $changed_nets] clock nets changed"
   return $changed_nets
 }
