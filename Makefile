@@ -153,11 +153,11 @@ $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) $(STAMPS)/route
 # (flow/scripts/eco_route.tcl), which starts again from the round's saved patch, with more nets
 # unrouted, while the router stops on a pin without an access point. Each round's result is
 # kept (6_0_eco_N), so that a build stopped in a later round goes on from it. A round after the
-# first whose input meets setup passes it unchanged (ECO_ROUNDS is the most). The SLVT swap
-# stage (flow/scripts/eco_vt.tcl) then mends the last setup misses without a route
-# (6_0_eco_vt), and the hold stage (eco.tcl with ECO_STEP=hold) the last hold misses, with a
-# route of the changed nets first, and writes 6_1_fill, in the place of the flow's
-# density-fill step, which is empty on this platform.
+# first whose input meets setup passes it unchanged (ECO_ROUNDS is the most). The hold stage
+# (eco.tcl with ECO_STEP=hold) then mends the last hold misses and port registers, with a
+# route of the changed nets first (6_0_eco_hold), and the SLVT swap stage
+# (flow/scripts/eco_vt.tcl) the last setup misses without a route, and writes 6_1_fill, in
+# the place of the flow's density-fill step, which is empty on this platform.
 ECO_OBJECTS := $(BUILD)/objects/asap7/nantucket/base
 config_value = $(lastword $(shell sed -n 's/^export $(1) *:\?= *//p' $(A_CONFIG) $(if $(filter b,$(LEVEL)),$(B_CONFIG))))
 ECO_ROUNDS := $(call config_value,ECO_ROUNDS)
@@ -199,28 +199,30 @@ $(RESULTS)/$(call eco_stem,$(1)).odb: $(RESULTS)/$(call eco_input,$(1)).odb
 endef
 $(foreach round,$(wordlist 2,$(ECO_ROUNDS),$(ECO_ROUND_NUMBERS)),$(eval $(call ECO_LATER_ROUND,$(round))))
 
-# SLVT swap on the last round's result, with its extraction
-VT_ODB := $(RESULTS)/6_0_eco_vt.odb
-$(STAMPS)/vt: FORCE
-	$(STAMP) --sections "$(BASE_SECTIONS),Threshold-voltage swap" flow/scripts/eco_vt.tcl \
-	  flow/scripts/eco_common.tcl
-$(VT_ODB): $(RESULTS)/$(call eco_stem,$(ECO_ROUNDS)).odb $(STAMPS)/vt
-	rm -f $(VT_ODB) $(RESULTS)/6_0_eco_vt.sdc
-	ECO_VT_INPUT=$(call eco_stem,$(ECO_ROUNDS)) ECO_VT_OUTPUT=6_0_eco_vt $(ORFS) \
-	  DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
-	test -s $(VT_ODB)
-	test -s $(RESULTS)/6_0_eco_vt.sdc
-
-# Hold stage on the SLVT stage's result: slew repair, the clock edits other than the useful
+# Hold stage on the last round's result: slew repair, the clock edits other than the useful
 # skew (the port balance among them), setup repair of misses only and hold repair, and a route
 # of the changed nets (ECO_HOLD_REROUTE_ATTEMPTS sessions, the last of them a route of every
 # signal net). A database without a miss or a clock edit passes unchanged.
+HOLD_ODB := $(RESULTS)/6_0_eco_hold.odb
 $(STAMPS)/hold: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO,Hold stage" \
 	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl \
 	  flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
-$(ECO_ODB): $(VT_ODB) $(STAMPS)/hold
-	$(call ECO_ROUND,6_0_eco_vt,6_1_fill,_hold,ECO_STEP=hold ECO_REROUTE_ATTEMPTS=$(ECO_HOLD_REROUTE_ATTEMPTS))
+$(HOLD_ODB): $(RESULTS)/$(call eco_stem,$(ECO_ROUNDS)).odb $(STAMPS)/hold
+	$(call ECO_ROUND,$(call eco_stem,$(ECO_ROUNDS)),6_0_eco_hold,_hold,ECO_STEP=hold ECO_REROUTE_ATTEMPTS=$(ECO_HOLD_REROUTE_ATTEMPTS))
+
+# SLVT swap on the hold stage's result, with its extraction; it needs no route, so it comes
+# last: run b09's hold stage put a hold buffer (BUFx2, 48 ps at the slow corner) on out_tready,
+# which took out_tready to out_tuser[4] from +7.1 to -15.9 ps of setup
+$(STAMPS)/vt: FORCE
+	$(STAMP) --sections "$(BASE_SECTIONS),Threshold-voltage swap" flow/scripts/eco_vt.tcl \
+	  flow/scripts/eco_common.tcl
+$(ECO_ODB): $(HOLD_ODB) $(STAMPS)/vt
+	rm -f $(ECO_ODB) $(RESULTS)/6_1_fill.sdc
+	ECO_VT_INPUT=6_0_eco_hold ECO_VT_OUTPUT=6_1_fill $(ORFS) \
+	  DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
+	test -s $(ECO_ODB)
+	test -s $(RESULTS)/6_1_fill.sdc
 
 # Final database and report, with parasitics of every corner
 $(STAMPS)/final: FORCE

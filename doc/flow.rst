@@ -31,7 +31,7 @@ the content of its inputs changes, not their dates.
    moved onto their loads, long leaf nets are split, and the branches are
    balanced (``clock_split.tcl``, ``clock_balance.tcl``); then hold repair.
 5. Global route, with its own repair, and detailed route.
-6. Routed ECO, in rounds (below), then the SLVT swap and the hold stage (below).
+6. Routed ECO, in rounds (below), then the hold stage and the SLVT swap (below).
 7. Final report with the parasitics of every corner, GDS, and the hand-off
    views (``make views``, one corner a session).
 
@@ -92,7 +92,7 @@ the guard now.
 SLVT swap
 =========
 
-After the last round, ``flow/scripts/eco_vt.tcl`` reads its result with its
+After the hold stage, ``flow/scripts/eco_vt.tcl`` reads its result with its
 extraction and, while an endpoint at the slow corner has less than
 ``ECO_VT_SETUP_MARGIN`` (5 ps) of setup slack, swaps one data cell of the worst
 path at a time for its SLVT twin (not registers or clock-tree cells, and not
@@ -101,10 +101,13 @@ pin before it first. The twin has the same footprint and pins, so every wire
 stays and the extraction still holds; no route is needed. A swap that takes
 the fast corner's worst hold below the smaller of ``ECO_VT_HOLD_FLOOR`` (3 ps)
 and its value before the stage is undone, and the stage stops after
-``ECO_VT_MAX_SWAPS`` (40) swaps. It writes ``6_0_eco_vt``; with nothing to swap,
+``ECO_VT_MAX_SWAPS`` (40) swaps. It writes ``6_1_fill``; with nothing to swap,
 the database passes unchanged. In run b08 it took revision B from -4.91 to
 +6.58 ps with eight swaps, and the fast corner's worst hold stayed at +7.26
-ps, so its undo has not yet been exercised.
+ps. It comes last since it needs no route: in run b09, where it still came
+before the hold stage, the hold stage put a hold buffer (BUFx2, 48 ps at the
+slow corner) on ``out_tready``, which took ``out_tready`` to
+``out_tuser[4]`` from +7.1 to -15.9 ps of setup (sign-off -17.1 ps).
 
 
 Constraints in the ECO's sessions
@@ -130,11 +133,11 @@ sign-off chooses one for each corner, so a few ps between the two remain.
 Hold stage
 ==========
 
-The hold stage (``eco.tcl`` with ``ECO_STEP=hold``) reads the SLVT stage's
+The hold stage (``eco.tcl`` with ``ECO_STEP=hold``) reads the last round's
 result with its extraction and the constraints sourced afresh. It repairs slew
 and capacitance, makes the clock edits other than the useful skew (clock slew
 repeaters and the port balance), repairs setup misses only (no margin) and
-repairs hold (10 ps to spare), and writes ``6_1_fill``. Its route
+repairs hold (10 ps to spare), and writes ``6_0_eco_hold``. Its route
 (``ECO_HOLD_REROUTE_ATTEMPTS``, 3) takes the nets of the changed cells and of
 the cells that abut them first, then the nets that the router names, and
 every signal net in its last session. A database without a miss or a clock

@@ -85,7 +85,7 @@ export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_congestion.tcl
 export POST_FINAL_REPORT_TCL = $(SCRIPT_DIR)/final_timing.tcl
 
 # Threshold-voltage swap
-# After the last round, cells of the worst setup paths go to their SLVT twins, which needs no
+# After the hold stage, cells of the worst setup paths go to their SLVT twins, which needs no
 # route (flow/scripts/eco_vt.tcl), while an endpoint at the slow corner has less than this
 # setup margin (ps); a swap that takes the fast corner's worst hold below the smaller of the
 # floor (ps) and its value before is undone. Run b07 missed by 4.91 ps after its last route,
@@ -140,7 +140,7 @@ export ECO_REROUTE_ATTEMPTS = 1
 export ECO_ROUNDS = 3
 
 # Hold stage
-# After the SLVT swap (eco.tcl with ECO_STEP=hold), on the constraints sourced afresh: slew
+# After the last round (eco.tcl with ECO_STEP=hold), on the constraints sourced afresh: slew
 # repair, the clock edits other than the useful skew (clock slew and the port balance, early
 # and late port registers), setup repair of misses only and hold repair, then a route of the
 # changed nets and of the cells that abut them, again with the nets that the router names,

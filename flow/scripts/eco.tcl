@@ -3,7 +3,7 @@
 # A round reads the routed database, or the result of the round before it (ECO_INPUT), with its
 # extraction, and writes the patch of ECO_OUTPUT, which eco_route.tcl routes in a session of
 # its own; its reports carry ECO_TAG. The defaults are one round from 5_route to 6_1_fill.
-# With ECO_STEP=hold, the session is the hold stage after the SLVT swap: slew repair, the clock
+# With ECO_STEP=hold, the session is the hold stage after the rounds: slew repair, the clock
 # edits other than the useful skew, setup repair of misses only, and hold repair. A later round
 # whose input meets setup at every corner passes it unchanged and leaves its hold misses and
 # port registers to the hold stage: in run a18 the second round took setup from +16.0 to

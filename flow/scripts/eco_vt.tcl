@@ -5,12 +5,12 @@
 # to +30.1 ps on its estimate with three pin swaps, and the new route left it at -4.91 ps. A
 # swap of a cell for its SLVT twin keeps the footprint, the pins and every wire, so it needs no
 # route and the extracted parasitics still hold (the pin capacitances change a little). This
-# stage reads the last round's result with its extraction, and while an endpoint at the slow
+# stage reads the hold stage's result with its extraction, and while an endpoint at the slow
 # corner has less than ECO_VT_SETUP_MARGIN ps of setup slack, swaps the data cell of its worst
 # path with the largest delay that has an SLVT twin (not a register, not a clock-tree cell),
 # one at a time, and keeps a swap only if the worst hold slack at the fast corner stays at or
 # above the smaller of ECO_VT_HOLD_FLOOR ps and its value before the stage. It stops after
-# ECO_VT_MAX_SWAPS swaps, and writes ECO_VT_OUTPUT (6_0_eco_vt), which the hold stage reads.
+# ECO_VT_MAX_SWAPS swaps, and writes ECO_VT_OUTPUT (6_1_fill), which the final report reads.
 # With nothing to swap, the database passes unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
