@@ -13,20 +13,15 @@ the block must provide and what it can rely on, for both revisions.
 Port-level behaviour is in *Nantucket-CMP interface*, and the floorplan and
 clocking are in *Nantucket-CMP specification*.
 
-Revision A's figures come from run a18, which laid out the RTL with commit
-95cac0f's two mends at the register ring (run record "Run a18: revision A of
-the mended RTL"), unless another run is named. a18's sign-off passed every
-item but one: the port skew of ``clk`` at SS is 54.8 ps on 3 of 624 port
-registers, over the 50 ps that the port budgets assume (`Port budgets`_), so revision A of the mended RTL is not yet signed off.
-Revision B's measured figures come from run b08, whose sign-off passed (run
-record "Run b08: the SLVT swap stage on b07, and revision B's sign-off"),
-unless another run is named. b08's database holds revision B's stages through
-the third ECO round from run b01, the fourth round from run b07 and the SLVT
-swap from b08; no single ``make signoff`` has built it yet. b08 laid out the
-RTL as it stood before 95cac0f, whose mends add a reset synchronizer of two
-flops on ``ring_clk`` and take the counters' snapshot from their adders, so
-revision B's measured figures are those of that RTL until revision B is laid
-out again. Positions of pins and supply straps
+Revision A's figures come from run a19, which laid out the RTL with commit
+95cac0f's two mends at the register ring (run records "Run a18: revision A of
+the mended RTL" and "Runs a19 and b09"), unless another run is named; its
+sign-off passed (SIGNOFF PASS).
+Revision B's figures come from run b09, which laid out the same RTL from
+run a19's synthesized netlist (run record "Runs a19 and b09"), unless another
+run is named; its sign-off passed (SIGNOFF PASS). Neither database comes from
+one ``make`` at one commit; the run record lists the stages and commits.
+Positions of pins and supply straps
 were computed from the pin files of the two revisions, which are described
 under `Hand-off views`_.
 
@@ -54,7 +49,7 @@ coordinate in these notes.
      - 308.34 x 156.33
      - 308.34 x 146.88
    * - die area (um2)
-     - 48,203 (sign-off of a18)
+     - 48,203 (sign-off of a19)
      - 45,289 (from the outline)
    * - core (um)
      - 304.02 x 152.01, from (2.16, 2.16) to (306.18, 154.17)
@@ -63,8 +58,8 @@ coordinate in these notes.
      - 563
      - 528
    * - utilization
-     - 51.35% routed (a18)
-     - 55.07% planned; 54.97% routed (b08)
+     - 51.35% routed (a19)
+     - 55.07% planned; 54.43% routed (b09)
    * - strip left to the controller
      - none
      - 308.34 x 9.45 um, the full width of the north edge
@@ -270,9 +265,9 @@ The V6 and V8 arrays are written with a wider cut pitch (0.078 um and
 Each macro connects through its M4 supply pins to the M5 straps, with a 1.0 um
 halo.
 
-The specification's limit is 3% static drop on each rail. Sign-off of run a18
+The specification's limit is 3% static drop on each rail. Sign-off of run a19
 found 1.44% (VDD) and 1.12% (VSS) in revision A, with ideal supplies on the 14 M9 pin shapes of each
-net. Sign-off of run b08 found 1.16% (VSS) and 1.14% (VDD) in revision B. The
+net. Sign-off of run b09 found 1.12% (VDD) and 1.14% (VSS) in revision B. The
 drop in the chip's own grid down to the M9 straps adds to the block's drop, so
 the 3% is divided between the chip's grid and the block.
 
@@ -393,28 +388,23 @@ mean, at any corner.
      - revision A
      - revision B
    * - port skew, against the limit of 50 ps
-     - 54.8 ps at SS, over the limit, on 3 of 624 port registers; within it
-       at TT and FF (sign-off of a18)
-     - 40.7 ps (sign-off of b08)
+     - 20.9 ps at FF, 19.3 ps at SS, 20.0 ps at TT (sign-off of a19)
+     - 31.0 ps at SS, 24.4 ps at TT, 23.4 ps at FF (sign-off of b09)
    * - mean latency of ``clk`` at SS, to which its port registers are held
-     - 562.9 ps, 624 port registers (run a18, see below)
-     - 584.3 ps, 624 port registers (sign-off of b08)
+     - 562.7 ps, 624 port registers (sign-off of a19)
+     - 577.2 ps, 624 port registers (sign-off of b09)
    * - mean latency of ``ring_clk`` at SS, to which its port registers are held
-     - 250.2 ps, 118 port registers (run a18, see below)
-     - 246.1 ps, 117 port registers (sign-off of b08)
+     - 250.2 ps, 118 port registers (sign-off of a19)
+     - 239.0 ps, 118 port registers (sign-off of b09)
    * - insertion delay of ``clk``, all sinks, SS and FF
-     - 466.9 to 691.5 ps and 268.2 to 415.7 ps (a18)
-     - 473.9 to 700.0 ps and 275.4 to 410.2 ps (b08)
+     - 466.9 to 691.5 ps and 268.2 to 416.6 ps (a19)
+     - 487.7 to 682.6 ps and 285.6 to 429.3 ps (b09)
    * - insertion delay of ``ring_clk``, all sinks, SS and FF
-     - 251.4 to 301.4 ps and 155.5 to 183.9 ps (a18)
-     - 247.3 to 295.7 ps and 151.0 to 178.6 ps (b08)
+     - 251.4 to 301.4 ps and 155.5 to 183.9 ps (a19)
+     - 236.0 to 285.9 ps and 141.7 to 171.6 ps (b09)
 
-Revision A's mean latencies come from the ECO's report of run a18's third
-round, on the second round's routed database before the third round's clock
-edits. Those edits put delay buffers ahead of 12 leaves for setup, and the
-hold stage added hold cells, which moves the mean a little. In run a13, for
-example, the delays on the record queue's leaves raised it at SS from 562.6 to
-564.1 ps. The insertion delays are from run a18's own clock-tree check on its
+The mean latencies are those of sign-off's port skew check on the final
+database. The insertion delays are from each run's own clock-tree check on its
 final database, which estimates the parasitics from placement.
 
 
@@ -561,13 +551,13 @@ every clock gate, so every gate is open while shifting.
      - 16
      - 16
    * - scan flops
-     - 9,031 (a18)
-     - 9,033 (b08)
+     - 9,031 (a19)
+     - 9,031 (b09)
    * - chain lengths
-     - 483 to 570 flops (a18)
-     - 485 to 570 flops (b08)
+     - 483 to 570 flops (a19)
+     - 483 to 570 flops (b09)
 
-Run a18's scan flush shifted through every chain of the routed netlist with no
+Run a19's scan flush shifted through every chain of the routed netlist with no
 failure and found no flop off the chains. Revision B stitches its chains again
 by location, since the scan order is free, so the chain contents differ
 between the revisions and test patterns must be generated from each
@@ -575,7 +565,7 @@ revision's own netlist.
 
 Shift runs both clocks at a 10 ns period (``constraints/shift.sdc``) with
 ``scan_en`` = 1 and ``test_mode`` = 1. Every port is then budgeted at 4000 ps
-in and out against its clock, with a minimum of 0. Sign-off of run a18 found
+in and out against its clock, with a minimum of 0. Sign-off of run a19 found
 +5.2 ns of setup slack in shift, and the same hold slack as in the functional
 mode.
 
@@ -636,8 +626,8 @@ every arc, and because the chip's own drivers belong to the chip's analysis.
 
 The models leave out the following:
 
-* the typical corner, at which sign-off also checks hold (+13.6 ps at TT in
-  run a18)
+* the typical corner, at which sign-off also checks hold (+13.1 ps at TT in
+  run a19)
 * the shift mode, since they are written in the functional mode with
   ``scan_en`` and ``test_mode`` at 0
 * the input driving cells
@@ -690,7 +680,6 @@ layers differ. ``make signoff`` runs it after both sign-off runs. The same
 script, run on revision A's pin file from run a17's final database and on
 revision B's pin file from its floorplan, gives PASS, with 259 west, 347 east,
 38 south, 98 north and 2 supply pins compared and B's north edge at
-y = 146.88; so does the pin file of run a18's views against that of run b09's
-floorplan. Revision B's sign-off also holds the ports and the pins of the
+y = 146.88; so do the pin files of runs a19's and b09's views. Revision B's sign-off also holds the ports and the pins of the
 west, east and south edges, with their order, against revision A's final
 database.

@@ -628,10 +628,10 @@ as planned; the hold buffers are twice the estimate, and the taps were not in
 it. The planned size is therefore about 46,000 logic cells and 76,000 placed
 instances, of which about 15,000 are hold buffers. The standard cells take
 8,934 um2, 8% more than the 8,300 um2 estimated above. The RTL with the
-register ring's mends (run a18) counts 44,952 logic cells, 14,981 hold
-buffers, 4,751 repair and 727 port buffers, 2,446 clock-tree cells and 6,736
-taps, 74,607 placed instances besides fillers, within 3% of that size, and
-its standard cells take 8,788 um2.
+register ring's mends (run a19, signed off) counts 44,952 logic cells, 14,980
+hold buffers, 4,755 repair and 727 port buffers, 2,450 clock-tree cells and
+6,736 taps, 74,614 placed instances besides fillers, within 3% of that size,
+and its standard cells take 8,789 um2.
 
 Revision B's outline is derived from revision A's routed figures rather than
 from this estimate. In revision A's signed-off run (a17) standard cells take

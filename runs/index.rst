@@ -335,14 +335,32 @@ sign-off run is named.
        routed
      - a18_mended_rtl.rst
    * - b09
-     - 95cac0f through the detailed route; 82cdc1b from the first ECO round,
-       a18's synthesized netlist
-     - revision B of the mended RTL; first ECO round ended, second begun,
-       at the end of the record
-     - -121.78 at global route; +6.08 after the first ECO round
-     - -18,337.6 at global route
-     - +5.89 at global route; -6.48 after the first ECO round
+     - 95cac0f through the detailed route, a18's synthesized netlist; 82cdc1b
+       for the first ECO round; d71ded6 for rounds 2 to 4 (passed unchanged),
+       an SLVT stage and the hold stage; b89ffdb for the SLVT stage after the
+       hold stage, final, GDS and views
+     - revision B of the mended RTL, ``make LEVEL=b gds views``; a first
+       sign-off at d71ded6 failed setup (-17.1 ps); sign-off at b89ffdb
+       SIGNOFF PASS, own checks and pin comparison passed
+     - -121.78 at global route; +1.07 after the first ECO round; -15.89 after
+       the hold stage; +4.9 (sign-off, func SS)
+     - -18,337.6 at global route; 0 (sign-off)
+     - +5.89 at global route; -6.48 after the first ECO round; +7.1 (sign-off,
+       FF)
      - 0
-     - 0 after the detailed route and after the first ECO round's route
-     - 768,992 um of global route
-     - a18_mended_rtl.rst
+     - 0 after the detailed route and after each ECO route; sign-off's drc
+       passed
+     - 72,485 placed besides fillers; 54.43% routed
+     - a18_mended_rtl.rst, a19_b09_late_ports.rst
+   * - a19
+     - 95cac0f through the third ECO round (a18's); d71ded6 for the SLVT and
+       hold stages, final, GDS and views
+     - revision A of the mended RTL, the port balance's late registers;
+       sign-off SIGNOFF PASS, own checks passed
+     - +35.55 before the hold stage; +34.4 (sign-off, func SS)
+     - 0 (sign-off)
+     - -8.82 before the hold stage; +7.8 (sign-off, FF)
+     - 0
+     - 0 after the hold stage's route; sign-off's drc passed
+     - 74,614 placed besides fillers; 51.35% routed
+     - a19_b09_late_ports.rst

@@ -11,50 +11,49 @@ edge. It comes in two revisions with the same logic: revision A (die 308.34 x
 156.33 um) and revision B (die 308.34 x 146.88 um), whose lower north edge
 leaves the CXL controller a strip 9.45 um deep across the die.
 
-![Revision A, routed (run a18, the mended RTL)](runs/a18_routed_small.png)
+![Revision A, routed (run a19, the mended RTL)](runs/a19_routed_small.png)
 
 ## Targets and measured figures
 
 Each figure names its run; the runs, their commits and records are in
 `runs/index.rst`. The RTL changed at 95cac0f (two mends at the register ring,
-see "Closed and open"). Revision A's figures are of the mended RTL, from run
-a18, whose sign-off failed on one item, the port skew of `clk` at SS (54.8 ps
-against 50, on 3 of 624 port registers), so revision A of the mended RTL is
-not signed off. Its stages through the third ECO round were built at
-95cac0f in a fresh clone, and its SLVT and hold stages, final report, GDS and
-views at 82cdc1b, whose ECO sources the constraints afresh
-(`runs/a18_mended_rtl.rst`). Revision B of the mended RTL is not yet signed
-off, so revision B's figures are still those of the RTL before 95cac0f, from
-run b08 (SIGNOFF PASS at 23b4607), whose database holds revision B's stages
-through the third ECO round from run b01 (72b0f8c), the fourth round from run
-b07 (2353163) and the SLVT swap from b08.
+see "Closed and open"). Both revisions of that RTL are signed off: revision A
+by run a19 (sign-off at d71ded6) and revision B by run b09 (sign-off at
+b89ffdb), each `signoff run ... --record` on the run's final database, whose
+figures are the rows of `runs/signoff.csv`. Neither database comes from one
+`make` at one commit (`runs/a19_b09_late_ports.rst`): a19 holds run a18's
+stages through the third ECO round (95cac0f) and its SLVT and hold stages
+(d71ded6); b09 holds stages through the detailed route (95cac0f), the first
+ECO round (82cdc1b), rounds 2 to 4, which passed it unchanged, and the hold
+stage (d71ded6), and the SLVT stage after it (b89ffdb).
 
-| target (the specification's) | revision A (a18, mended RTL) | revision B (b08, RTL before 95cac0f) | state |
+| target (the specification's) | revision A (a19) | revision B (b09) | state |
 |---|---|---|---|
-| 32 bytes per cycle, sustained, with an epoch swap | 32 (sign-off bench of a18, at 82cdc1b) | 32 (sign-off bench of b08) | met in RTL simulation |
-| latency at most 16 cycles, identical for every beat | 12, spread 0 (sign-off bench of a18) | 12, spread 0 (sign-off bench of b08) | met in RTL simulation |
-| about 50,000 placed cells | synthesis 49,627 cells; placed 74,607 instances (fillers aside): 44,952 logic, 14,981 hold buffers, 6,736 taps, 4,751 repair and 727 port buffers, 2,446 clock tree, 14 macros (`make cell-count`) | synthesis 50,533 cells; placed 75,289 instances: 45,790 logic, 15,149 hold buffers, 6,456 taps, 4,643 repair and 728 port buffers, 2,509 clock tree, 14 macros | logic on plan; placed count over the first plan of about 57,400, corrected below |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +34.0 ps (func); output setup +80.9 ps | +6.58 ps (func); output setup +47.4 ps | A met; B of the mended RTL open |
-| hold at SS, TT and FF, 8 ps uncertainty | +12.2 / +13.6 / +9.7 ps | +16.1 / +13.2 / +8.8 ps | A met; B of the mended RTL open |
-| utilization 50% (A), 55% (B) | 51.35% routed (own check) | 54.97% routed (own check) | A met; B of the mended RTL open |
-| outline (`die_area_um2` goal) | 48,202.8 um2 (goal 48,180 to 48,225) | 45,289 um2 (goal 44,900 to 45,400) | A met; B of the mended RTL open |
-| SLVT at most 28% of cells | 9.10% (own check) | 10.42% (own check) | A met; B of the mended RTL open |
-| static IR drop 3% per rail | 1.44% (VDD), 1.12% (VSS) | 1.14% (VDD), 1.16% (VSS) | A met; B of the mended RTL open |
-| port budgets and port skew at most 50 ps | **54.8 ps** at SS (`control.dict_trainer_wdata[11]`, the last flop of scan chain 8, 617.7 ps against the mean 562.9 ps); TT and FF passed | 40.7 ps | **A missed**; B of the mended RTL open |
-| clock pin slew at most 60 ps at TT; signal slew | passed (sign-off's clocks item failed only on the port skew); electrical passed | 35.4 ps; electrical passed | A met; B of the mended RTL open |
-| DRC and LVS | passed (default draw of windows); 0 router violations | passed; 0 router violations | A met; B of the mended RTL open |
-| B: logic equal to A's, pins of three edges unchanged | not applicable | equiv (B's final netlist against A's synthesized netlist) and `[frozen]` passed; pin comparison passed | B of the mended RTL open |
-| mutants and coverage | passed (mutants: survivor 29, as before; coverage 3 of 3) | passed | met |
+| 32 bytes per cycle, sustained, with an epoch swap | 32 (sign-off bench of a19, at d71ded6) | 32 (sign-off bench of b09, at b89ffdb) | met in RTL simulation |
+| latency at most 16 cycles, identical for every beat | 12, spread 0 | 12, spread 0 | met in RTL simulation |
+| about 50,000 placed cells | synthesis 49,627 cells; placed 74,614 instances (fillers aside): 44,952 logic, 14,980 hold buffers, 6,736 taps, 4,755 repair and 727 port buffers, 2,450 clock tree, 14 macros (`make cell-count`) | A's synthesized netlist; placed 72,485 instances: 44,952 logic, 13,455 hold buffers, 6,456 taps, 4,508 repair and 726 port buffers, 2,374 clock tree, 14 macros | logic on plan; placed count over the first plan of about 57,400, corrected below |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +34.4 ps (func); output setup +80.5 ps | +4.9 ps (func); output setup +111.3 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | +12.4 / +13.1 / +7.8 ps | +9.8 / +10.5 / +7.1 ps | met |
+| utilization 50% (A), 55% (B) | 51.35% routed (own check) | 54.43% routed (own check) | met |
+| outline (`die_area_um2` goal) | 48,202.8 um2 (goal 48,180 to 48,225) | 45,289 um2 (goal 44,900 to 45,400) | met |
+| SLVT at most 28% of cells | 9.10% (own check) | 10.93% (own check) | met |
+| static IR drop 3% per rail | 1.44% (VDD), 1.12% (VSS) | 1.12% (VDD), 1.14% (VSS) | met |
+| port budgets and port skew at most 50 ps | 20.9 ps (FF; 19.3 at SS, 20.0 at TT) | 31.0 ps (SS; 24.4 at TT, 23.4 at FF) | met |
+| clock pin slew at most 60 ps at TT; signal slew | 37.6 ps; electrical passed | 33.6 ps; electrical passed | met |
+| DRC and LVS | passed (default draw of windows); 0 router violations | passed; 0 router violations | met |
+| B: logic equal to A's, pins of three edges unchanged | not applicable | equiv (b09's final netlist against A's synthesized netlist) and `[frozen]` passed; pin comparison of a19's and b09's view pin files passed | met |
+| mutants and coverage | passed (survivor 29, as before; coverage 3 of 3) | passed | met |
 
 The cell count. The plan ("Core size" in the specification) counted about
 50,000 cells and 7,400 hold buffers. Synthesis of the mended RTL gives 49,627
-cells (sign-off's count of that netlist: 49,613; 50,533 before 95cac0f), and the floorplan stage takes out synthesis's
-buffers, so a18's routed database holds 44,952 logic cells, near the plan.
-The placed count is over the first plan: the hold buffers are twice the
-estimate, and the taps (6,736 in A) were not in it. The planned size is
-corrected in the specification to about 46,000 logic cells and 76,000 placed
-instances (a17's count), which a18's count (44,952 and 74,607) is within 3%
-of. Sign-off's size check counts 44,897 cells in a18's routed netlist.
+cells (sign-off's count of that netlist: 49,613; 50,533 before 95cac0f), and
+the floorplan stage takes out synthesis's buffers, so a19's routed database
+holds 44,952 logic cells, near the plan. The placed count is over the first
+plan: the hold buffers are twice the estimate, and the taps (6,736 in A) were
+not in it. The planned size is corrected in the specification to about 46,000
+logic cells and 76,000 placed instances (a17's count), which a19's count
+(44,952 and 74,614) is within 3% of. Sign-off's size check counts 44,897
+cells in a19's and in b09's routed netlists.
 
 ## Closed and open
 
@@ -71,77 +70,71 @@ Closed:
 - **The RTL freeze was lifted for these two mends alone.** The RTL had been
   frozen at 7412038; it is now frozen at 95cac0f (`rtl/` and the file list in
   `design.json`, `HASH_POSITIONS` = 3).
-- **The ECO's constraints.** a18's first sign-off failed hold at FF by 9.5 ps
-  on two `scan_in` paths that the flow read as met: every stage after the
-  tree stage had timed the ports against the reference register chosen on
-  the tree as it stood after the tree stage. Since 82cdc1b the rounds, the
-  SLVT stage and a new hold stage source the constraints again on the routed
-  trees (`doc/flow.rst`, "Constraints in the ECO's sessions" and "Hold
-  stage"); a18's hold stage added 12 hold buffers and routed 79 nets again.
-  Since b0d4f73 a stage that passes its database unchanged dates its copy, so
-  a later `make` does not redo it.
+- **Revision A of the mended RTL is signed off (run a19).** `signoff run
+  signoff/nantucket.toml -D build=<a19's build> -j 3 --record` from the
+  working checkout at d71ded6: **SIGNOFF PASS, 28 passed, lock passed**
+  (`runs/a19_signoff.txt`, `runs/a19_worst_paths.txt`). Every own check
+  passed on it: four-state simulation of the RTL and of the routed netlist
+  (657 cycles, no unknown control output), scan flush (16 chains, 9,031 flops,
+  none failed), utilization 51.35%, SLVT 9.10%, clock-tree figures.
+- **Revision B of the mended RTL is signed off (run b09).** `signoff run
+  signoff/nantucket_b.toml -D build=<b09's build> -D a_build=<a19's build> -j
+  12 --record` from the working checkout at b89ffdb: **SIGNOFF PASS, 29
+  passed, lock passed** (`runs/b09_signoff.txt`, `runs/b09_worst_paths.txt`),
+  equiv against A's synthesized netlist among them. Every own check passed on
+  it (scan flush 16 chains, 9,031 flops; utilization 54.43%; SLVT 10.93%), and
+  the pin files of a19's and b09's views pass `make compare-pins`.
+- **The ECO's port balance brings late port registers to the mean (d71ded6).**
+  Run a18 (`runs/a18_mended_rtl.rst`) failed the port skew of `clk` at SS
+  (54.8 ps against 50): the port balance delayed only early port registers,
+  and three were 51 to 55 ps late. A late port register is now fed from the
+  nearest net up its branch of the tree (never above its clock gate) with
+  delay buffers at the register (`doc/flow.rst`, "Port balance"). The hold
+  stage now also repairs slew, makes the clock edits other than the useful
+  skew and repairs setup misses, and a round after the first whose input
+  meets setup passes it unchanged.
+- **The SLVT stage comes last (b89ffdb).** b09's first sign-off failed setup
+  by 17.1 ps on `out_tready` to `out_tuser[4]`, through a hold cell that the
+  hold stage had put on `out_tready` after the SLVT stage; the SLVT stage,
+  which needs no route, now follows the hold stage.
+- **The ECO's constraints (82cdc1b).** The rounds, the SLVT stage and the
+  hold stage source the constraints again on the routed trees (`doc/flow.rst`,
+  "Constraints in the ECO's sessions"), since the written SDC kept the port
+  budgets' reference register chosen after the tree stage. Since b0d4f73 a
+  stage that passes its database unchanged dates its copy, so a later `make`
+  does not redo it.
+- No layout of either revision was changed outside the flow: every ECO is a
+  stage of `make` (the routed ECO's rounds, the hold stage and the SLVT
+  stage), and no metal-only change or patch script exists.
 - Revision A of the RTL before 95cac0f was signed off by run a17, one `make
-  signoff NUM_CORES=12` in a fresh clone of 817dd51 (`runs/a17_clean.rst`).
-- Revision B of the RTL before 95cac0f was signed off on run b08's final
-  database: revision B's stages through the third ECO round from run b01
-  (72b0f8c), the fourth round from run b07 (2353163) and the SLVT swap stage
-  from run b08 (23b4607). `signoff run signoff/nantucket_b.toml --record` on
-  it at 23b4607: **SIGNOFF PASS, 29 passed, lock passed**
-  (`runs/b08_slvt_swap.rst`, `runs/b08_signoff.txt`); its figures are
-  revision B's rows of `runs/signoff.csv`. The own checks and the pin
-  comparison with a17's pin file passed on it.
+  signoff NUM_CORES=12` in a fresh clone of 817dd51 (`runs/a17_clean.rst`),
+  and revision B of that RTL by run b08 (`runs/b08_slvt_swap.rst`).
 
 Open:
 
-- **Revision A of the mended RTL is not signed off: run a18's sign-off fails
-  on one item.** `signoff run signoff/nantucket.toml -D build=<a18's build>
-  -j 3 --record` from the working checkout at 82cdc1b (b0d4f73 by its end;
-  the commits between change only the ECO's scripts and records):
-  **SIGNOFF FAIL, 27 passed, failed: clocks** (15 of its 16 items passed). The failing item is the port skew of `clk` at SS: 54.8 ps
-  against 50 on 3 of 624 port registers, the worst
-  `control.dict_trainer_wdata[11]`, which ends scan chain 8 (so `scan_out[8]`
-  makes it a port register) and sits behind the clock gate of the trainer's
-  queue head, whose branch carries seven balancing buffers
-  (`runs/a18_mended_rtl.rst`, `runs/a18_signoff.txt`). The flow's third ECO
-  round reported this register at +53.3 ps and left it: its port balance
-  delays early port registers only. The figures are revision A's rows of
-  `runs/signoff.csv`. Every own check passed on a18: four-state simulation of
-  the RTL and of the routed netlist (657 cycles, no unknown control output),
-  scan flush (16 chains, 9,031 flops, none failed), utilization 51.35%, SLVT
-  9.10% of 67,857 cells, clock-tree figures; a18's view pin file and revision
-  B's floorplan pin file (run b09) pass the pin comparison. A late port
-  register is not yet handled by the flow; the next step is to bring such
-  registers to the mean (or choose chain ends near it) and run sign-off again.
-- **Revision B of the mended RTL is not signed off yet.** Run b09 lays it out
-  from a18's synthesized netlist in the same clone: global route at 95cac0f
-  (setup -121.78 ps), detailed route at 95cac0f (0 violations), then carried
-  on at 82cdc1b into its four ECO rounds, the SLVT and hold stages, final
-  report, GDS and views; when this page was last written its first ECO
-  round had ended (setup +6.08 ps, hold -6.48 ps at FF on the flow's report,
-  0 router violations) and its second had begun (`runs/a18_mended_rtl.rst`). Its sign-off, own checks,
-  equivalence to a18's synthesized netlist and the pin comparison of the two
-  levels' view pin files are still to come.
-- **`make signoff` of both levels from a clean checkout has not finished.**
-  Run ab01 began it on 2026-12-26 in a clone of 6fc6137 (moved to 2353163);
-  it ended with the working session, A's first ECO round waiting for the
-  route lock, and its build folder did not survive (`runs/ab01_make_signoff.rst`).
-  A's and B's routes taking turns (the route stage and A's three and B's four
-  ECO rounds) take about nine hours on this machine, more than one working
-  session. a18 itself was built in two sessions and at two commits.
+- **`make signoff` of both levels from a clean checkout has not run for the
+  mended RTL.** Run ab01 began it for the RTL before 95cac0f and ended with
+  the working session (`runs/ab01_make_signoff.rst`). a19 and b09 were each
+  built over sessions and commits (above). At b89ffdb and after, revision A's
+  flow runs the hold stage before the SLVT stage, an order that has run on
+  b09 only; a19 ran them the other way round (its SLVT stage swapped
+  nothing). The late port registers' move has run once on each level.
 - **Release 1.0 has not been made**: it needs one such run to end with SIGNOFF
   PASS at both levels, then `signoff run --release` on both configurations.
-- The hold stage's route of the changed nets took 42 min in a18, about half a
-  route of every net; its restart after DRT-1231 and its last session's route
-  of every net did not run.
-- Revision B's last setup path in b08 (`control.record.append_line[1]` to the
-  record queue) launches from a register whose clock passes nine balancing
-  delay buffers of the register tree and arrives 62 ps after the capture's
-  (`runs/b07_eco_round4.rst`); its margin at sign-off was 6.6 ps, reached by
-  SLVT swaps after each ECO repair's estimate had been undone by the new
-  route. The balancing delay has not been reduced (`runs/b02_tree_move.rst`).
+- Revision B's setup margin at sign-off is 4.9 ps (`out_tready` to
+  `out_tkeep[26]`, through the hold stage's hold cell on `out_tready`), met
+  by 23 SLVT swaps after the hold stage.
+- A round's report after its route times the ports against the register that
+  the round's constraints named before its edits: b09's first round read
+  +6.08 ps there and +1.07 ps on the constraints sourced afresh in the next
+  session. The stages decide on constraints sourced afresh; the run records
+  quote both.
+- The hold stage's route of the changed nets took 37 min in a19 and 41 min
+  in b09; its restart after DRT-1231 and its last session's route of every
+  net did not run.
 - The SLVT swap stage's undo (a swap that takes hold below its floor) has
-  not been exercised: no swap in b08 moved the fast corner's worst hold, and
-  a18's stage at 82cdc1b swapped nothing.
+  not been exercised: no swap in b08 or b09 moved the fast corner's worst
+  hold.
 
 ### Known weaknesses
 
@@ -192,10 +185,11 @@ Open:
   missed sign-off's worst, `control.record.header_pending`, 46.1 ps early in
   a13 against a limit of 50. A probe with the new setting on a12's final
   database found sign-off's 622 and its worst, and so did the fourth round
-  that run a14 began on a13 (it delayed three leaves); no round with it has
-  run to its end.
-- Margins at sign-off are thin: in a18, setup +34.0 ps at SS and hold +9.7
-  ps at FF, with the port skew over its limit; in a17, setup +19.5 ps at SS
+  that run a14 began on a13 (it delayed three leaves); every run since a17
+  has used it.
+- Margins at sign-off are thin: in b09, setup +4.9 ps at SS and hold +7.1
+  ps at FF; in a19, setup +34.4 ps at SS and hold +7.8 ps at FF; in a17,
+  setup +19.5 ps at SS
   and hold +3.1 ps at FF (`data_to_hash.d[119]` to `control.sample_data[119]`); port skew
   is 27.1 ps against 50. Each new detailed route of every data net moves the
   repaired slack: in a17's second round from +30.7 ps on the repair's
