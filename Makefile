@@ -170,7 +170,8 @@ ECO_ROUND_NUMBERS := $(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5 6)
 eco_stem = 6_0_eco_$(1)
 eco_input = $(if $(filter 1,$(1)),5_route,6_0_eco_$(word $(1),0 1 2 3 4 5))
 eco_tag = $(if $(filter 1,$(1)),,_$(1))
-# $(1) input, $(2) output, $(3) report tag, $(4) more settings for both sessions
+# $(1) input, $(2) output, $(3) report tag, $(4) more settings for the sessions; a stage that
+# wrote a patch is timed again on the constraints sourced afresh (flow/scripts/eco_report.tcl)
 define ECO_ROUND
 rm -f $(RESULTS)/$(2).odb $(RESULTS)/$(2).sdc $(RESULTS)/$(2)_patch.odb $(RESULTS)/$(2)_patch.sdc
 ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(4) \
@@ -183,12 +184,15 @@ until ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_ROUTE_ATTEMPT=$$attempt $(
 done
 test -s $(RESULTS)/$(2).odb
 test -s $(RESULTS)/$(2).sdc
+test ! -e $(RESULTS)/$(2)_patch.odb || ECO_OUTPUT=$(2) ECO_TAG=$(3) $(ORFS) $(4) \
+  RUN_SCRIPT=flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco$(3)_report run
 endef
 
 $(STAMPS)/eco: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO" \
 	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl \
-	  flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
+	  flow/scripts/eco_clock.tcl flow/scripts/eco_report.tcl flow/scripts/spef_without.py \
+	  flow/nantucket/route.tcl
 $(RESULTS)/$(call eco_stem,1).odb: $(ROUTE_ODB) $(STAMPS)/eco
 	ECO_STEP=extract $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract run
@@ -207,7 +211,8 @@ HOLD_ODB := $(RESULTS)/6_0_eco_hold.odb
 $(STAMPS)/hold: FORCE
 	$(STAMP) --sections "$(BASE_SECTIONS),Timing repair,Detailed route and finishing,Routed ECO,Hold stage" \
 	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl \
-	  flow/scripts/eco_clock.tcl flow/scripts/spef_without.py flow/nantucket/route.tcl
+	  flow/scripts/eco_clock.tcl flow/scripts/eco_report.tcl flow/scripts/spef_without.py \
+	  flow/nantucket/route.tcl
 $(HOLD_ODB): $(RESULTS)/$(call eco_stem,$(ECO_ROUNDS)).odb $(STAMPS)/hold
 	$(call ECO_ROUND,$(call eco_stem,$(ECO_ROUNDS)),6_0_eco_hold,_hold,ECO_STEP=hold ECO_REROUTE_ATTEMPTS=$(ECO_HOLD_REROUTE_ATTEMPTS))
 

@@ -129,6 +129,14 @@ same session read -8.8 ps, and sign-off, one corner a session, -9.5 ps. With
 both corners loaded, the register is the one nearest the mean at both at once;
 sign-off chooses one for each corner, so a few ps between the two remain.
 
+A stage's route session loads the patch with the constraints that the stage
+wrote before its route, so its own figures (``routed`` in the stage's report)
+time the ports against the register chosen before the stage's edits. A stage
+that wrote a patch is therefore timed again in a session of its own on the
+constraints sourced afresh (``flow/scripts/eco_report.tcl``, ``after`` in the
+report). After b09's first round the route session read +6.08 ps of setup
+where the constraints sourced afresh read +1.07 ps.
+
 
 Hold stage
 ==========

@@ -138,12 +138,13 @@ global_connect
 write_db $::env(RESULTS_DIR)/${output}_routed.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
 
-# Timing after, from the new wires
+# Timing after, from the new wires, on the constraints written before the route ("routed");
+# eco_report.tcl then times the result on the constraints sourced afresh ("after")
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 log_cmd write_spef $spef
 read_extracted $spef
 report_tns -max
 report_tns -min
-report_corners $report after
+report_corners $report routed
 file rename -force $::env(RESULTS_DIR)/${output}_routed.odb $::env(RESULTS_DIR)/$output.odb

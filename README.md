@@ -124,11 +124,12 @@ Open:
 - Revision B's setup margin at sign-off is 4.9 ps (`out_tready` to
   `out_tkeep[26]`, through the hold stage's hold cell on `out_tready`), met
   by 23 SLVT swaps after the hold stage.
-- A round's report after its route times the ports against the register that
-  the round's constraints named before its edits: b09's first round read
-  +6.08 ps there and +1.07 ps on the constraints sourced afresh in the next
-  session. The stages decide on constraints sourced afresh; the run records
-  quote both.
+- The session that times each ECO stage's result again on the constraints
+  sourced afresh (`flow/scripts/eco_report.tcl`, the `after` lines of a
+  stage's report) was added after runs a19 and b09 and has been tried alone
+  on b09's first-round database (+1.07 ps, where that round's route session
+  had read +6.08 ps against the register chosen before its edits); no build
+  has run it as a stage.
 - The hold stage's route of the changed nets took 37 min in a19 and 41 min
   in b09; its restart after DRT-1231 and its last session's route of every
   net did not run.
