@@ -40,8 +40,8 @@ Routed ECO
 ==========
 
 The flow ends with a routed ECO (``flow/scripts/eco.tcl``, ``make eco``) in
-``ECO_ROUNDS`` rounds (three in revision A, four in revision B), each on the
-one before's result and its extraction, since each new detailed route moves the
+at most ``ECO_ROUNDS`` rounds (three in revision A, four in revision B), each
+on the one before's result and its extraction, since each new detailed route moves the
 worst setup paths by some tens of ps. Each round, on the extracted routed
 wires:
 
@@ -58,7 +58,9 @@ wires:
      after run b01 left four pins at 130.7 ps at TT behind a leaf whose wire
      went round a macro);
    * a leaf whose port registers come more than 20 ps before their clock's
-     mean latency gets delay buffers ahead of its driver;
+     mean latency gets delay buffers ahead of its driver, and a port register
+     more than 20 ps after it is fed from higher up its branch (see `Port
+     balance`_);
    * a leaf without port registers whose worst capture has less than 30 ps
      of setup slack gets delay buffers ahead of its driver (useful skew),
      enough to bring that capture to 30 ps, as far as every path that the
@@ -80,7 +82,8 @@ stopped on DRT-1231 after 35 min, so the flow does not use it. Each round's
 database and extraction are kept, so a stopped build goes on from the last
 finished round. A net whose global route misses one of its pins is left out of
 the slew repair and named in the round's report. A round without violations,
-slew repair or clock edits passes its database unchanged.
+slew repair or clock edits passes its database unchanged, and so does a round
+after the first whose input meets setup at every corner (see `Hold stage`_).
 
 A guard stops a round when a route of every signal net leaves more violations
 than the full route did. It was seen to stop a route cut short after the

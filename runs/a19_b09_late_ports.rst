@@ -150,7 +150,9 @@ Carried on at b89ffdb
 The hold stage's result (``6_1_fill`` with its SDC and extraction, written at
 d71ded6) was copied to ``6_0_eco_hold``, the clone moved to b89ffdb, and
 ``make LEVEL=b gds views`` ran with ``-o`` on the same stamps and B's hold
-stamp. SLVT stage: 23 swaps (AO21x1 and OA211x2 RVT to SLVT), setup -15.89 to
+stamp (a first try at 11:02 ran at d71ded6, since the clone had not yet
+fetched b89ffdb: it began writing B's views again from the same final database
+and was stopped). SLVT stage: 23 swaps (AO21x1 and OA211x2 RVT to SLVT), setup -15.89 to
 +5.81 ps at SS on the constraints sourced afresh, hold at FF +7.13 ps
 unchanged. Then final report, GDS and views.
 
