@@ -272,12 +272,12 @@ budgets, clock latency at the port registers, timing models, resets and scan.
 The fakeram views are typical only, so every figure through a macro is an
 estimate.
 
-CI: a dry run of `.ci/run` in a fresh clone of e5e60ed (the register ring
-mends, their tests and the synthesis stamp) with an empty HOME, pinned to
-three cores beside run a18, passed all seven steps in 40 min 6 s, revision
-B's early and floorplan checks among them; one of 12661e1 on seven cores had
-passed in 26 min 11 s. Earlier dry runs and their times are in the history of
-this file.
+CI: a dry run of `.ci/run` in a fresh clone of 0eea771 (the flow of runs a19
+and b09 with the stage order and report session after them) with an empty
+HOME, pinned to three cores beside the start of run ab02, passed all seven
+steps in 35 min 34 s, revision B's early and floorplan checks among them; one
+of 12661e1 on seven cores had passed in 26 min 11 s. Earlier dry runs and
+their times are in the history of this file.
 
 ## Layout of the repository
 
