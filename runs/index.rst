@@ -364,3 +364,14 @@ sign-off run is named.
      - 0 after the hold stage's route; sign-off's drc passed
      - 74,614 placed besides fillers; 51.35% routed
      - a19_b09_late_ports.rst
+   * - ab02
+     - 0eea771, a clean clone
+     - ``make signoff NUM_CORES=12`` of both levels of the mended RTL,
+       begun; in revision A's detailed route at the end of the record
+     - -54.44 (A) and -121.78 (B) at global route, as in a18 and b09
+     - -6,629.41 (A) and -18,337.55 (B) at global route
+     - not reached
+     - 0
+     - not reached
+     - 774,839 um (A) and 768,992 um (B) of global route
+     - ab02_make_signoff.rst

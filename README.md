@@ -113,8 +113,10 @@ Closed:
 Open:
 
 - **`make signoff` of both levels from a clean checkout has not run for the
-  mended RTL.** Run ab01 began it for the RTL before 95cac0f and ended with
-  the working session (`runs/ab01_make_signoff.rst`). a19 and b09 were each
+  mended RTL.** Run ab02 began it in a clean clone of 0eea771 and was in
+  revision A's detailed route when this page was last written, both global
+  routes as in a19 and b09 (`runs/ab02_make_signoff.rst`); run ab01 had begun
+  it for the RTL before 95cac0f (`runs/ab01_make_signoff.rst`). a19 and b09 were each
   built over sessions and commits (above). At b89ffdb and after, revision A's
   flow runs the hold stage before the SLVT stage, an order that has run on
   b09 only; a19 ran them the other way round (its SLVT stage swapped
