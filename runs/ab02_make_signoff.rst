@@ -1,5 +1,5 @@
 Run ab02: make signoff for both levels of the mended RTL from a clean checkout (begun)
-=====================================================================================
+======================================================================================
 
 ``make signoff NUM_CORES=12`` in a fresh clone of 0eea771 with an empty build
 folder under ``/var/cache``, begun at 11:45 UTC on 2026-12-27, pinned to cores 0
