@@ -38,8 +38,8 @@ reports.
        -54.44 (TNS -6,629.41), 774,839 um, as in run a18
      - 13:28; setup -121.78 (TNS -18,337.55), 768,992 um, as in run b09
    * - detailed route
-     - begun 13:20 (10,724 violations at 60% of the first iteration, 11 min
-       45 s in)
+     - begun 13:20; 26,016 violations after the first iteration, as in
+       a18; in its second iteration at 14:02
      - waits for A's route through the lock
 
 Both global routes came out as in a18 and b09, whose stages up to them ran at
